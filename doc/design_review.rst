@@ -1,0 +1,133 @@
+..
+   ===========================================================================
+   design_review.rst  Review findings of the Crabapple-STS plan
+   ===========================================================================
+
+###########################
+Crabapple-STS design review
+###########################
+
+1  Findings
+===========
+
+The findings below came from a review of the plan against the block
+specification. Concrete cases were worked through the plan step by step and
+its budgets were recomputed, and only faults with a failing case were kept.
+Rows R1 to R12 are from the first review of the plan, and rows S1 to S4 from
+a second review of the revised plan. Every fix is part of the block
+specification and the interface document. A row marked planned is covered by
+a test or run of a later milestone.
+
+The findings, their fixes and their coverage are listed in the following
+table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+R1    High      At 72 taps, taps 64 to 71 had no CIR  20-bit I and Q fields. Tap 64+k       ``make taps`` (rounds at 48 and 72
+                storage and the window had no lags    keeps I and Q in bits [59:40] of      taps against the reference model),
+                64 to 71, because one tap filled a    words 2k and 2k+1. Window, tap array  first synthesis, which sets
+                64-bit word.                          and fold select follow ``NUM_TAPS``.  ``NUM_TAPS``
+
+R2    High      A round whose burst never came,       ABORT, receive timeout, end on a      ``test=rx_errors`` (no burst,
+                ended early or stopped short waited   falling ``smp_valid`` and on          short burst),
+                forever. Power-down was refused and   overflow, each with a verdict         ``test=abort_overflow``, each
+                only ``rst_n``, which clears the      status. The burst must cover the      followed by a clean round
+                key, recovered.                       last window.
+
+R3    Medium    A burst that started before the       Words count from the burst start      ``test=rx_errors`` (late bank,
+                receive banks were full lost its      once the round has started. Segment   smallest legal window with the
+                first word, so the window start lost  s needs only bank s by its first      burst at round start)
+                its reference.                        strobe. The interface gives the fill
+                                                      latency, and a late bank ends the
+                                                      round with LATE_BANK.
+
+R4    High      A following round start could refill  Filled flag per bank. ``tx_valid``    ``test=tx_rules`` (``tx_ready``
+                banks 4 to 7 under a running          only for words in filled banks. A     high from round start, round start
+                transmit stream, and a sink taking a  transmit bank is refilled only after  during a stream, power-down during
+                transfer every cycle could overtake   ``tx_stream`` has finished with it,   a stream)
+                the DRBG and read unwritten words.    and POWER_DOWN waits for
+                                                      ``tx_stream`` to be idle.
+
+R5    Medium    In scan shift, pattern bits through   In ``scan_mode`` ``pwr_off_req`` is   Scan shift simulation through
+                the sequencer could raise             held low and the switched reset is    every chain, ``pwr_off_req``
+                ``pwr_off_req`` and pulse the         taken from ``rst_n`` alone.           checked low (planned)
+                switched reset, clearing chains 1 to
+                7 during the shift.
+
+R6    Medium    A round start during the off          The on sequence starts only after     ``test=off_sequence`` (round start
+                handshake, with ``pwr_off_req`` high  ``pwr_good`` has been seen low, and   at each step of the off sequence),
+                and ``pwr_good`` still high,          the round start is held until then.   gate-level power-cycle run
+                released isolation while the supply                                         (planned)
+                switched off, or started a round in
+                a clamped domain.
+
+R7    Medium    ``fp_check`` and the readout read     Only the configured segments and tap  Gate-level power-cycle run of a
+                all four CIR banks and 64 words.      words are read, and the first fold    one-segment round (planned),
+                After power-up unwritten words are    of each word writes without reading.  ``make taps`` at 48 taps,
+                unknown, and without a power cycle                                          ``test=power_cycle``
+                they hold an earlier round's CIR.
+
+R8    High      The SRAM inputs need 0.7 to 1.1 ns    SRAM clock pins up to 0.3 ns early    Clock tree run (planned), whole
+                of hold at the slow corner against    within the skew target, and one or    sign-off run at both corners
+                0.34 ns of clock-to-Q, so about 600   two delay cells per pin beside the    (planned)
+                macro pins failed hold.               macro.
+
+R9    High      Channels of 60 um left five rows      CIR channels 100 um and polarity      Placement run and its floorplan
+                inside the halos, which the bank      channels 80 um wide, with the         check (channel density)
+                port flops, ties, clock leaves and    capture and write registers along
+                hold cells overfilled by up to 123%.  each pin edge.
+                A capture flop at the channel mouth
+                sat 780 um from its pin.
+
+R10   Medium    The cell area estimate of 575,000     Estimate raised to 700,000 um2 and a  First synthesis, placement run and
+                um2 left under 7 um2 per cell         core of about 2.45 mm2. The outline   its floorplan check (utilization)
+                besides the 6,300 scan flops, so 53%  is fixed from the first synthesis.
+                would have been 59%.
+
+R11   Medium    Averaged over a whole round the       The power window is the transmit      ``test=workload`` (FIGURE lines),
+                transmit fill was diluted, so a       fill during reception, marked by      whole sign-off run with the window
+                measured 1.6% could be 2.5% at 1.25   FIGURE lines of the workload run.     set (planned)
+                times the real workload.
+
+R12   Medium    The clock trunk ended at the centre   The trunk ends in the logic strip     Clock tree run, insertion and skew
+                of the switched region, which lies    between the polarity and CIR zones.   over every ``clk_core`` sink
+                on a polarity macro where no buffer                                         (planned)
+                can be placed.
+
+S1    High      An unsent transmit sequence blocked   DISCARD command between rounds.       ``test=tx_rules`` (DISCARD)
+                power-down and was sent in a later    ``tx_valid`` may fall without a
+                round.                                transfer.
+
+S2    High      The receive banks of the previous     At round start every receive filled   ``test=tx_rules`` (stale receive
+                round still counted as filled, so a   flag is cleared and a waiting         banks)
+                replayed packet could pass.           transmit fill is cancelled.
+
+S3    High      A reset during power-off let the      The sequencer resets to its off       ``test=off_sequence`` (reset
+                sequencer open the clamps on a        state with the clamps closed,         during power-off)
+                domain that was losing power.         ``pwr_off_req`` high and the
+                                                      ``pwr_good`` synchronizer at 1. The
+                                                      on sequence runs only after
+                                                      ``pwr_good`` has been sampled low.
+
+S4    Medium    A burst already running when the      A burst start is recognized only      ``test=attack`` (burst already
+                domain powered up was taken as a new  after ``smp_valid`` has been sampled  running at power-up)
+                burst.                                low since the sample-side reset. The
+                                                      round reports NO_BURST at the
+                                                      timeout.
+====  ========  ====================================  ====================================  ==================================
+
+2  Corrections and checked items
+================================
+
+The first review also corrected the width argument of the tap accumulators.
+A 13-bit accumulator holds a partial of 64 pulses with one bit to spare, not
+of 128 pulses, so the fold interval is 64 pulses.
+
+The review recomputed the following and found them sound: the macro sizes
+and total area, the SRAM read path (5.15 to 5.46 ns against 6.93 ns), the
+13-bit partial and 20-bit CIR widths, the flush within the segment gap
+(about 133 of 137 to 146 cycles), the FIFO depth with a reader that never
+stalls, the scan chain lengths, the pin counts, the transmit port budget,
+the accumulate loop and AES half-round times, and the step from 2% at 1.25
+times the power to 1.6%.

@@ -1,0 +1,595 @@
+..
+   ===========================================================================
+   spec.rst  Block specification, floorplan and clocking of sts_top
+   ===========================================================================
+
+###################################
+Crabapple-STS block specification
+###################################
+
+1  Design
+=========
+
+1.1  Function
+-------------
+
+``sts_top`` is the STS generator and correlator of a secure-ranging UWB radio
+in IHP SG13G2 at 140 MHz. An AES-128 counter-mode DRBG expands the session
+key and counter into pulse polarities, which are stored in eight 256x32 SRAM
+banks, one 8,192-pulse segment per bank. Banks 0 to 3 hold the expected
+receive STS of up to four segments and banks 4 to 7 the next transmit STS.
+The transmit STS streams to the pulse shaper on a 16-bit valid/ready port.
+
+Received samples arrive as eight complex 6-bit samples per 124.8 MHz cycle
+(998.4 MS/s) through an asynchronous FIFO. The correlator holds a lag window
+of ``NUM_TAPS`` complex samples and, on every pulse, adds or subtracts the
+window into ``NUM_TAPS`` complex accumulators. The partial sums fold into
+four 64x64 CIR banks, one per segment. After the last segment the
+first-path checker compares early-tap energy against the peak and the noise
+floor, within and across segments, and flags a distance-reduction attack.
+
+The MAC configures the block and starts each round through a 32-bit packet
+port. Ports, packets, registers, numbering and the outcome of every
+concurrent request are defined in the Crabapple-STS interface document,
+which this specification does not repeat.
+
+1.2  Units
+----------
+
+The block is one flat level of about 32,000 standard cells and 12 SRAM
+macros at 64 taps. Its units, their domains and their planned sizes are
+listed below. Synchronizers, clock gates, clamps and SRAMs are instantiated
+only through the wrappers ``sync_2ff``, ``rst_sync``, ``cg_icg``,
+``iso_clamp``, ``sram_256x32`` and ``sram_64x64``.
+
+===============================  ======  ==========  ==============================================  ======
+Unit                             Domain  Clock       Function                                        Cells
+===============================  ======  ==========  ==============================================  ======
+``pkt_rx``, ``pkt_tx``           AON     clk_core    Packet parsing, skid buffers, output            1,200
+                                                     arbitration
+``cfg_regs``                     AON     clk_core    Registers, status, sample counters              900
+``pwr_seq``                      AON     clk_core    Isolation, switched clocks and reset, power     250
+                                                     handshake
+``iso_clamp``                    AON                 74 clamps to 0 on the outputs of ``u_sw``       74
+``smp_fifo``                     SW      both        Asynchronous FIFO, 8 x 97 bits, Gray pointers   1,800
+``corr_align``                   SW      clk_core    Shift by WINDOW modulo 8 samples                900
+``corr_window``                  SW      clk_core    Lag window, pulse strobe, polarity prefetch     1,300
+``corr_taps``                    SW      clk_core    ``NUM_TAPS`` complex 13-bit accumulators        11,000
+``corr_fold``                    SW      clk_core    CIR read-modify-write, final flush              2,500
+``drbg_aes``                     SW      clk_core    AES-128 counter mode, key expansion on the      7,000
+                                                     fly
+``pol_banks``                    SW      clk_core    Eight 256x32 banks, filled flags, ports         600
+``tx_stream``                    SW      clk_core    Transmit transfers from banks 4 to 7            300
+``fp_check``                     SW      clk_core    First-path checker                              3,000
+``cir_readout``, ``round_ctrl``  SW      clk_core    Round sequencing, CIR and verdict packets       1,000
+===============================  ======  ==========  ==============================================  ======
+
+The sum is the estimate of the block specification. Cells are counted at
+the first synthesis, and ``NUM_TAPS`` is then set within 48 to 72 to come
+nearest 32,000. If even 48 or 72 is far off, the planned size is corrected
+and the function is kept.
+
+2  Correlator
+=============
+
+2.1  Rates
+----------
+
+A pulse occupies 16 samples, which is two sample words. The lag window of
+pulse p holds samples S_s + 16p to S_s + 16p + ``NUM_TAPS`` - 1, so it spans
+six words at 48 taps, eight at 64 and nine at 72. The correlator takes one
+word in every core cycle in which the FIFO holds one. Its rate is 140/124.8
+= 1.122 times the line rate, so it never falls behind and the FIFO never
+fills in normal operation. Pulse strobes are therefore at least two core
+cycles apart, and 2.24 cycles apart on average at the line rate.
+
+2.2  Accumulate and fold
+------------------------
+
+On each pulse strobe every tap l adds plus or minus window sample l into its
+complex accumulator. Sign select, add and enable take one cycle. The pulse
+polarity fans out to 26 x ``NUM_TAPS`` adder bits, so it is registered in
+replicated flops next to the tap array.
+
+The fold is staggered by one tap per pulse. On pulse j, tap l = j mod 64
+hands the partial sum of its previous 64 pulses to ``corr_fold`` and
+restarts from the current contribution. ``corr_fold`` reads the CIR word of
+that tap, adds the sign-extended partial and writes the word back, which
+takes one read and one write per pulse and fits the two cycles between
+strobes. The first fold of each word in a segment writes without reading.
+This scheme needs no shadow copy of the 26 x 64 = 1,664 accumulator flops.
+
+A 6-bit sample lies between -32 and +31, and a contribution between -32 and
++32. A partial of 64 pulses therefore reaches at most 64 x 32 = 2,048 in
+magnitude. A 12-bit accumulator holds only -2,048 to +2,047, so the
+accumulators are 13 bits wide.
+
+2.3  CIR word and sizing
+------------------------
+
+A segment sum reaches 8,192 x 32 = 262,144 = 2^18 in magnitude, which needs
+a 20-bit two's-complement field. Word w of a CIR bank holds tap w with I in
+bits [39:20] and Q in bits [19:0]. Above 64 taps, tap 64+k keeps its I in
+bits [59:40] of word 2k and its Q in bits [59:40] of word 2k+1, so 72 taps
+fit the 64-word bank. The I and Q accumulators of such a tap fold on the
+pulses of their own words. Window, tap array and fold select all follow
+``NUM_TAPS`` over 48 to 72.
+
+2.4  Segment gap and flush
+--------------------------
+
+At the end of a segment every tap holds a partial sum, which is flushed by
+one read-modify-write per CIR word. At 64 words and two cycles a word, the
+flush takes 128 cycles, and with the pipeline about 133 cycles.
+
+The last strobe of segment s comes with the word holding sample
+S_s + 131,056 + ``NUM_TAPS`` - 1 and the first strobe of segment s+1 with the
+word holding S_s + 132,096 + ``NUM_TAPS`` - 1. They are 1,040 samples or 130
+words apart, which is 130 x 8.012 / 7.142 = 145.8 core cycles at the line
+rate. The FIFO can bring two strobes closer only by the words it holds, at
+most 8, which leaves at least about 137 cycles. The flush therefore ends
+with at least 4 cycles to spare. The next segment folds into another bank,
+so only the accumulators must be free by its first strobe.
+
+2.5  Sample FIFO
+----------------
+
+The FIFO holds 8 words of 97 bits (96 data bits and the burst start). The
+write pointer reaches the read side through two ``clk_core`` flops, at most
+three core cycles or 21.4 ns, during which at most three words are written.
+The read pointer returns through two ``clk_smp`` flops in at most 24.0 ns.
+Because the reader takes a word in every cycle in which one is visible, the
+occupancy stays below about six words, and 8 entries keep the margin. A word
+that finds the FIFO full is dropped and ends the round with OVERFLOW, which
+happens only when ``clk_core`` runs slower than the sample word rate.
+
+The falling ``smp_valid`` that ends a burst must reach the read side only
+after the last word of the burst has been popped. Its event passes one more
+synchronizer stage than the pointers.
+
+3  Memories
+===========
+
+3.1  Macros
+-----------
+
+The twelve macros are the kit's own and need no views of the project's. The
+wrappers tie ``A_BIST_*`` low, ``A_DLY`` high and every ``A_BM`` bit high.
+
+=====================================  =====  ========================  ============================  ===============
+Macro                                  Count  Instances                 Use                           Size (um)
+=====================================  =====  ========================  ============================  ===============
+``RM_IHPSG13_1P_256x32_c2_bm_bist``    8      ``u_pol_bank0`` to ``7``  Polarity banks 0 to 7         416.64 x 118.78
+``RM_IHPSG13_1P_64x64_c2_bm_bist``     4      ``u_cir_bank0`` to ``3``  CIR banks of segments 0 to 3  784.48 x 64.36
+=====================================  =====  ========================  ============================  ===============
+
+The macros take 8 x 49,488 + 4 x 50,489 = 597,865 um2, about 598,000 um2.
+
+3.2  Banks and filled flags
+---------------------------
+
+AES block V+i fills bits [128(i mod 64)+127 : 128(i mod 64)] of bank i/64,
+so a bank holds 64 blocks and blocks V+256 to V+511 fill the transmit
+banks. Each bank has a filled flag, which is set when its last word is
+written and cleared when the DRBG starts to refill it. At a round start the
+receive flags are cleared, and DISCARD clears the transmit flags. A bank is
+never read and written in the same cycle, because readers use only filled
+banks and the DRBG refills a transmit bank only once ``tx_stream`` has
+finished with it.
+
+After power-up the CIR banks hold unknown data. The first fold of each word
+writes without reading, and ``fp_check`` and ``cir_readout`` read only the
+words of the configured segments and taps.
+
+3.3  DRBG rate and fill latency
+-------------------------------
+
+The AES datapath runs one round over two cycles with a register after
+SubBytes. Two counter blocks are interleaved so that both stages are busy.
+A pair of blocks takes 10 rounds of 2 cycles plus the initial key addition
+and the output register, 22 cycles, so a block leaves every 11 cycles. A
+bank of 64 blocks then takes 64 x 11 = 704 cycles, and four block writes of
+32 bits every 11 cycles use 36% of the bank's port.
+
+The bank in position j of the fill order is filled at most 32 + 704 (j + 1)
+cycles after the round start, where 32 cycles cover the DRBG start and the
+write of the last block. The bound for bank 0 is 736 cycles (5.26 µs). A
+burst that starts with the round start reaches its first strobe after
+(WINDOW + ``NUM_TAPS`` - 1) / 8 words, so WINDOW must be at least 5,193
+samples at 64 taps. The reset value of 8,192 samples leaves about 3 µs. A
+later segment starts 16,512 words or 132.3 µs after the one before it, far
+more than the 704 cycles between bank fills, so only bank 0 can be late.
+Filling all eight banks takes 5,632 cycles (40.2 µs), and the four transmit
+banks alone 2,816 cycles, against 18,523 core cycles of a segment.
+
+3.4  SRAM timing
+----------------
+
+A request (enable, write, address and data) is presented from flops during
+cycle t and sampled by the macro at the end of t. The read data is
+registered in the wrapper at the end of t+1 and is usable in cycle t+2. The
+capture register is placed along the pin edge of the macro before any logic.
+
+At the slow corner the macros need about 5.2 ns from clock to data. With the
+5% late derate and 0.5 ns for setup and wire the read path needs 5.96 ns,
+against 7.142 - 0.21 = 6.93 ns, which leaves 0.97 ns. The SRAM clock pins
+must not arrive later than their capture registers.
+
+The macro inputs need 0.7 to 1.1 ns of hold at the slow corner, far more than
+the 0.34 ns clock-to-Q of a flop. The SRAM clock pins are therefore placed up
+to 0.3 ns early within the skew target. With the 50 ps hold uncertainty the
+remaining shortfall is 0.75 - 0.64 = 0.11 ns to 1.15 - 0.64 = 0.51 ns per
+pin. One or two delay cells (``sg13g2_dlygate4sd3_1``) beside the macro
+cover it, while setup on the inputs keeps several nanoseconds.
+
+4  Round
+========
+
+A ROUND_START powers the domain up if it is off. The configuration is
+latched, the receive filled flags are cleared and the DRBG fills the receive
+banks of the configured segments, then the transmit banks. The round takes
+the first burst start, correlates each segment into its CIR bank and flushes
+it in the following gap. After the last flush ``fp_check`` runs, and the
+block returns one CIR packet per segment and the verdict packet.
+
+A round also ends on ABORT, on the receive timeout, on a falling
+``smp_valid`` before the last window is complete, on a late bank and on a
+FIFO overflow. It then returns a short verdict whose status names the cause.
+POWER_DOWN is accepted only between rounds, with no round start pending and
+``tx_stream`` idle, so the domain never loses power with a transmit sequence
+unsent. DISCARD empties the transmit banks between rounds so that power-down
+can follow.
+
+5  Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other. The modes
+and their clocks are listed below.
+
+==========  ====================  ====================  ==============================
+Mode        ``clk_core``          ``clk_smp``           Use
+==========  ====================  ====================  ==============================
+``func``    140 MHz, 7.142 ns     124.8 MHz, 8.012 ns   Operation
+``shift``   25 MHz, 40 ns         25 MHz, 40 ns         Scan shift
+``off``     140 MHz, 7.142 ns     124.8 MHz, 8.012 ns   ``PD_SW`` off, AON logic only
+==========  ====================  ====================  ==============================
+
+``clk_smp`` clocks only the FIFO write side, near the west edge.
+``clk_core`` clocks everything else. The switched part of each clock starts
+at an AON clock gate (``u_cg_core_sw``, ``u_cg_smp_sw``), which
+``pwr_seq`` enables and ``scan_en`` forces on. The ``clk_smp`` gate enable
+is synchronized into ``clk_smp`` by a ``sync_2ff`` before its gate. The only
+paths between the clocks are the FIFO's Gray pointers, its burst and
+overflow events and the ``clk_smp`` gate enable. Each passes a two-flop
+synchronizer placed at the receiver and is bounded by one ``clk_core``
+period as a maximum delay.
+
+6  Resets
+=========
+
+6.1  Reset sources
+------------------
+
+``rst_n`` resets the whole block. ``pwr_seq`` derives the switched reset,
+and each clock of each domain has its own ``rst_sync``, which asserts
+asynchronously and releases after two edges of its clock. The resets are
+listed below.
+
+==================  ===================  ==========================================  ======================
+Reset               Source               Clears                                      Minimum length
+==================  ===================  ==========================================  ======================
+``rst_n``           Port                 Every flop of the block. The sequencer      40 ns
+                                         enters the off state.
+Switched reset      ``pwr_seq``          Every flop of ``PD_SW`` on both clocks,     16 ``clk_core``
+                                         leaving AON untouched                       cycles, both switched
+                                                                                     clocks running
+==================  ===================  ==========================================  ======================
+
+6.2  Block reset alone
+----------------------
+
+``rst_n`` clears every register, the key and the counter, and puts the
+sequencer into its off state. In that state the clamps are closed, the
+switched clocks are stopped, the switched reset is asserted and
+``pwr_off_req`` is high. The ``pwr_good`` synchronizer resets to 1, so a
+following on sequence waits until ``pwr_good`` has been sampled low. A reset
+during power-off therefore cannot open the clamps on a domain that is losing
+power. ``pkt_in_ready`` stays low until the AON reset synchronizer releases.
+
+Every flop takes ``rst_n`` asynchronously, so clearing a register needs no
+clock edge. The minimum length is set by what needs the clocks. The switched
+clock gates take their cleared enables at the next low phase of their clock,
+which takes up to one cycle, and the packet source must see
+``pkt_in_ready`` low at a ``clk_core`` edge. The synchronizers on the free
+clocks, the AON reset synchronizer on ``clk_core`` and the gate enable
+synchronizer on ``clk_smp``, must then see two edges of their own clock
+with ``rst_n`` still low, so that their release starts from a full reset at
+any phase. The slowest clock sets the length at three ``clk_smp`` cycles,
+24.0 ns. The
+reset tree and its skew at the slow corner are covered by rounding up to
+40 ns, which also spans at least five ``clk_core`` edges. The reset tests
+apply ``rst_n`` at this length.
+
+6.3  Switched reset alone
+-------------------------
+
+The switched reset clears ``PD_SW`` on both clocks. It is asserted once the
+clocks have stopped at power-off and held after they start at power-up, and the
+clamps open only once it has been released and the switched reset
+synchronizers have settled. The AON logic keeps its registers and serves
+packets throughout.
+
+At power-up the on sequence starts both clocks with the reset asserted and
+holds it for 16 ``clk_core`` cycles (114.3 ns). The ``clk_smp`` gate starts
+up to about three ``clk_smp`` cycles (24 ns) after the ``clk_core`` gate,
+because of its enable synchronizer, which leaves at least 90 ns or eleven
+``clk_smp`` edges with both clocks running and the reset asserted. Every
+pipeline register without reset thus takes a defined value from the reset
+control flops ahead of it, and the macros see idle cycles before their
+first access. After release, 8 ``clk_core`` cycles (57.1 ns, seven
+``clk_smp`` cycles) cover the two-edge release of both switched reset
+synchronizers before the clamps open.
+
+The sample-side reset also defines the burst start. A burst start is
+recognized only after ``smp_valid`` has been sampled low since that reset,
+so a burst already running at power-up is not taken as a new burst.
+
+7  Power domains
+================
+
+7.1  Domains and supplies
+-------------------------
+
+The UPF describes two domains. ``PD_AON`` is the top scope and holds the
+packet port, ``cfg_regs``, ``pwr_seq``, the clock gates and the clamps.
+``PD_SW`` is ``u_sw`` and holds everything else, the SRAMs included. The
+supply nets are listed below.
+
+============  ========================================  =================================
+Supply net    Domain                                    Source
+============  ========================================  =================================
+``VDD_AON``   ``PD_AON``                                Chip TopMetal2, four taps
+``VDD_SW``    ``PD_SW``                                 Chip TopMetal2 through the chip's
+                                                        load switch, five taps
+``VSS``       Both                                      Chip TopMetal2, six taps
+============  ========================================  =================================
+
+The block contains no power switch. The switched supply is switched off by
+the chip's load switch, which the power manager controls.
+
+7.2  Isolation
+--------------
+
+Every output of ``u_sw`` passes an ``iso_clamp`` in ``PD_AON``, one
+``sg13g2_and2_1`` per bit with the sequencer's ``iso_n`` as second input.
+The clamped signals are the transmit port (17), the readout stream (34), the
+status outputs (16) and the scan outputs of chains 1 to 7 (7), 74 in all.
+Inputs into ``PD_SW`` need no clamp, because ``PD_AON`` is on whenever
+``PD_SW`` is. With the domain off no block output and no AON flop is
+unknown. ``tx_valid`` and ``tx_data`` leave switched flops at the west edge
+of ``PD_SW``, pass their clamps beside them and go to the pins with no
+register after the clamp.
+
+7.3  Sequencer
+--------------
+
+The off sequence closes the clamps, stops the switched clocks, asserts the
+switched reset, raises ``pwr_off_req`` and waits for ``pwr_good`` to fall.
+The on sequence reverses it. It starts only after the synchronized
+``pwr_good`` has been seen low since the off request, waits for
+``pwr_good`` to rise, and starts the clocks under reset before the clamps
+open. A ROUND_START that arrives during the off sequence is held until
+``pwr_good`` has been seen low. In ``scan_mode`` the sequencer holds
+``pwr_off_req`` low, takes the switched reset from ``rst_n`` alone and holds
+the clamps open, so that shifting through its flops can neither request
+power-off nor reset the switched chains.
+
+7.4  Static IR drop
+-------------------
+
+The block specification limits the static drop to 2% on each rail at 1.25
+times the power of STS reception with the DRBG filling the transmit banks.
+Static drop is linear in current, so at the workload's own power the limit
+becomes 2% / 1.25 = 1.6%, and sign-off holds the drop to 1.6%. The transmit
+fill of four banks lasts 2,816 cycles, about 15% of a segment, so averaging
+over a round would dilute it. The power window is the transmit fill during
+reception, marked by the FIGURE lines ``tx_fill_start_ns`` and
+``tx_fill_end_ns`` of the workload run.
+
+8  Test
+=======
+
+Scan uses eight chains, each within one domain and one clock, with at most
+1,000 flops each. Chain 0 holds the AON flops (about 600), chain 1 the
+``clk_smp`` flops of the FIFO write side (8 x 97 storage flops and their
+pointers, about 810), and chains 2 to 7 the switched ``clk_core`` flops,
+about 4,900 or 820 a chain. ``scan_mode`` bypasses the reset synchronizers
+and holds the clamps open. The chains are stitched by location after global
+placement, and none ends on the first stage of a synchronizer. Shift runs at
+25 MHz with 16 ns input and output budgets, 40% of the period each way.
+
+9  Floorplan
+============
+
+9.1  Outline
+------------
+
+The estimate is 700,000 um2 of cells and 598,000 um2 of macros. About 6,300
+flops are expected, and as scan flops (``sg13g2_sdfrbpq_1``, 16.80 x 3.78
+um) they alone take 6,300 x 63.5 = 400,000 um2. At 53% the core needs
+(700,000 + 598,000) / 0.53 = 2.449 mm2. A 3:2 outline of 1,920 x 1,280 um
+gives 2.458 mm2 at 52.8%. This outline is an estimate. It is fixed at RTL
+freeze from the first synthesis.
+
+9.2  Regions
+------------
+
+The floorplan follows the data flow from the pins on the west to the macros
+on the east, where no pins are needed. The regions are listed below, with
+x measured east and y north from the south-west corner of the core.
+
+=========================  ===================  =============================================
+Region                     Extent (um)          Contents
+=========================  ===================  =============================================
+AON column                 x 0 to 150,          ``PD_AON``, packet port, ``cfg_regs``,
+                           full height          ``pwr_seq``, clock gates, clamps
+``PD_SW``                  x 150 to 1,920,      All switched logic and the 12 macros
+                           full height
+Logic area                 x 150 to about       FIFO and ``corr_align`` in the west, tap
+                           1,047                array in the middle, ``corr_fold``,
+                                                ``fp_check`` and ``cir_readout`` in the
+                                                north, ``drbg_aes`` and ``tx_stream`` in
+                                                the south
+Polarity zone              south-east, about    Banks 0 to 7 in two columns of four
+                           873 x 695
+CIR zone                   north-east, about    CIR banks 0 to 3 in one column
+                           873 x 517
+Logic strip                between the zones,   Clock tap point, bank control
+                           about 68 high
+=========================  ===================  =============================================
+
+The ``PD_SW`` rectangle is 1,770 x 1,280 um. The AON cells (about 2,400)
+take about a quarter of their column.
+
+9.3  Macro zones and channels
+-----------------------------
+
+The polarity banks stand in two columns of four in the south-east, and the
+CIR banks in one column of four in the north-east. The rows are paired with
+the lower row mirrored (MX), so that both rows of a pair face one common
+channel that opens west. Macros use orientations R0 and MX only, keep a 20
+um halo and stand flush with the east edge and with the south or north edge.
+
+The zone sizes follow from the macros and halos. The polarity zone is
+2 x 416.64 + 2 x 20 = 873 um wide, with halos between the columns and to the
+west. It is 4 x 118.78 + 2 x 80 + 3 x 20 = 695 um high, with halos between
+the pairs and towards the strip. The CIR zone is 4 x 64.36 + 2 x 100 + 3 x
+20 = 517 um high. The two zones leave a strip of about 68 um between them.
+
+The channels hold the capture and write registers along each pin edge, the
+tie cells and the hold delay cells. Their fill before ties and clock buffers
+is derived below, with 63.5 um2 a flop and 16.3 um2 a delay cell.
+
+===========  =======  ====  =============  ========================  ===========
+Channel      Width    Rows  Area (um2)     Contents                  Fill
+===========  =======  ====  =============  ========================  ===========
+Polarity     80 um    10    32,200         4 macros, 296 flops,      67 to 75%
+                                           168 to 336 delay cells
+CIR          100 um   15    44,500         2 macros, 272 flops,      44 to 49%
+                                           144 to 288 delay cells
+===========  =======  ====  =============  ========================  ===========
+
+Rows are counted inside the halos (80 - 40 = 40 um and 100 - 40 = 60 um at
+3.78 um a row). A polarity macro has 74 port flops (32 capture, 8 address,
+32 data, enable and write) and a CIR macro 136. The polarity channels are
+the tightest, and the placement run measures their density.
+
+9.4  Pins
+---------
+
+The pins are placed by interface as listed below. Signals use Metal1 to
+Metal5, and TopMetal2 belongs to the chip.
+
+==================  ====================================================  ====
+Edge                Ports                                                 Pins
+==================  ====================================================  ====
+North (west end)    ``pkt_in_*``, ``pkt_out_*``                           70
+West                ``clk_smp``, ``smp_valid``, ``smp_data``, ``tx_*``    116
+South               ``pwr_off_req``, ``pwr_good``, ``scan_*``             20
+South-west corner   ``clk_core``, ``rst_n``                               2
+==================  ====================================================  ====
+
+The west edge carries 116 pins over 1,280 um, about 11 um a pin. The sample
+pins cross the AON column to the FIFO write registers, and the transmit
+output flops stand at the west edge of ``PD_SW`` beside their clamps.
+
+9.5  Power grid
+---------------
+
+Each rail has its own grid on Metal5 and TopMetal1, and the Metal5 straps
+also cross the Metal4 supply pins of the macros. The chip feeds TopMetal1
+from TopMetal2 at fixed taps, which are the sign-off sources. ``VDD_AON`` has
+four taps in the lowest 300 um of the AON column. ``VDD_SW`` has five, at the
+centre and at the four quarter points of ``PD_SW``. ``VSS`` has six in two
+rows of three over the core.
+
+10  Clock tree
+==============
+
+``clk_core`` enters at the south-west corner from the PLL beside the
+receiver front end. The AON part of the tree is balanced to the switched
+part, which starts at ``u_cg_core_sw`` and is driven only while the domain
+is on. Its buffers inside ``PD_SW`` are on ``VDD_SW``.
+
+The trunk runs on Metal4 and Metal5 from the corner to a tap point in the
+logic strip between the polarity and CIR zones, at its west end near (1,050,
+730). The tap point is not over a macro, so its buffers can be placed. From
+there the farthest sinks are about 1.5 mm away, for example the north-east
+CIR clock pins (870 + 550 um) and the north-west AON corner (1,050 + 550 um).
+Leaf clusters hold at most eight sinks, which takes about 800 leaf buffers
+for 6,300 flops and 12 macros.
+
+The targets are 3.0 ns insertion and 0.6 ns skew over every ``clk_core``
+sink, macros included. The plan budgets 2.6 ns of insertion, and the SRAM
+clock pins may run up to 0.3 ns early within the skew (section 3.4).
+``clk_smp`` drives only the FIFO write side near the west edge and gets a
+short tree of its own.
+
+11  Boundary timing budgets
+===========================
+
+The boundary paths below are sized at the slow corner. Each budget counts
+from the mean clock arrival at the port registers and leaves the margin for
+clock skew.
+
+=======================================  ===================  ===========================  ==============
+Path                                     Available (ns)       Needs (ns)                   Margin (ns)
+=======================================  ===================  ===========================  ==============
+Transmit flop, clamp, west pin           7.142 - 2.9 - 0.21   clock-to-Q 0.45, clamp 0.2,  2.78
+                                         = 4.03               pin buffer and wire 0.6
+Packet input pin to first register       7.142 - 3.6 - 0.21   buffer and wire 0.8          2.53
+                                         = 3.33
+Sample input pin to FIFO write register  8.012 - 3.2 - 0.24   wire across the AON column   4.07
+                                         = 4.57               0.5
+SRAM clock to capture register           7.142 - 0.21 = 6.93  5.2 x 1.05 + 0.5 for setup   0.97
+                                                              and wire
+Gray pointer crossing                    7.142 as maximum     synchronizer placed at the
+                                         delay                receiver
+Hold into SRAM inputs                    0.34 + 0.30 = 0.64   0.70 to 1.10 + 0.05          -0.11 to -0.51,
+                                                                                           delay cells
+=======================================  ===================  ===========================  ==============
+
+``tx_ready`` has no budget of its own in the block specification and takes
+the 2.9 ns of the transmit port.
+
+12  Targets
+===========
+
+The measurable targets of the block specification are listed below, at the
+slow corner (1.08 V, 125 C) unless stated.
+
+==============================================  ===================================
+Target                                          Value
+==============================================  ===================================
+``clk_core`` frequency                          140 MHz
+``clk_smp`` frequency                           124.8 MHz, asynchronous
+Setup uncertainty                               0.21 ns core, 0.24 ns sample
+Hold uncertainty, slow and fast corners         50 ps
+Packet port delay                               3.6 ns in, 3.6 ns out
+Sample input delay                              3.2 ns
+Transmit port delay                             2.9 ns out
+Power handshake output delay                    3.6 ns
+``clk_core`` insertion delay                    at most 3.0 ns
+``clk_core`` skew                               at most 0.6 ns
+Static IR drop, each rail                       at most 2% at 1.25 times the
+                                                reception power, 1.6% at the
+                                                workload's own
+Isolation                                       every crossing out of ``PD_SW``
+                                                clamped, no unknown output or
+                                                AON flop with the domain off
+Sample acceptance                               1,000 per thousand (no stall)
+Starting utilization                            53%
+Scan chain length                               at most 1,000 flops, no chain
+                                                across the domain boundary
+Signal layers                                   Metal1 to Metal5
+==============================================  ===================================
