@@ -487,21 +487,26 @@ in time when
 
    (d + floor((WINDOW + NUM_TAPS - 1) / 8)) x 8.012 ns >= 5,256.5 ns.
 
-At d = 0 and 64 taps the smallest WINDOW that meets this is 5,193 samples.
-A fill of 64 blocks at one block per 11 cycles takes about 700 cycles
-(5 µs), so a burst at the round start with a WINDOW of 4,096 or less ends
-with LATE_BANK.
+At d = 8, the least delay at which a burst counts (section 7.3), and 64 taps
+the smallest WINDOW that meets this is 5,129 samples. A fill of 64 blocks at
+one block per 11 cycles takes about 700 cycles (5 µs), so a burst that
+starts 8 ``clk_smp`` cycles after the round start with a WINDOW of 4,096 or
+less ends with LATE_BANK.
 
 7.3  Burst start
 ----------------
 
 A burst start is a rising ``smp_valid`` after ``smp_valid`` has been sampled
 low since the sample-side reset. It counts only while a round is running and
-the domain is on, and only the first burst start of a round counts. With the
-domain on, a burst whose first word is delivered at or after the
-``clk_core`` edge at which the ROUND_START word is accepted counts. A burst
-that is already running at the round start is ignored, and the round waits
-for the next burst start. A burst that is already running when the domain
+the domain is on, and only the first burst start of a round counts. The
+receive path is armed a few ``clk_core`` cycles after the ROUND_START word is
+accepted. With the domain on, a burst whose first word is delivered 8
+``clk_smp`` cycles (64 ns) or more after the ``clk_core`` edge at which the
+ROUND_START word is accepted counts. A burst whose first word comes earlier
+than that may count or be ignored, because the arming and the FIFO's pointer
+synchronizers meet across two asynchronous clocks. A burst that is already
+running at the round start is ignored, and the round waits for the next
+burst start. A burst that is already running when the domain
 powers up is ignored in the same way, so that round ends with NO_BURST at
 the timeout unless a new burst follows.
 

@@ -194,9 +194,9 @@ bank of 64 blocks then takes 64 x 11 = 704 cycles, and four block writes of
 The bank in position j of the fill order is filled at most 32 + 704 (j + 1)
 cycles after the round start, where 32 cycles cover the DRBG start and the
 write of the last block. The bound for bank 0 is 736 cycles (5.26 µs). A
-burst that starts with the round start reaches its first strobe after
-(WINDOW + ``NUM_TAPS`` - 1) / 8 words, so WINDOW must be at least 5,193
-samples at 64 taps. The reset value of 8,192 samples leaves about 3 µs. A
+burst that starts 8 ``clk_smp`` cycles after the round start, the least delay
+at which it counts, reaches its first strobe after 8 + (WINDOW + ``NUM_TAPS``
+- 1) / 8 word periods, so WINDOW must be at least 5,129 samples at 64 taps. The reset value of 8,192 samples leaves about 3 µs. A
 later segment starts 16,512 words or 132.3 µs after the one before it, far
 more than the 704 cycles between bank fills, so only bank 0 can be late.
 Filling all eight banks takes 5,632 cycles (40.2 µs), and the four transmit
