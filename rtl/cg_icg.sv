@@ -1,0 +1,19 @@
+// ============================================================================
+// cg_icg.sv   Latch-based clock gate wrapper
+// ============================================================================
+
+module cg_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,159 @@
+// ============================================================================
+// pkt_tx.sv   Packet output arbiter and register
+// ============================================================================
+
+module pkt_tx (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        rsp_valid,
+  output logic        rsp_ready,
+  input  logic        rsp_read,
+  input  logic [31:0] rsp_header,
+  input  logic [31:0] rsp_data,
+
+  input  logic        rd_valid,
+  output logic        rd_ready,
+  input  logic [31:0] rd_data,
+  input  logic        rd_last,
+
+  output logic        pkt_out_valid,
+  input  logic        pkt_out_ready,
+  output logic [31:0] pkt_out_data,
+  output logic        pkt_out_last
+);
+
+  // --------------------------------------------------------------------------
+  // Readout skid buffer
+  // --------------------------------------------------------------------------
+
+  // rd_ready is registered to keep pkt_out_ready out of the switched domain's
+  // timing paths.
+  logic        rd_ready_q;
+  logic        rd_main_valid;
+  logic [32:0] rd_main_word;
+  logic        rd_skid_valid;
+  logic [32:0] rd_skid_word;
+  logic        rd_accept;
+  logic        rd_pop;
+  logic        rd_main_free;
+
+  assign rd_ready     = rd_ready_q;
+  assign rd_accept    = rd_valid & rd_ready_q;
+  assign rd_main_free = rd_pop | ~rd_main_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ready_q    <= 1'b0;
+      rd_main_valid <= 1'b0;
+      rd_main_word  <= '0;
+      rd_skid_valid <= 1'b0;
+      rd_skid_word  <= '0;
+    end else begin
+      rd_ready_q <= ~(~rd_main_free & (rd_skid_valid | rd_accept));
+
+      if (rd_main_free) begin
+        if (rd_skid_valid) begin
+          rd_main_valid <= 1'b1;
+          rd_main_word  <= rd_skid_word;
+          rd_skid_valid <= 1'b0;
+        end else begin
+          rd_main_valid <= rd_accept;
+          if (rd_accept) begin
+            rd_main_word <= {rd_last, rd_data};
+          end
+        end
+      end else if (rd_accept) begin
+        rd_skid_valid <= 1'b1;
+        rd_skid_word  <= {rd_last, rd_data};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response slot
+  // --------------------------------------------------------------------------
+
+  logic        rsp_held;
+  logic        rsp_two_words;
+  logic [31:0] rsp_word0;
+  logic [31:0] rsp_word1;
+  logic        rsp_pop_first;
+  logic        rsp_pop_second;
+
+  assign rsp_ready = ~rsp_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_held      <= 1'b0;
+      rsp_two_words <= 1'b0;
+      rsp_word0     <= '0;
+      rsp_word1     <= '0;
+    end else begin
+      if (rsp_valid && !rsp_held) begin
+        rsp_held      <= 1'b1;
+        rsp_two_words <= rsp_read;
+        rsp_word0     <= rsp_header;
+        rsp_word1     <= rsp_data;
+      end else if (rsp_pop_second || (rsp_pop_first && !rsp_two_words)) begin
+        rsp_held <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Arbitration at packet boundaries
+  // --------------------------------------------------------------------------
+
+  // A source keeps the output from its first word to its last. When both wait
+  // at a boundary, the one that did not send the previous packet goes first.
+  logic advance;
+  logic in_rd_packet;
+  logic in_rsp_packet;
+  logic last_was_rsp;
+  logic pick_rsp;
+  logic pick_rd;
+
+  assign advance  = ~pkt_out_valid | pkt_out_ready;
+  assign pick_rsp = ~in_rd_packet & ~in_rsp_packet & rsp_held
+                  & (~rd_main_valid | ~last_was_rsp);
+  assign pick_rd  = ~in_rsp_packet & rd_main_valid & ~pick_rsp;
+
+  assign rd_pop         = advance & pick_rd;
+  assign rsp_pop_first  = advance & pick_rsp;
+  assign rsp_pop_second = advance & in_rsp_packet;
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_rd_packet  <= 1'b0;
+      in_rsp_packet <= 1'b0;
+      last_was_rsp  <= 1'b0;
+      pkt_out_valid <= 1'b0;
+      pkt_out_data  <= '0;
+      pkt_out_last  <= 1'b0;
+    end else if (advance) begin
+      if (in_rsp_packet) begin
+        pkt_out_valid <= 1'b1;
+        pkt_out_data  <= rsp_word1;
+        pkt_out_last  <= 1'b1;
+        in_rsp_packet <= 1'b0;
+      end else if (pick_rsp) begin
+        pkt_out_valid <= 1'b1;
+        pkt_out_data  <= rsp_word0;
+        pkt_out_last  <= ~rsp_two_words;
+        in_rsp_packet <= rsp_two_words;
+        last_was_rsp  <= 1'b1;
+      end else if (pick_rd) begin
+        pkt_out_valid <= 1'b1;
+        pkt_out_data  <= rd_main_word[31:0];
+        pkt_out_last  <= rd_main_word[32];
+        in_rd_packet  <= ~rd_main_word[32];
+        last_was_rsp  <= 1'b0;
+      end else begin
+        pkt_out_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

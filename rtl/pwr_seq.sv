@@ -1,0 +1,244 @@
+// ============================================================================
+// pwr_seq.sv   Switched-domain power sequencer
+// ============================================================================
+
+module pwr_seq (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clk_smp,
+  input  logic smp_rst_n,
+  input  logic scan_mode,
+
+  input  logic pwr_good,
+  output logic pwr_off_req,
+
+  input  logic start_request,
+  input  logic power_down_request,
+  output logic start_pending,
+  output logic domain_on,
+  output logic cmd_round_start,
+
+  output logic iso_n,
+  output logic clk_core_en,
+  output logic clk_smp_en,
+  output logic sw_rst_n
+);
+
+  // --------------------------------------------------------------------------
+  // Wait lengths in clk_core cycles
+  // --------------------------------------------------------------------------
+
+  // Eight clk_core cycles (57 ns) cover the two clk_smp synchronizer stages
+  // and the gate latch (three clk_smp cycles, 24 ns) when the clk_smp gate
+  // opens or closes, and the reset synchronizers in u_sw after release.
+  localparam logic [4:0] CLOCK_STOP_CYCLES    = 5'd8;
+  localparam logic [4:0] CLOCK_START_CYCLES   = 5'd8;
+  localparam logic [4:0] RESET_HOLD_CYCLES    = 5'd16;
+  localparam logic [4:0] RESET_RELEASE_CYCLES = 5'd8;
+
+  // --------------------------------------------------------------------------
+  // Synchronizers
+  // --------------------------------------------------------------------------
+
+  // The pwr_good synchronizer resets to 1. After a reset the sequencer must
+  // see pwr_good low before it may power the domain up again.
+  logic pwr_good_sync;
+  logic power_good;
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_pwr_good (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pwr_good),
+    .q     (pwr_good_sync)
+  );
+
+  assign power_good = scan_mode ? pwr_good : pwr_good_sync;
+
+  // The clk_smp enable synchronizer takes the port reset directly. Its input
+  // is low throughout reset, so the unsynchronized release is safe.
+  logic smp_en_q;
+  logic smp_en_sync;
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_sync_smp_en (
+    .clk   (clk_smp),
+    .rst_n (smp_rst_n),
+    .d     (smp_en_q),
+    .q     (smp_en_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [3:0] {
+    OFF_WAIT,
+    OFF,
+    POWER_WAIT,
+    CLOCK_START,
+    RESET_HOLD,
+    RESET_RELEASE,
+    ON,
+    ISO_CLOSE,
+    CLOCK_STOP,
+    RESET_ASSERT
+  } power_state_t;
+
+  power_state_t state;
+  power_state_t state_next;
+  logic [4:0]   count;
+  logic [4:0]   count_next;
+  logic         count_done;
+
+  assign count_done = (count == 5'd0);
+
+  always_comb begin
+    state_next = state;
+    count_next = count_done ? count : count - 5'd1;
+
+    unique case (state)
+      ON: begin
+        if (power_down_request) begin
+          state_next = ISO_CLOSE;
+        end
+      end
+
+      ISO_CLOSE: begin
+        state_next = CLOCK_STOP;
+        count_next = CLOCK_STOP_CYCLES - 5'd1;
+      end
+
+      CLOCK_STOP: begin
+        if (count_done) begin
+          state_next = RESET_ASSERT;
+        end
+      end
+
+      RESET_ASSERT: begin
+        state_next = OFF_WAIT;
+      end
+
+      OFF_WAIT: begin
+        if (!power_good) begin
+          state_next = OFF;
+        end
+      end
+
+      OFF: begin
+        if (start_pending) begin
+          state_next = POWER_WAIT;
+        end
+      end
+
+      POWER_WAIT: begin
+        if (power_good) begin
+          state_next = CLOCK_START;
+          count_next = CLOCK_START_CYCLES - 5'd1;
+        end
+      end
+
+      CLOCK_START: begin
+        if (count_done) begin
+          state_next = RESET_HOLD;
+          count_next = RESET_HOLD_CYCLES - 5'd1;
+        end
+      end
+
+      RESET_HOLD: begin
+        if (count_done) begin
+          state_next = RESET_RELEASE;
+          count_next = RESET_RELEASE_CYCLES - 5'd1;
+        end
+      end
+
+      RESET_RELEASE: begin
+        if (count_done) begin
+          state_next = ON;
+        end
+      end
+
+      default: begin
+        state_next = OFF_WAIT;
+      end
+    endcase
+  end
+
+  // The reset state is OFF_WAIT: clamps closed, clocks stopped, switched reset
+  // asserted and pwr_off_req high. A reset in the middle of an off sequence
+  // therefore never opens the clamps on a domain that is losing power.
+  logic iso_n_q;
+  logic core_en_q;
+  logic sw_rst_n_q;
+  logic off_req_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= OFF_WAIT;
+      count      <= '0;
+      iso_n_q    <= 1'b0;
+      core_en_q  <= 1'b0;
+      smp_en_q   <= 1'b0;
+      sw_rst_n_q <= 1'b0;
+      off_req_q  <= 1'b1;
+    end else begin
+      state      <= state_next;
+      count      <= count_next;
+      iso_n_q    <= (state_next == ON);
+      core_en_q  <= (state_next inside {CLOCK_START, RESET_HOLD, RESET_RELEASE, ON, ISO_CLOSE});
+      smp_en_q   <= (state_next inside {CLOCK_START, RESET_HOLD, RESET_RELEASE, ON, ISO_CLOSE});
+      sw_rst_n_q <= (state_next inside {RESET_RELEASE, ON, ISO_CLOSE, CLOCK_STOP});
+      off_req_q  <= (state_next inside {OFF_WAIT, OFF});
+    end
+  end
+
+  assign domain_on = (state == ON);
+
+  // --------------------------------------------------------------------------
+  // Round start
+  // --------------------------------------------------------------------------
+
+  // A round start stays pending for three cycles after its pulse. A second
+  // ROUND_START is refused in the gap before st_round_busy rises.
+  logic       pending_q;
+  logic [2:0] start_issue;
+  logic       start_fire;
+
+  assign start_fire = pending_q & domain_on & (start_issue == 3'b000);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q   <= 1'b0;
+      start_issue <= '0;
+    end else begin
+      start_issue <= {start_issue[1:0], start_fire};
+      if (start_request) begin
+        pending_q <= 1'b1;
+      end else if (start_issue[2]) begin
+        pending_q <= 1'b0;
+      end
+    end
+  end
+
+  assign start_pending   = pending_q;
+  assign cmd_round_start = start_issue[0];
+
+  // --------------------------------------------------------------------------
+  // Scan mode overrides
+  // --------------------------------------------------------------------------
+
+  // The sequencer flops shift pattern bits on chain 0, which must never
+  // request power-off or reset the switched chains. The switched reset is an
+  // AND-OR rather than a multiplexer, so that a change of scan_mode cannot
+  // glitch it.
+  assign pwr_off_req = off_req_q & ~scan_mode;
+  assign iso_n       = iso_n_q | scan_mode;
+  assign clk_core_en = core_en_q | scan_mode;
+  assign clk_smp_en  = smp_en_sync | scan_mode;
+  assign sw_rst_n    = rst_n & (sw_rst_n_q | scan_mode);
+
+endmodule

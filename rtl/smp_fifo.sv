@@ -1,0 +1,193 @@
+// ============================================================================
+// smp_fifo.sv  Sample FIFO from clk_smp to clk_core
+// ============================================================================
+
+module smp_fifo (
+  // write side, clk_smp_sw
+  input  logic        clk_smp,
+  input  logic        rst_smp_n,
+  input  logic        smp_valid,
+  input  logic [95:0] smp_data,
+
+  // read side, clk_core_sw
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  output logic        word_valid,       // a word is at the head
+  output logic [95:0] word_data,
+  output logic        word_start,       // head word is the first of a burst
+  input  logic        word_take,        // pop the head word
+  output logic        burst_end,        // pulse: every word before a falling smp_valid popped
+  output logic        overflow,         // pulse: a word found the FIFO full
+  output logic        rx_take,          // pulse: a word was popped
+  output logic        rx_stall          // pulse: a word was held and not popped
+);
+
+  localparam int DEPTH = 8;
+
+  logic [96:0] entry [DEPTH];
+  logic [3:0]  read_bin;
+  logic [3:0]  read_gray;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  logic       valid_prev;
+  logic       in_burst;
+  logic       burst_start;
+  logic       burst_fall;
+  logic [3:0] write_bin;
+  logic [3:0] write_gray;
+  logic [3:0] read_gray_smp;
+  logic       full;
+  logic       end_toggle;
+  logic       overflow_toggle;
+
+  sync_2ff #(.WIDTH(4)) u_sync_read_ptr (
+    .clk   (clk_smp),
+    .rst_n (rst_smp_n),
+    .d     (read_gray),
+    .q     (read_gray_smp)
+  );
+
+  // valid_prev resets high so that a burst already running at reset is not a start
+  assign burst_start = smp_valid && !valid_prev;
+  assign burst_fall  = !smp_valid && valid_prev && in_burst;
+  assign full        = (write_gray == {~read_gray_smp[3:2], read_gray_smp[1:0]});
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      valid_prev      <= 1'b1;
+      in_burst        <= 1'b0;
+      write_bin       <= '0;
+      write_gray      <= '0;
+      end_toggle      <= 1'b0;
+      overflow_toggle <= 1'b0;
+    end else begin
+      valid_prev <= smp_valid;
+
+      // a start word lost to a full FIFO opens no burst, so starts and ends pair up
+      if (burst_start && !full) begin
+        in_burst <= 1'b1;
+      end else if (burst_fall) begin
+        in_burst   <= 1'b0;
+        end_toggle <= ~end_toggle;
+      end
+
+      if (smp_valid && !full) begin
+        write_bin  <= write_bin + 4'd1;
+        write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
+      end
+
+      if (smp_valid && full) begin
+        overflow_toggle <= ~overflow_toggle;
+      end
+    end
+  end
+
+  // array
+  always_ff @(posedge clk_smp) begin
+    if (smp_valid && !full) begin
+      entry[write_bin[2:0]] <= {burst_start, smp_data};
+    end
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  logic [3:0] write_gray_core;
+  logic       empty;
+  logic       pop;
+  logic       end_sync;
+  logic       end_stage3;
+  logic       end_prev;
+  logic       end_event;
+  logic [2:0] ends_seen;
+  logic [2:0] ends_resolved;
+  logic [2:0] starts_popped;
+  logic       end_waiting;
+  logic       overflow_sync;
+  logic       overflow_prev;
+
+  sync_2ff #(.WIDTH(4)) u_sync_write_ptr (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (write_gray),
+    .q     (write_gray_core)
+  );
+
+  sync_2ff u_sync_end (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (end_toggle),
+    .q     (end_sync)
+  );
+
+  sync_2ff u_sync_overflow (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (overflow_toggle),
+    .q     (overflow_sync)
+  );
+
+  assign empty      = (read_gray == write_gray_core);
+  assign pop        = word_take && !empty;
+  assign word_valid = !empty;
+  assign word_data  = entry[read_bin[2:0]][95:0];
+  assign word_start = entry[read_bin[2:0]][96];
+
+  // The end toggle leaves the write side one clk_smp cycle after the last
+  // pointer step of the burst and passes one more stage than the pointers.
+  // Even when the pointer synchronizer resolves late and the toggle early, the
+  // last word is therefore visible before end_event, and the FIFO can only be
+  // empty after end_event once that word has been popped.
+  // The next burst can start one clk_smp cycle after the end, so its start
+  // word may be popped before end_event. Bursts are therefore counted on both
+  // sides, and an end is dropped when a later start has already been popped.
+  assign end_event   = end_stage3 ^ end_prev;
+  assign end_waiting = (ends_seen != ends_resolved);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_bin      <= '0;
+      read_gray     <= '0;
+      end_stage3    <= 1'b0;
+      end_prev      <= 1'b0;
+      ends_seen     <= '0;
+      ends_resolved <= '0;
+      starts_popped <= '0;
+      burst_end     <= 1'b0;
+      overflow_prev <= 1'b0;
+      overflow      <= 1'b0;
+      rx_take       <= 1'b0;
+      rx_stall      <= 1'b0;
+    end else begin
+      if (pop) begin
+        read_bin  <= read_bin + 4'd1;
+        read_gray <= (read_bin + 4'd1) ^ ((read_bin + 4'd1) >> 1);
+      end
+
+      // burst end after the last word left
+      end_stage3 <= end_sync;
+      end_prev   <= end_stage3;
+      if (end_event) begin
+        ends_seen <= ends_seen + 3'd1;
+      end
+      if (pop && word_start) begin
+        starts_popped <= starts_popped + 3'd1;
+      end
+      burst_end <= end_waiting && empty && (starts_popped == ends_seen);
+      if (end_waiting && empty) begin
+        ends_resolved <= ends_seen;
+      end
+
+      overflow_prev <= overflow_sync;
+      overflow      <= overflow_sync ^ overflow_prev;
+
+      rx_take  <= pop;
+      rx_stall <= !empty && !word_take;
+    end
+  end
+
+endmodule
