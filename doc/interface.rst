@@ -442,8 +442,14 @@ end of the on sequence when the domain was off (section 8.1). At the start
 the configuration registers are latched, every receive filled flag (banks 0
 to 3) is cleared, and any transmit fill still waiting from an earlier round
 is cancelled. The DRBG then fills banks 0 to n-1 and after them banks 4 to
-4+n-1, with n = SEGMENTS. Configuration written later applies to the next
-round.
+4+n-1, with n = SEGMENTS. The switched domain latches the configuration
+within 4 ``clk_core`` cycles after the ROUND_START word is accepted with the
+domain on, and at the end of the on sequence otherwise. The MAC must
+therefore write the configuration of a round before its ROUND_START. A WRITE
+accepted between the ROUND_START and the latch can apply to either round, and
+one accepted later applies to the next round. A transmit fill of an earlier round that is still running at the round
+start pauses, keeps its own key and counter, and resumes after the receive
+fill of the new round.
 
 The round takes the first burst start after the round start (section 7.3).
 It correlates each segment into its CIR bank and flushes the partial sums
@@ -645,7 +651,7 @@ ERROR), but each source keeps its own order and no packet is split.
 Case                                           Outcome
 =============================================  ======================================================
 WRITE during a round                           Accepted. READ returns the new value at once, and the
-                                               value applies to the next round.
+                                               value applies to the next round (section 7.1).
 ROUND_START while a round is running           Refused (ERROR 3). The round continues.
 ROUND_START while a round start is pending     Refused (ERROR 3)
 ROUND_START during the off sequence            Accepted and held (STATUS bit 3) until ``pwr_good``
@@ -657,6 +663,8 @@ ROUND_START with a transmit sequence pending   Accepted. The stream continues un
                                                finished with it.
 ABORT with no round running                    Refused (ERROR 3), also with a round start pending
                                                or the domain off
+ABORT during the CIR and verdict stream        Accepted, no effect. The round ends with status OK
+                                               and its packets are sent.
 POWER_DOWN during a round                      Refused (ERROR 3)
 POWER_DOWN with a round start pending          Refused (ERROR 3)
 POWER_DOWN with a transmit sequence pending    Refused (ERROR 3). The stream continues.
