@@ -164,7 +164,7 @@ module corr_align #(
   assign pair = {in_data, prev_data};
 
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (in_valid) begin
       for (int sample = 0; sample < 8; sample++) begin
         aligned_data[12*sample +: 12] <= pair[12*(sample + 1 + 32'(window_phase)) +: 12];
       end

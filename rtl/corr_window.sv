@@ -119,7 +119,9 @@ module corr_window #(
   assign fetch       = (state == RUN) && !next_valid && !read_busy &&
                        (fetch_segment < cfg_segments) && rx_bank_filled[fetch_segment[1:0]];
   assign group_start = (pulse[4:0] == 5'd0);
-  assign late        = (position == '0) && (!next_valid || !rx_bank_filled[segment]);
+  // Word 0 of a segment is read only from a filled bank, so a missing word
+  // at pulse 0 means the bank was late.
+  assign late        = (position == '0) && !next_valid;
 
   assign strobe       = aligned_valid && (state == RUN) && slot && !late;
   assign strobe_pol   = group_start ? pol_next[0] : pol_word[pulse[4:0]];

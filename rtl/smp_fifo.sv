@@ -32,16 +32,19 @@ module smp_fifo (
   // Write side
   // ==========================================================================
 
-  logic       valid_prev;
-  logic       in_burst;
-  logic       burst_start;
-  logic       burst_fall;
-  logic [3:0] write_bin;
-  logic [3:0] write_gray;
-  logic [3:0] read_gray_smp;
-  logic       full;
-  logic       end_toggle;
-  logic       overflow_toggle;
+  logic        valid_in;
+  logic [95:0] data_in;
+  logic        sampled;
+  logic        valid_prev;
+  logic        in_burst;
+  logic        burst_start;
+  logic        burst_fall;
+  logic [3:0]  write_bin;
+  logic [3:0]  write_gray;
+  logic [3:0]  read_gray_smp;
+  logic        full;
+  logic        end_toggle;
+  logic        overflow_toggle;
 
   sync_2ff #(.WIDTH(4)) u_sync_read_ptr (
     .clk   (clk_smp),
@@ -50,13 +53,17 @@ module smp_fifo (
     .q     (read_gray_smp)
   );
 
-  // valid_prev resets high so that a burst already running at reset is not a start
-  assign burst_start = smp_valid && !valid_prev;
-  assign burst_fall  = !smp_valid && valid_prev && in_burst;
+  // The sample port is registered at the pin, so that it drives one flop per
+  // bit. valid_prev stays high until valid_in holds a real sample, so that a
+  // burst already running at reset is not a start.
+  assign burst_start = valid_in && !valid_prev;
+  assign burst_fall  = !valid_in && valid_prev && in_burst;
   assign full        = (write_gray == {~read_gray_smp[3:2], read_gray_smp[1:0]});
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
+      valid_in        <= 1'b0;
+      sampled         <= 1'b0;
       valid_prev      <= 1'b1;
       in_burst        <= 1'b0;
       write_bin       <= '0;
@@ -64,7 +71,9 @@ module smp_fifo (
       end_toggle      <= 1'b0;
       overflow_toggle <= 1'b0;
     end else begin
-      valid_prev <= smp_valid;
+      valid_in   <= smp_valid;
+      sampled    <= 1'b1;
+      valid_prev <= valid_in || !sampled;
 
       // a start word lost to a full FIFO opens no burst, so starts and ends pair up
       if (burst_start && !full) begin
@@ -74,12 +83,12 @@ module smp_fifo (
         end_toggle <= ~end_toggle;
       end
 
-      if (smp_valid && !full) begin
+      if (valid_in && !full) begin
         write_bin  <= write_bin + 4'd1;
         write_gray <= (write_bin + 4'd1) ^ ((write_bin + 4'd1) >> 1);
       end
 
-      if (smp_valid && full) begin
+      if (valid_in && full) begin
         overflow_toggle <= ~overflow_toggle;
       end
     end
@@ -87,8 +96,9 @@ module smp_fifo (
 
   // array
   always_ff @(posedge clk_smp) begin
-    if (smp_valid && !full) begin
-      entry[write_bin[2:0]] <= {burst_start, smp_data};
+    data_in <= smp_data;
+    if (valid_in && !full) begin
+      entry[write_bin[2:0]] <= {burst_start, data_in};
     end
   end
 
