@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cir_readout #(
-  parameter int NUM_TAPS = 64
+  parameter int NUM_TAPS = 48
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -207,7 +207,7 @@ module cir_readout #(
     case (tag_d3.field)
       FIELD_I: field_value = cir_rdata[39:20];
       FIELD_Q: field_value = cir_rdata[19:0];
-      default: field_value = cir_rdata[59:40];
+      default: field_value = (NUM_TAPS > 64) ? cir_rdata[59:40] : cir_rdata[19:0];
     endcase
   end
 

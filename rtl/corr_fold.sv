@@ -2,7 +2,9 @@
 // corr_fold.sv  Read-modify-write of the CIR banks
 // ============================================================================
 
-module corr_fold (
+module corr_fold #(
+  parameter int NUM_TAPS = 48
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rx_active,
@@ -107,7 +109,9 @@ module corr_fold (
   assign sum_i     = read_data[39:20] + {{7{stage_i[4][12]}}, stage_i[4]};
   assign sum_q     = read_data[19:0]  + {{7{stage_q[4][12]}}, stage_q[4]};
   assign sum_extra = read_data[59:40] + {{7{stage_extra[4][12]}}, stage_extra[4]};
-  assign new_word  = {read_data[63:60], sum_extra, sum_i, sum_q};
+  // Bits [63:40] carry taps above 64 only, and are written as zero below
+  localparam bit UPPER_FIELDS = NUM_TAPS > 64;
+  assign new_word  = UPPER_FIELDS ? {read_data[63:60], sum_extra, sum_i, sum_q} : {24'h0, sum_i, sum_q};
 
   // ==========================================================================
   // Port schedule
@@ -177,16 +181,20 @@ module corr_fold (
     end
   end
 
+  logic [63:0] write_word;
+
   always_ff @(posedge clk) begin
     if (write_hold) begin
-      cir_wdata <= hold_data;
+      write_word <= hold_data;
     end else begin
-      cir_wdata <= new_word;
+      write_word <= new_word;
     end
     if (stage_valid[4] && !write_sum) begin
       hold_data <= new_word;
     end
   end
+
+  assign cir_wdata = UPPER_FIELDS ? write_word : {24'h0, write_word[39:0]};
 
   // Reset gates the checks because flops hold X before it. Verilator then
   // sees rst_n used both asynchronously and in a clocked expression.

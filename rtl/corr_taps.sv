@@ -3,7 +3,7 @@
 // ============================================================================
 
 module corr_taps #(
-  parameter int NUM_TAPS = 64
+  parameter int NUM_TAPS = 48
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fp_check #(
-  parameter int NUM_TAPS = 64
+  parameter int NUM_TAPS = 48
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -126,7 +126,7 @@ module fp_check #(
 
   // An upper step with an even offset carries the I half of its tap, which
   // waits in held_i for the Q half one step later.
-  assign upper_d2    = (step_d2 >= 8'(LOW_TAPS));
+  assign upper_d2    = (EXTRA_TAPS > 0) && (step_d2 >= 8'(LOW_TAPS));
   assign complete_d2 = !upper_d2 || step_d2[0];
 
   always_ff @(posedge clk) begin

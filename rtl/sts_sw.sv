@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sts_sw #(
-  parameter int NUM_TAPS = 64
+  parameter int NUM_TAPS = 48
 ) (
   input  logic         clk_core_sw,
   input  logic         clk_smp_sw,
@@ -339,7 +339,9 @@ module sts_sw #(
     .fold_extra   (fold_extra)
   );
 
-  corr_fold u_corr_fold (
+  corr_fold #(
+    .NUM_TAPS (NUM_TAPS)
+  ) u_corr_fold (
     .clk        (clk_core_sw),
     .rst_n      (rst_core_n),
     .rx_active  (rx_active),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sts_top #(
-  parameter int NUM_TAPS = 64
+  parameter int NUM_TAPS = 48
 ) (
   input  logic        clk_core,
   input  logic        clk_smp,
