@@ -1,0 +1,29 @@
+# ==============================================================================
+# func.sdc  Functional mode of sts_top
+# ==============================================================================
+
+set core_period   7.142
+set sample_period 8.012
+
+# Functional operation holds scan_en and scan_mode low
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# Before the chains are stitched the scan inputs drive nothing and the scan
+# outputs are tied low, so the bounds below apply only once the chains exist.
+set scan_loads [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]
+
+if {[llength $scan_loads]} {
+    # The scan ports carry no data outside shift, so they have no budget in
+    # this mode. A bound of one core period keeps their paths timed.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
+
+    # The scan outputs are bounded likewise.
+    set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
+}
