@@ -22,7 +22,7 @@ def break_def(text):
     text, turned = macro.subn(r"\1E", text, count=1)
     die = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) (-?\d+) \)", text)
     width, height = int(die.group(1)), int(die.group(2))
-    pin = re.compile(r"(- pkt_in_valid \+ NET.*?\+ LAYER \w+ \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)\s*\+ PLACED \( )(-?\d+) (-?\d+)( \))", re.S)
+    pin = re.compile(r"(- pkt_in_valid \+ NET.*?\+ LAYER \w+ \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)\s*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))", re.S)
 
     def move(match):
         return f"{match.group(1)}{width - int(match.group(3))} {height // 2}{match.group(6)}"

@@ -1,0 +1,218 @@
+# ============================================================================
+# common.tcl    Procedures of the layout stages
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+file mkdir $layout_dir
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+proc read_timing_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc open_stage {stage} {
+    read_timing_libraries
+    read_db [file join $::layout_dir $stage.odb]
+}
+
+proc save_stage {stage} {
+    write_db  [file join $::layout_dir $stage.odb]
+    write_def [file join $::layout_dir $stage.def]
+}
+
+proc source_hook {name} {
+    set hook [file join $::hook_dir $name.tcl]
+    if {[file exists $hook]} {
+        puts "hook: $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ----------------------------------------------------------------------------
+# Clocks and domains of registers
+# ----------------------------------------------------------------------------
+# Follows a clock pin back through buffers, inverters and clock gates to the
+# port that feeds it.
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst getFirstInput]
+        }
+        if {$next eq "NULL"} {
+            return none
+        }
+        set iterm $next
+    }
+    return none
+}
+
+proc domain_of {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] eq "PD_SW"} {
+        return PD_SW
+    }
+    return PD_AON
+}
+
+# ----------------------------------------------------------------------------
+# Power domains
+# ----------------------------------------------------------------------------
+proc switched_group {} {
+    set group [[ord::get_db_block] findGroup PD_SW]
+    if {$group eq "NULL"} {
+        error "group PD_SW is missing"
+    }
+    return $group
+}
+
+proc is_switched_name {name} {
+    return [string match "${::switched_prefix}*" $name]
+}
+
+proc remember_cells {} {
+    array unset ::known_cells
+    foreach inst [[ord::get_db_block] getInsts] {
+        set ::known_cells([$inst getName]) 1
+    }
+}
+
+# Cells added by repair or buffering join no group. A new cell joins PD_SW
+# when every sink it drives is a PD_SW member, else it stays always-on and
+# the legalizer keeps it out of the exclusive region.
+proc assign_new_cells {} {
+    set block  [ord::get_db_block]
+    set group  [switched_group]
+    set loose  {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && ![info exists ::known_cells([$inst getName])]} {
+            lappend loose $inst
+        }
+    }
+    set joined 1
+    set total 0
+    while {$joined > 0} {
+        set joined 0
+        set remaining {}
+        foreach inst $loose {
+            if {[drives_only_switched $inst $group]} {
+                $group addInst $inst
+                incr joined
+            } else {
+                lappend remaining $inst
+            }
+        }
+        set loose $remaining
+        incr total $joined
+    }
+
+    # An always-on cell left deep inside the exclusive region stops the
+    # legalizer, so it is put at the column's edge first.
+    set box   [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+    set moved 0
+    foreach inst $loose {
+        if {![$inst isPlaced] || [$inst isFixed]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] \
+                && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+            $inst setLocation [expr {[$box xMin] - [um $::domain_gap] - [$cell getDX]}] [$cell yMin]
+            incr moved
+        }
+    }
+    remember_cells
+    puts [format "domain assignment: %d new cells joined PD_SW, %d stay always-on (%d moved out of PD_SW)" \
+              $total [llength $loose] $moved]
+    return $total
+}
+
+proc drives_only_switched {inst group} {
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            incr sinks
+            set sink_group [[$sink getInst] getGroup]
+            if {$sink_group eq "NULL" || [$sink_group getName] ne [$group getName]} {
+                return 0
+            }
+        }
+    }
+    return [expr {$sinks > 0}]
+}
+
+# add_global_connection -region leaves region cells on the first rule's
+# supply without an error, so the switched rail is connected here by group.
+proc connect_supplies {} {
+    set block   [ord::get_db_block]
+    set vdd_aon [$block findNet VDD_AON]
+    set vdd_sw  [$block findNet VDD_SW]
+    set vss     [$block findNet VSS]
+    set counts  [dict create aon 0 switched 0 macro_pins 0]
+    foreach inst [$block getInsts] {
+        set group    [$inst getGroup]
+        set switched [expr {$group ne "NULL" && [$group getName] eq "PD_SW"}]
+        foreach iterm [$inst getITerms] {
+            set sig [[$iterm getMTerm] getSigType]
+            set pin [[$iterm getMTerm] getName]
+            if {$sig eq "POWER"} {
+                if {$switched} {
+                    $iterm connect $vdd_sw
+                } else {
+                    $iterm connect $vdd_aon
+                }
+            } elseif {$sig eq "GROUND"} {
+                $iterm connect $vss
+            } else {
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                dict incr counts macro_pins
+            } elseif {$sig eq "POWER"} {
+                dict incr counts [expr {$switched ? "switched" : "aon"}]
+            }
+        }
+    }
+    puts [format "supply connection: %d cells on VDD_AON, %d cells on VDD_SW, %d macro supply pins" \
+              [dict get $counts aon] [dict get $counts switched] [dict get $counts macro_pins]]
+    return $counts
+}

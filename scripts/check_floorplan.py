@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py    Placed layout against floorplan and scan targets
+# ============================================================================
+"""Hold the layout and the flow settings to the floorplan and scan targets.
+
+Exits 1 on any miss, and also when an input is missing or cannot be read.
+"""
+
+import argparse
+import csv
+import fnmatch
+import re
+import sys
+import tkinter
+
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SWITCHED = "PD_SW"
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    tcl = tkinter.Tcl()
+    tcl.eval(f"source {{{path}}}")
+    names = tcl.eval("info vars").split()
+    settings = {}
+    for name in names:
+        if tcl.eval(f"array exists {name}") == "1":
+            continue
+        settings[name] = tcl.eval(f"set {name}")
+    settings["_split"] = lambda value: tcl.splitlist(value)
+    return settings
+
+
+def read_lef_macros(paths):
+    """Size and pin directions of every LEF macro."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"size": (0.0, 0.0), "pins": {}}
+                elif name and words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    macros[name]["pins"][pin] = "INOUT"
+                elif name and pin and words[0] == "DIRECTION":
+                    macros[name]["pins"][pin] = words[1]
+                elif name and words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return macros
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, keyword):
+    match = re.search(rf"^{keyword} \d+ ;(.*?)^END {keyword}", text, re.S | re.M)
+    if not match:
+        return []
+    return [entry.strip() for entry in match.group(1).split(";") if entry.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    layout = {}
+    layout["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(value) for value in die.groups())
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    layout["rows"] = [tuple(int(value) if value.lstrip("-").isdigit() else value for value in row) for row in rows]
+
+    components = {}
+    for entry in section(text, "COMPONENTS"):
+        words = entry.split()
+        name, master = unescape(words[1]), words[2]
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", entry)
+        components[name] = {
+            "master": master,
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": int(placed.group(2)) if placed else None,
+            "y": int(placed.group(3)) if placed else None,
+            "orient": placed.group(4) if placed else None,
+            "halo": tuple(int(value) for value in halo.groups()) if halo else None,
+        }
+    layout["components"] = components
+
+    pins = {}
+    for entry in section(text, "PINS"):
+        words = entry.split()
+        name = unescape(words[1])
+        if "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry:
+            continue
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        pin = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(placed.group(2)) if placed else None,
+            "y": int(placed.group(3)) if placed else None,
+            "direction": direction.group(1) if direction else None,
+            "box": None,
+        }
+        if placed and layer:
+            offsets = [int(value) for value in layer.groups()[1:]]
+            pin["box"] = (pin["x"] + offsets[0], pin["y"] + offsets[1], pin["x"] + offsets[2], pin["y"] + offsets[3])
+        pins[name] = pin
+    layout["pins"] = pins
+
+    regions = {}
+    for entry in section(text, "REGIONS"):
+        words = entry.split()
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        kind = re.search(r"\+ TYPE (\w+)", entry)
+        regions[words[1]] = {
+            "boxes": [tuple(int(value) for value in box) for box in boxes],
+            "type": kind.group(1) if kind else None,
+        }
+    layout["regions"] = regions
+
+    groups = {}
+    for entry in section(text, "GROUPS"):
+        words = entry.split()
+        members = []
+        region = None
+        index = 2
+        while index < len(words):
+            if words[index] == "+":
+                if words[index + 1] == "REGION":
+                    region = words[index + 2]
+                break
+            members.append(unescape(words[index]))
+            index += 1
+        groups[words[1]] = {"members": members, "region": region}
+    layout["groups"] = groups
+
+    nets = {}
+    for entry in section(text, "NETS"):
+        words = entry.split()
+        terms = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        nets[unescape(words[1])] = [(unescape(inst), unescape(pin)) for inst, pin in terms]
+    layout["nets"] = nets
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def component_box(component, lef, dbu):
+    width, height = lef[component["master"]]["size"]
+    width, height = round(width * dbu), round(height * dbu)
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def inside(inner, outer):
+    return inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def core_box(layout, lef, site):
+    """Union of the rows, which is the core that the floorplan made."""
+    site_height = lef["_sites"][site][1]
+    boxes = []
+    for x, y, _orient, count_x, count_y, step_x, step_y in layout["rows"]:
+        boxes.append((x, y, x + count_x * step_x, y + max(count_y * step_y, site_height)))
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def read_sites(paths, dbu):
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"^SITE\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sites[name] = (round(float(width) * dbu), round(float(height) * dbu))
+    return sites
+
+
+def manufacturing_grid(path, dbu):
+    with open(path) as handle:
+        match = re.search(r"MANUFACTURINGGRID\s+([\d.]+)", handle.read())
+    return round(float(match.group(1)) * dbu) if match else 1
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, label, detail=""):
+        status = "PASS" if passed else "FAIL"
+        if not passed:
+            self.failures += 1
+        print(f"{status}  {label}" + (f"  ({detail})" if detail else ""))
+        return passed
+
+
+def split_area(components, lef, macros):
+    cells = 0.0
+    blocks = 0.0
+    for component in components.values():
+        width, height = lef[component["master"]]["size"]
+        if component["master"] in macros:
+            blocks += width * height
+        else:
+            cells += width * height
+    return cells, blocks
+
+
+def check_settings(settings, report):
+    split = settings["_split"]
+    report.check(settings["max_signal_layer"] in METALS and settings["max_signal_layer"] == "Metal5",
+                 "top signal layer is Metal5", settings["max_signal_layer"])
+    report.check(settings["min_signal_layer"] in METALS, "lowest signal layer is a metal of Metal1 to Metal5",
+                 settings["min_signal_layer"])
+    layers = list(split(settings["signal_layers"])) + list(split(settings["pin_layers_h"])) + \
+        list(split(settings["pin_layers_v"]))
+    report.check(all(layer in METALS for layer in layers), "signal and pin layers within Metal1 to Metal5",
+                 " ".join(sorted(set(layers))))
+
+
+def check_utilization(floorplan, settings, lef, macros, report):
+    dbu = floorplan["dbu"]
+    core = core_box(floorplan, lef, settings["site"])
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    cells, blocks = split_area(floorplan["components"], lef, macros)
+    utilization = 100 * (cells + blocks) / core_area
+    target = 100 * float(settings["target_utilization"])
+    report.check(abs(utilization - target) <= 1.0, f"utilization at the floorplan near {target:.0f} %",
+                 f"{utilization:.2f} %, cells {cells:.0f} um2, macros {blocks:.0f} um2, core {core_area:.0f} um2")
+    ratio = (core[2] - core[0]) / (core[3] - core[1])
+    report.check(abs(ratio - float(settings["core_aspect"])) <= 0.15, "core about 3:2",
+                 f"{(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um, ratio {ratio:.3f}")
+
+
+def check_macros(layout, settings, lef, macros, grid, report):
+    dbu = layout["dbu"]
+    core = core_box(layout, lef, settings["site"])
+    halo = round(float(settings["macro_halo"]) * dbu)
+    region = layout["regions"].get(SWITCHED, {"boxes": [(core[0], core[1], core[2], core[3])]})["boxes"][0]
+    banks = {"pol": {}, "cir": {}}
+    for name, component in layout["components"].items():
+        if component["master"] not in macros:
+            continue
+        match = re.search(r"u_(pol|cir)_bank(\d+)", name)
+        report.check(match is not None, f"macro {name} is a polarity or CIR bank")
+        if match:
+            banks[match.group(1)][int(match.group(2))] = (name, component)
+    report.check(sorted(banks["pol"]) == list(range(8)) and sorted(banks["cir"]) == list(range(4)),
+                 "8 polarity and 4 CIR banks found by master",
+                 f"pol {sorted(banks['pol'])}, cir {sorted(banks['cir'])}")
+
+    boxes = {}
+    for kind in banks:
+        for index, (name, component) in banks[kind].items():
+            box = component_box(component, lef, dbu)
+            boxes[(kind, index)] = box
+            report.check(component["orient"] in ("N", "FS"), f"{name} in R0 or MX", component["orient"])
+            report.check(component["x"] % grid == 0 and component["y"] % grid == 0,
+                         f"{name} on the manufacturing grid", f"{component['x']} {component['y']}")
+            report.check(component["halo"] is not None and min(component["halo"]) >= halo,
+                         f"{name} halo of {halo / dbu:.0f} um", str(component["halo"]))
+            report.check(box[0] >= region[0] + halo and inside(box, core), f"{name} inside the switched region east of the column")
+            expected = "FS" if index % 2 == 0 else "N"
+            report.check(component["orient"] == expected, f"{name} is the {'lower, mirrored' if expected == 'FS' else 'upper'} macro of its pair",
+                         component["orient"])
+    if report.failures and len(boxes) < 12:
+        return
+
+    # flush with the core edge
+    for index in range(4):
+        report.check(boxes[("cir", index)][2] == core[2], f"CIR bank {index} flush with the east edge")
+    for index in range(4, 8):
+        report.check(boxes[("pol", index)][2] == core[2], f"polarity bank {index} flush with the east edge")
+    report.check(boxes[("cir", 1)][3] == core[3], "CIR bank 1 flush with the north edge")
+    report.check(boxes[("pol", 2)][1] == core[1] and boxes[("pol", 6)][1] == core[1],
+                 "polarity banks 2 and 6 flush with the south edge")
+
+    # zones and channels
+    west = {boxes[("pol", index)][0] for index in range(4)}
+    east = {boxes[("pol", index)][0] for index in range(4, 8)}
+    report.check(len(west) == 1 and len(east) == 1 and max(west) < min(east),
+                 "polarity banks in two columns of four (0 to 3 west, 4 to 7 east)")
+    pol_top = max(boxes[("pol", index)][3] for index in range(8))
+    cir_bottom = min(boxes[("cir", index)][1] for index in range(4))
+    report.check(cir_bottom - pol_top >= 2 * halo, "CIR zone north of the polarity zone with a logic strip between",
+                 f"strip {(cir_bottom - pol_top) / dbu:.1f} um")
+    for kind, channel_name, pairs in (("cir", "cir_channel", ((0, 1), (2, 3))),
+                                       ("pol", "pol_channel", ((0, 1), (2, 3), (4, 5), (6, 7)))):
+        channel = round(float(settings[channel_name]) * dbu)
+        for lower, upper in pairs:
+            gap = boxes[(kind, upper)][1] - boxes[(kind, lower)][3]
+            report.check(abs(gap - channel) <= grid and boxes[(kind, upper)][0] == boxes[(kind, lower)][0],
+                         f"{kind} banks {lower} and {upper} face a {channel / dbu:.0f} um channel", f"{gap / dbu:.3f} um")
+
+    # channel density
+    cells = [(name, component_box(component, lef, dbu)) for name, component in layout["components"].items()
+             if component["master"] not in macros and component["x"] is not None]
+    limit = float(settings["channel_density_max"])
+    # A polarity channel runs through both columns, from the west column on.
+    for kind, pairs in (("cir", ((0, 1), (2, 3))), ("pol", ((0, 1), (2, 3)))):
+        for lower, upper in pairs:
+            x0 = boxes[(kind, lower)][0]
+            channel = (x0, boxes[(kind, lower)][3] + halo, core[2], boxes[(kind, upper)][1] - halo)
+            free = (channel[2] - channel[0]) * (channel[3] - channel[1])
+            used = 0
+            for _name, box in cells:
+                centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+                if channel[0] <= centre[0] < channel[2] and channel[1] <= centre[1] < channel[3]:
+                    used += (box[2] - box[0]) * (box[3] - box[1])
+            density = used / free if free > 0 else 1.0
+            report.check(density <= limit, f"{kind} channel {lower}/{upper} density at most {limit:.0%}",
+                         f"{density:.1%} of {(channel[3] - channel[1]) / dbu:.0f} um of rows")
+
+    # keep-outs
+    intruders = []
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
+    for name, component in layout["components"].items():
+        if component["master"] in macros or component["x"] is None:
+            continue
+        box = component_box(component, lef, dbu)
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            intruders.append(name)
+    report.check(not intruders, "no cell inside a macro halo", f"{len(intruders)} cells, first {intruders[:3]}")
+
+
+def pin_edge(pin, die):
+    box = pin["box"]
+    if box[3] == die[3]:
+        return "north"
+    if box[1] == die[1]:
+        return "south"
+    if box[0] == die[0]:
+        return "west"
+    if box[2] == die[2]:
+        return "east"
+    return "none"
+
+
+def check_pins(layout, settings, report):
+    dbu = layout["dbu"]
+    split = settings["_split"]
+    die = layout["die"]
+    aon_right = layout["regions"][SWITCHED]["boxes"][0][0] if SWITCHED in layout["regions"] else die[2]
+    plan = list(split(settings["pin_plan"]))
+    horizontal = set(split(settings["pin_layers_h"]))
+    vertical = set(split(settings["pin_layers_v"]))
+    assigned = {}
+    for index in range(0, len(plan), 5):
+        edge, span, start, end, patterns = plan[index:index + 5]
+        if edge in ("north", "south"):
+            high = aon_right if span == "aon" else die[2]
+        else:
+            high = die[3]
+        low = 0
+        window = (low + float(start) * (high - low), low + float(end) * (high - low))
+        for port in layout["pins"]:
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in split(patterns)):
+                assigned[port] = (edge, window)
+    unplanned = [port for port in layout["pins"] if port not in assigned]
+    report.check(not unplanned, "every port has an edge in the pin plan", " ".join(unplanned[:5]))
+    misplaced = []
+    wrong_layer = []
+    for port, (edge, window) in assigned.items():
+        pin = layout["pins"][port]
+        if pin["box"] is None:
+            misplaced.append(f"{port} unplaced")
+            continue
+        actual = pin_edge(pin, die)
+        along = pin["x"] if edge in ("north", "south") else pin["y"]
+        if actual != edge or not window[0] <= along <= window[1]:
+            misplaced.append(f"{port} on {actual} at {along / dbu:.1f} um, wanted {edge} "
+                             f"{window[0] / dbu:.1f}-{window[1] / dbu:.1f}")
+        layers = vertical if edge in ("north", "south") else horizontal
+        if pin["layer"] not in layers or pin["layer"] not in METALS[1:]:
+            wrong_layer.append(f"{port} {pin['layer']}")
+    report.check(not misplaced, "pins on their planned edges and spans", "; ".join(misplaced[:4]))
+    report.check(not wrong_layer, "pins on Metal2 to Metal5, on the layers of their edge", "; ".join(wrong_layer[:4]))
+
+
+def check_domains(layout, settings, lef, macros, report):
+    dbu = layout["dbu"]
+    prefix = settings["switched_prefix"]
+    region = layout["regions"].get(SWITCHED)
+    group = layout["groups"].get(SWITCHED)
+    if not report.check(region is not None and group is not None and len(region["boxes"]) == 1,
+                        "region and group PD_SW present, one box"):
+        return
+    box = region["boxes"][0]
+    core = core_box(layout, lef, settings["site"])
+    report.check(region["type"] == "FENCE", "PD_SW is an exclusive region", str(region["type"]))
+    width = (box[0] - core[0]) / dbu
+    site_width = lef["_sites"][settings["site"]][0] / dbu
+    report.check(abs(width - float(settings["aon_width"])) <= site_width and box[2] == core[2]
+                 and box[1] == core[1] and box[3] == core[3],
+                 "always-on column full height at the west edge, PD_SW east of it", f"column {width:.2f} um")
+    members = set(group["members"])
+    missing = [name for name in layout["components"] if name.startswith(prefix) and name not in members]
+    report.check(not missing, f"every {prefix}* cell in group PD_SW", f"{len(missing)} missing, first {missing[:3]}")
+    outside = []
+    intruders = []
+    for name, component in layout["components"].items():
+        if component["x"] is None:
+            continue
+        cell = component_box(component, lef, dbu)
+        if name in members:
+            if not inside(cell, box):
+                outside.append(name)
+        elif overlaps(cell, box):
+            intruders.append(name)
+    report.check(not outside, "every PD_SW member inside PD_SW", f"{len(outside)}, first {outside[:3]}")
+    report.check(not intruders, "every other cell outside PD_SW", f"{len(intruders)}, first {intruders[:3]}")
+    unplaced = [name for name, component in layout["components"].items() if component["x"] is None]
+    report.check(not unplaced, "every instance placed", f"{len(unplaced)}, first {unplaced[:3]}")
+
+
+def check_transmit(layout, settings, lef, report):
+    dbu = layout["dbu"]
+    region = layout["regions"].get(SWITCHED)
+    if region is None:
+        report.check(False, "transmit flops at the west edge of PD_SW", "no region PD_SW")
+        return
+    west = region["boxes"][0][0]
+    reach = round(float(settings["transmit_reach"]) * dbu)
+    flops = {name: component for name, component in layout["components"].items()
+             if fnmatch.fnmatchcase(name, settings["transmit_flops"])}
+    far = [f"{name} at {(component['x'] - west) / dbu:.1f} um" for name, component in flops.items()
+           if component["x"] is None or not 0 <= component["x"] - west <= reach]
+    report.check(bool(flops) and not far, f"transmit flops within {reach / dbu:.0f} um of the west edge of PD_SW",
+                 f"{len(flops)} flops{', ' + '; '.join(far[:3]) if far else ''}")
+
+
+def clock_roots(layout, lef):
+    """Port behind each clock pin, traced through buffers and clock gates."""
+    drivers = {}
+    sinks = {}
+    for net, terms in layout["nets"].items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                direction = layout["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                continue
+            master = layout["components"].get(inst, {}).get("master")
+            direction = lef.get(master, {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = (inst, pin)
+            sinks[(inst, pin)] = net
+    cache = {}
+
+    def root(inst, pin):
+        seen = 0
+        while seen < 64:
+            net = sinks.get((inst, pin))
+            if net is None or net not in drivers:
+                return "none"
+            inst, pin = drivers[net]
+            if inst == "PIN":
+                return pin
+            if (inst, pin) in cache:
+                return cache[(inst, pin)]
+            master = lef[layout["components"][inst]["master"]]
+            inputs = [name for name, direction in master["pins"].items() if direction == "INPUT"]
+            pin = "CLK" if "CLK" in inputs else (inputs[0] if inputs else None)
+            if pin is None:
+                return "none"
+            seen += 1
+        return "none"
+
+    def lookup(inst):
+        key = (inst, "CLK")
+        if key not in cache:
+            cache[key] = root(inst, "CLK")
+        return cache[key]
+
+    return lookup
+
+
+def check_chains(layout, settings, lef, chains_path, report):
+    maximum = int(settings["scan_chain_max"])
+    first_stage = settings["sync_first_stage"]
+    twins = settings["_split"](settings["scan_twins"])
+    scan_masters = set(twins[1::2])
+    chains = {}
+    with open(chains_path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            chains.setdefault(int(row["chain"]), []).append(row)
+    for rows in chains.values():
+        rows.sort(key=lambda row: int(row["position"]))
+    report.check(sorted(chains) == list(range(8)), "chains 0 to 7 planned", str(sorted(chains)))
+    group = set(layout["groups"].get(SWITCHED, {"members": []})["members"])
+    clock_of = clock_roots(layout, lef)
+    planned = {}
+    for chain, rows in sorted(chains.items()):
+        names = [unescape(row["flop"]) for row in rows]
+        for name in names:
+            planned[name] = planned.get(name, 0) + 1
+        report.check(len(names) <= maximum, f"chain {chain} holds at most {maximum} flops", f"{len(names)}")
+        wanted = "PD_AON" if chain == int(settings["scan_aon_chain"]) else "PD_SW"
+        unknown = [name for name in names if name not in layout["components"]]
+        report.check(not unknown, f"chain {chain} flops exist in the layout", f"{len(unknown)}, first {unknown[:2]}")
+        wrong = [name for name in names if (name in group) != (wanted == "PD_SW")]
+        report.check(not wrong, f"chain {chain} stays in {wanted}", f"{len(wrong)} across, first {wrong[:2]}")
+        clocks = [clock_of(name) for name in names if name in layout["components"]]
+        wanted_clock = "clk_smp" if chain == int(settings["scan_sample_chain"]) else "clk_core"
+        others = sorted(set(clocks) - {wanted_clock})
+        report.check(not others, f"chain {chain} on {wanted_clock} alone", " ".join(others))
+        report.check(bool(names) and not fnmatch.fnmatchcase(names[-1], first_stage),
+                     f"chain {chain} ends on no synchronizer first stage", names[-1] if names else "empty")
+    flops = [name for name, component in layout["components"].items() if component["master"] in scan_masters]
+    unchained = [name for name in flops if planned.get(name, 0) != 1]
+    report.check(not unchained, "every scan flop in exactly one chain", f"{len(unchained)}, first {unchained[:2]}")
+    plain_masters = set(twins[0::2])
+    exempt = list(settings["_split"](settings["scan_exempt_flops"]))
+    plain = [name for name, component in layout["components"].items() if component["master"] in plain_masters]
+    stray = [name for name in plain if not any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt)]
+    report.check(not stray and len(plain) == len(exempt), "only the listed flops left without scan",
+                 f"{len(plain)} plain flops for {len(exempt)} exemptions, {len(stray)} unlisted, first {stray[:2]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--chains", required=True, help="chain plan written by the scan stage")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        split = settings["_split"]
+        lef = read_lef_macros([settings["cell_lef"], *split(settings["macro_lefs"])])
+        macros = set(split(settings["sram_masters"]))
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        lef["_sites"] = read_sites([settings["cell_lef"], settings["tech_lef"]], placed["dbu"])
+        grid = manufacturing_grid(settings["tech_lef"], placed["dbu"])
+        check_settings(settings, report)
+        check_utilization(floorplan, settings, lef, macros, report)
+        check_macros(placed, settings, lef, macros, grid, report)
+        check_pins(placed, settings, report)
+        check_domains(placed, settings, lef, macros, report)
+        check_transmit(placed, settings, lef, report)
+        check_chains(placed, settings, lef, args.chains, report)
+    except Exception as error:  # a check that cannot run fails
+        print(f"FAIL  check could not run: {type(error).__name__}: {error}")
+        return 1
+    print(f"floorplan check: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
