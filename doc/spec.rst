@@ -69,6 +69,14 @@ the first synthesis, and ``NUM_TAPS`` is then set within 48 to 72 to come
 nearest 32,000. If even 48 or 72 is far off, the planned size is corrected
 and the function is kept.
 
+The first synthesis gave 46,652 cells at 64 taps, and each tap costs about
+281 cells and 41 flops, so even 48 taps gave 42,162. ``NUM_TAPS`` is
+therefore 48, and the planned size is corrected to the measured one. With
+the upper CIR fields left out below 65 taps (section 2.3), the block has
+41,202 cells, 7,447 flops and 682,000 um2 of standard cells at 48 taps,
+29% above the estimate. Registers make most of the difference: the plan
+expected about 6,300 flops.
+
 2  Correlator
 =============
 
@@ -113,7 +121,8 @@ bits [39:20] and Q in bits [19:0]. Above 64 taps, tap 64+k keeps its I in
 bits [59:40] of word 2k and its Q in bits [59:40] of word 2k+1, so 72 taps
 fit the 64-word bank. The I and Q accumulators of such a tap fold on the
 pulses of their own words. Window, tap array and fold select all follow
-``NUM_TAPS`` over 48 to 72.
+``NUM_TAPS`` over 48 to 72. Below 65 taps bits [63:40] are written as zero
+and never read, so that no flop carries them.
 
 2.4  Segment gap and flush
 --------------------------
@@ -400,11 +409,15 @@ reception, marked by the FIGURE lines ``tx_fill_start_ns`` and
 =======
 
 Scan uses eight chains, each within one domain and one clock, with at most
-1,000 flops each. Chain 0 holds the AON flops (about 600), chain 1 the
-``clk_smp`` flops of the FIFO write side (8 x 97 storage flops and their
-pointers, about 810), and chains 2 to 7 the switched ``clk_core`` flops,
-about 4,900 or 820 a chain. ``scan_mode`` bypasses the reset synchronizers
-and holds the clamps open. The chains are stitched by location after global
+1,000 flops each. At 48 taps chain 0 holds the 731 AON ``clk_core`` flops,
+chain 1 the 896 ``clk_smp`` flops of the FIFO write side (8 x 97 storage
+flops, the registered sample port and the pointers), and chains 2 to 7 the
+5,818 switched ``clk_core`` flops, 970 a chain at most. The two flops of
+the sample clock enable synchronizer in ``pwr_seq`` are the only AON flops
+on ``clk_smp`` and stay without scan. Their only load is the enable of the
+sample clock gate, which ``scan_mode`` forces high, so no test observes
+them. ``scan_mode`` bypasses the reset synchronizers and holds the clamps
+open. The chains are stitched by location after global
 placement, and none ends on the first stage of a synchronizer. Shift runs at
 25 MHz with 16 ns input and output budgets, 40% of the period each way.
 
@@ -420,6 +433,13 @@ um) they alone take 6,300 x 63.5 = 400,000 um2. At 53% the core needs
 (700,000 + 598,000) / 0.53 = 2.449 mm2. A 3:2 outline of 1,920 x 1,280 um
 gives 2.458 mm2 at 52.8%. This outline is an estimate. It is fixed at RTL
 freeze from the first synthesis.
+
+At 48 taps the synthesis gives 682,000 um2 of cells, and the scan swap adds
+about 108,000 um2 for 7,445 flops. With 597,865 um2 of macros the core at
+53% needs 2.619 mm2, which the floorplan stage makes 1,982.40 x 1,323.00 um
+(ratio 1.50, 52.9% after the swap) inside a die of 2,001.60 x 1,345.68 um.
+The region extents below are those of the first estimate, and the
+floorplan stage derives the measured ones from the macros and the core.
 
 9.2  Regions
 ------------
@@ -499,9 +519,11 @@ South               ``pwr_off_req``, ``pwr_good``, ``scan_*``             20
 South-west corner   ``clk_core``, ``rst_n``                               2
 ==================  ====================================================  ====
 
-The west edge carries 116 pins over 1,280 um, about 11 um a pin. The sample
-pins cross the AON column to the FIFO write registers, and the transmit
-output flops stand at the west edge of ``PD_SW`` beside their clamps.
+The west edge carries 116 pins over 1,280 um, about 11 um a pin. Each group
+is spread evenly over its span in bit order, alternating between the two
+layers of its edge. The sample pins cross the AON column to the FIFO write
+registers, and the transmit output flops stand at the west edge of
+``PD_SW`` beside their clamps, each in the row of the pin that it feeds.
 
 9.5  Power grid
 ---------------
