@@ -1,0 +1,149 @@
+# ==============================================================================
+# Makefile  Build of the Crabapple-STS block
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP      := sts_top
+BUILD    := build
+NUM_TAPS ?= 48
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+ifeq ($(RTL_FILES),)
+$(error no RTL files found)
+endif
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage depends on its stamp, which holds the hash of its inputs and
+# settings. The stamp is rewritten only when that hash changes, so a stage is
+# redone when the content of an input changes, whatever the file dates say.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS  := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/$(TOP).stamp: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),NUM_TAPS=$(NUM_TAPS) $(SYNTH) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/$(TOP).stamp
+	$(SYNTH) $(SYNTH_DIR) $(NUM_TAPS) $(SYNTH_THREADS) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ------------------------------------------------------------------------------
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
+EQUIV_DIR     ?= $(BUILD)/equiv
+
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/$(TOP).pass
+
+$(EQUIV_DIR)/$(TOP).stamp: $(EQUIV_NETLIST) FORCE
+	$(call stamp,$@,$(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB),NUM_TAPS=$(NUM_TAPS) $(EQUIV_HINTS) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/$(TOP).pass: $(EQUIV_DIR)/$(TOP).stamp
+	$(EQUIV_RUN)
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+include flow/layout.mk
+include flow/ci.mk
+include tb/taps.mk
+
+# ------------------------------------------------------------------------------
+# Tests, as continuous integration runs them
+# ------------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, so that one run lists every
+# failure. The summary line gives the counts, and any failure fails the target.
+CI_DIR      ?= $(BUILD)/ci
+SIGNOFF     ?= signoff
+SIGNOFF_CFG := signoff/$(TOP).toml
+
+CI_STEPS := model function place-check place-equivalence placed-timing early floorplan floorplan-bad taps
+
+CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout
+ci_model         = python3 -m unittest discover -s model -q
+ci_function      = $(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+ci_place-check   = $(CI_LAYOUT) place-check
+ci_place-equivalence = $(CI_LAYOUT) place-equivalence
+ci_placed-timing = $(CI_LAYOUT) placed-timing
+ci_early         = $(SIGNOFF) run $(SIGNOFF_CFG) --early $(CI_DIR)/layout/place.def --out $(CI_DIR)/early
+ci_floorplan     = $(CI_LAYOUT) floorplan-check
+ci_floorplan-bad = $(CI_LAYOUT) floorplan-check-bad
+ci_taps          = $(MAKE) --no-print-directory taps TAPS_DIR=$(CI_DIR)/taps
+
+.PHONY: test
+test:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    case $$step in \
+	        model)             command='$(ci_model)' ;; \
+	        function)          command='$(ci_function)' ;; \
+	        place-check)       command='$(ci_place-check)' ;; \
+	        place-equivalence) command='$(ci_place-equivalence)' ;; \
+	        placed-timing)     command='$(ci_placed-timing)' ;; \
+	        early)             command='$(ci_early)' ;; \
+	        floorplan)         command='$(ci_floorplan)' ;; \
+	        floorplan-bad)     command='$(ci_floorplan-bad)' ;; \
+	        taps)              command='$(ci_taps)' ;; \
+	    esac; \
+	    start=$$(date +%s); \
+	    if bash -c "$$command" > $(CI_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; failures="$$failures $$step"; \
+	        tail -25 $(CI_DIR)/$$step.log; \
+	    fi; \
+	    printf '%-4s  %-18s %5d s   %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(CI_DIR)/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Sign-off feed points
+# ------------------------------------------------------------------------------
+
+# The power grid stage places the TopMetal1 taps of each rail and writes them
+# as the sign-off sources. The committed copy follows the committed floorplan.
+.PHONY: signoff-sources
+signoff-sources: $(L)/pdn.odb
+	{ echo '# generated by flow/pdn.tcl through make signoff-sources, do not edit'; \
+	  grep -v '^#' $(L)/power_sources.toml; } > signoff/$(TOP).sources.toml

@@ -1,0 +1,99 @@
+# ============================================================================
+# sts_top.toml : sign-off configuration of sts_top
+# ============================================================================
+
+include = ["signoff/sts_top.limits.toml", "signoff/sts_top.sources.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/synth/sts_top.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "off"
+sdc  = ["constraints/off.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_good"]
+to     = ["u_pwr_seq.u_sync_pwr_good.stage1"]
+reason = "power-good from the chip's power manager is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sw.u_smp_fifo.read_gray", "u_sw.u_smp_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sw.u_smp_fifo.end_toggle", "u_sw.u_smp_fifo.overflow_toggle"]
+reason = "burst end and overflow are toggles, held until the next event of their kind"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pwr_seq.smp_en_q"]
+reason = "sample clock enable of the sequencer, a level held for the whole on interval"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "block reset, asserted asynchronously and released through a reset synchronizer per clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_pwr_seq.sw_rst_n_q", "u_rst_sync.stage2"]
+reason = "switched reset and synchronized block reset, released through the synchronizers of each switched clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sw.u_smp_fifo.entry"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The window is the transmit fill during reception, which the workload run
+# marks with two FIGURE lines. The feed points are the TopMetal1 taps, which
+# the power grid stage writes.
+
+[power]
+workload = "test=workload"
+from_ns  = "tx_fill_start_ns"
+to_ns    = "tx_fill_end_ns"
