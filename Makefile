@@ -98,7 +98,8 @@ SIGNOFF_CFG := signoff/$(TOP).toml
 
 CI_STEPS := model function place-check place-equivalence placed-timing early floorplan floorplan-bad taps
 
-CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout
+CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
+                       LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
 ci_model         = python3 -m unittest discover -s model -q
 ci_function      = $(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(CI_DIR)/function
 ci_place-check   = $(CI_LAYOUT) place-check
