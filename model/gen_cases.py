@@ -73,10 +73,13 @@ ATTACK_SPREAD = sts_model.FLAG_ATTACK | sts_model.FLAG_SPREAD
 ATTACK_EARLY = sts_model.FLAG_ATTACK | sts_model.FLAG_EARLY
 
 # The counters of one_seg_b and four_seg carry across 2^128 and across a
-# 32-bit register boundary within the round. The attacker's random guess also
-# correlates into the noise-floor taps 16k later, so many draws hide the early
-# path at some tap count. Its seed was picked so that both segments flag at
-# every tap count from 48 to 72 with at least twice the early limit.
+# 32-bit register boundary within the round, and that of three_seg carries
+# through CTR2 and CTR1 into CTR0 at block 128. The first paths of three_seg
+# fall from segment to segment, so the largest is not the last one compared.
+# The attacker's random guess also correlates into the noise-floor taps 16k
+# later, so many draws hide the early path at some tap count. Its seed was
+# picked so that both segments flag at every tap count from 48 to 72 with at
+# least twice the early limit.
 CASES = [
     Case("one_seg", 0x5101, 6403,
          [Segment(8, URBAN)],
@@ -96,6 +99,10 @@ CASES = [
     Case("spread", 0x5106, 6401,
          [Segment(4, URBAN), Segment(10, URBAN)],
          24, 2.0, ATTACK_SPREAD),
+    Case("three_seg", 0x5103, 6400,
+         [Segment(10, URBAN), Segment(9, INDOOR), Segment(8, URBAN)],
+         24, 2.0, 0,
+         counter=0x00000007_FFFFFFFF_FFFFFFFF_FFFFFF80),
 ]
 
 
