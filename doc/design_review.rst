@@ -24,16 +24,18 @@ table.
 ====  ========  ====================================  ====================================  ==================================
 ID    Severity  Failing case                          Fix                                   Covered by
 ====  ========  ====================================  ====================================  ==================================
-R1    High      At 72 taps, taps 64 to 71 had no CIR  20-bit I and Q fields. Tap 64+k       ``make taps`` (rounds at 48 and 72
-                storage and the window had no lags    keeps I and Q in bits [59:40] of      taps against the reference model),
+R1    High      At 72 taps, taps 64 to 71 had no CIR  20-bit I and Q fields. Tap 64+k       ``make taps`` (rounds at 48, 64 and
+                storage and the window had no lags    keeps I and Q in bits [59:40] of      72 taps against the reference model),
                 64 to 71, because one tap filled a    words 2k and 2k+1. Window, tap array  first synthesis, which sets
                 64-bit word.                          and fold select follow ``NUM_TAPS``.  ``NUM_TAPS``
 
 R2    High      A round whose burst never came,       ABORT, receive timeout, end on a      ``test=rx_errors`` (no burst,
                 ended early or stopped short waited   falling ``smp_valid`` and on          short burst),
-                forever. Power-down was refused and   overflow, each with a verdict         ``test=abort_overflow``, each
-                only ``rst_n``, which clears the      status. The burst must cover the      followed by a clean round
-                key, recovered.                       last window.
+                forever. Power-down was refused and   overflow, each with a verdict         ``test=abort_overflow`` (ABORT
+                only ``rst_n``, which clears the      status. The burst must cover the      in reception, in a transmit fill
+                key, recovered.                       last window.                          and in the first-path check,
+                                                                                            overflow), each followed by a
+                                                                                            clean round
 
 R3    Medium    A burst that started before the       Words count from the burst start      ``test=rx_errors`` (late bank,
                 receive banks were full lost its      once the round has started. Segment   smallest legal window with the
@@ -45,9 +47,10 @@ R3    Medium    A burst that started before the       Words count from the burst
 R4    High      A following round start could refill  Filled flag per bank. ``tx_valid``    ``test=tx_rules`` (``tx_ready``
                 banks 4 to 7 under a running          only for words in filled banks. A     high from round start, round start
                 transmit stream, and a sink taking a  transmit bank is refilled only after  during a stream, power-down during
-                transfer every cycle could overtake   ``tx_stream`` has finished with it,   a stream)
-                the DRBG and read unwritten words.    and POWER_DOWN waits for
-                                                      ``tx_stream`` to be idle.
+                transfer every cycle could overtake   ``tx_stream`` has finished with it,   a stream), ``test=four_seg`` (sink
+                the DRBG and read unwritten words.    and POWER_DOWN waits for              overtaking the fill at banks 5 to
+                                                      ``tx_stream`` to be idle.             7), ``test=abort_overflow`` (fill
+                                                                                            paused and resumed)
 
 R5    Medium    In scan shift, pattern bits through   In ``scan_mode`` ``pwr_off_req`` is   Scan shift simulation through
                 the sequencer could raise             held low and the switched reset is    every chain, ``pwr_off_req``
@@ -95,9 +98,10 @@ R12   Medium    The clock trunk ended at the centre   The trunk ends in the logi
                 on a polarity macro where no buffer                                         (planned)
                 can be placed.
 
-S1    High      An unsent transmit sequence blocked   DISCARD command between rounds.       ``test=tx_rules`` (DISCARD)
-                power-down and was sent in a later    ``tx_valid`` may fall without a
-                round.                                transfer.
+S1    High      An unsent transmit sequence blocked   DISCARD command between rounds.       ``test=attack`` (DISCARD after an
+                power-down and was sent in a later    ``tx_valid`` may fall without a       attack verdict with ``tx_ready``
+                round.                                transfer.                             low), ``test=tx_rules`` (DISCARD
+                                                                                            during a stream)
 
 S2    High      The receive banks of the previous     At round start every receive filled   ``test=tx_rules`` (stale receive
                 round still counted as filled, so a   flag is cleared and a waiting         banks)

@@ -289,7 +289,8 @@ Address    Name        Access  Reset       Description
 0x11       ID          R       0x535401nn  {0x53, 0x54, 0x01, NUM_TAPS}, so 0x53540140 at
                                            64 taps
 0x12       RX_WORDS    R       0x00000000  [23:0] words the correlator took from the
-                                           FIFO since the last round start, saturating
+                                           FIFO since the last round start, saturating.
+                                           The words of an ignored burst count.
 0x13       RX_STALLS   R       0x00000000  [23:0] ``clk_core`` cycles since the last round
                                            start in which the FIFO held a word and the
                                            correlator took none, saturating
@@ -554,12 +555,18 @@ off and runs these steps:
    once since the last off request or reset.
 2. Drive ``pwr_off_req`` low.
 3. Wait for the synchronized ``pwr_good`` to be high.
-4. Start both switched clocks with the switched reset asserted.
-5. Hold the switched reset for 16 ``clk_core`` cycles with the clocks
-   running, then release it.
+4. Start both switched clocks with the switched reset asserted, and run
+   them for 8 ``clk_core`` cycles.
+5. Hold the switched reset for 16 more ``clk_core`` cycles, then release
+   it.
 6. Wait 8 ``clk_core`` cycles for the reset synchronizers.
 7. Release the clamps. The domain is on (STATUS bit 0), and the held round
    start takes effect.
+
+Steps 4 to 7 take 32 ``clk_core`` cycles from the cycle in which the
+synchronized ``pwr_good`` is first high. With the two synchronizer flops
+and the sampling of STATUS, a READ of STATUS shows bit 0 set from 34 to 36
+cycles after ``pwr_good`` rises at the port.
 
 8.2  Off sequence
 -----------------
