@@ -104,8 +104,11 @@ proc remember_cells {} {
 }
 
 # Cells added by repair or buffering join no group. A new cell joins PD_SW
-# when every sink it drives is a PD_SW member, else it stays always-on and
-# the legalizer keeps it out of the exclusive region.
+# when every sink it drives is a PD_SW member, or when every input it has is
+# driven from PD_SW, else it stays always-on and the legalizer keeps it out
+# of the exclusive region. The second rule keeps a buffer that repair puts in
+# front of a clamp on the switched rail, because its input floats with the
+# domain off and only the clamp may stand between the domains.
 proc assign_new_cells {} {
     set block  [ord::get_db_block]
     set group  [switched_group]
@@ -121,7 +124,7 @@ proc assign_new_cells {} {
         set joined 0
         set remaining {}
         foreach inst $loose {
-            if {[drives_only_switched $inst $group]} {
+            if {[drives_only_switched $inst $group] || [driven_by_switched $inst $group]} {
                 $group addInst $inst
                 incr joined
             } else {
@@ -178,6 +181,29 @@ proc drives_only_switched {inst group} {
         }
     }
     return [expr {$sinks > 0}]
+}
+
+proc driven_by_switched {inst group} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set driver_group [[$driver getInst] getGroup]
+        if {$driver_group eq "NULL" || [$driver_group getName] ne [$group getName]} {
+            return 0
+        }
+        incr inputs
+    }
+    return [expr {$inputs > 0}]
 }
 
 # add_global_connection -region leaves region cells on the first rule's
