@@ -35,6 +35,12 @@ PNR_VERSION  = $(shell laypnr --version)
 SIM         ?= poppy sim
 SIM_VERSION  = $(shell poppy --version)
 
+# Options of the gate-level benches of scripts/checks.mk
+GATE_SIM_FLAGS  = -nospecify +define+FUNCTIONAL --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+GATE_SIM_TOP    = --top
+GATE_SIM_INCDIR = +incdir+
+GATE_SIM_SEED   = --seed
+
 # ------------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # ------------------------------------------------------------------------------
