@@ -85,6 +85,7 @@ $(EQUIV_DIR)/$(TOP).pass: $(EQUIV_DIR)/$(TOP).stamp
 include flow/layout.mk
 include flow/ci.mk
 include tb/taps.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them
