@@ -97,7 +97,7 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function place-check place-equivalence placed-timing early floorplan floorplan-bad taps
+CI_STEPS := model function place-check place-equivalence placed-timing early floorplan floorplan-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
@@ -109,6 +109,7 @@ ci_placed-timing = $(CI_LAYOUT) placed-timing
 ci_early         = $(SIGNOFF) run $(SIGNOFF_CFG) --early $(CI_DIR)/layout/place.def --out $(CI_DIR)/early
 ci_floorplan     = $(CI_LAYOUT) floorplan-check
 ci_floorplan-bad = $(CI_LAYOUT) floorplan-check-bad
+ci_checks        = $(CI_LAYOUT) checks checks-bad CHECKS_DIR=$(CI_DIR)/checks
 ci_taps          = $(MAKE) --no-print-directory taps TAPS_DIR=$(CI_DIR)/taps
 
 .PHONY: test
@@ -125,6 +126,7 @@ test:
 	        early)             command='$(ci_early)' ;; \
 	        floorplan)         command='$(ci_floorplan)' ;; \
 	        floorplan-bad)     command='$(ci_floorplan-bad)' ;; \
+	        checks)            command='$(ci_checks)' ;; \
 	        taps)              command='$(ci_taps)' ;; \
 	    esac; \
 	    start=$$(date +%s); \
