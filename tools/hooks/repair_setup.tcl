@@ -4,3 +4,7 @@
 
 # Repairs would also buffer nets against crosstalk, which no limit asks for.
 set_signoff_parts -noise_cures 0
+
+# Port buffers stay through the repairs, which would otherwise take out
+# those that do not pay for themselves.
+set_opt_config -keep_port_buffers 1
