@@ -103,3 +103,4 @@ $(L)/floorplan_check.pass: $(L)/place.odb scripts/check_floorplan.py flow/settin
 # The check must also be seen to fail: a broken copy of the placed DEF.
 floorplan-check-bad: $(L)/place.odb
 	$(PYTHON) tests/floorplan/bad_floorplan.py --layout-dir $(L)
+include flow/route.mk

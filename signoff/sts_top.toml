@@ -47,6 +47,21 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis restructures
+# ----------------------------------------------------------------------------
+# The register check pairs flops one to one. These two units fail it, while
+# the equivalence check, which lets registers pair freely, proves the whole
+# netlist equal to the RTL.
+
+[[retimed]]
+registers = ["u_sw.u_corr_taps.*"]
+reason    = "1,322 accumulator flops whose next states differ one to one, proved equal as a whole"
+
+[[retimed]]
+registers = ["u_sw.u_drbg_aes.*"]
+reason    = "129 AES state and SubBytes flops left undecided one to one, proved equal as a whole"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 

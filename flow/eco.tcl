@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.tcl    Timing ECO on the routed design with extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_stages.tcl]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# The global-route estimate misses some short paths into the SRAM inputs by
+# up to 0.2 ns, and some long nets by their load, so limits and hold are
+# repaired again on extracted wires. A round starts where setup or a limit
+# fails or hold is under the floor, and repairs hold to the margin of the
+# earlier stages.
+set eco_setup_margin    0.0
+set eco_hold_floor      0.05
+set eco_rounds          3
+
+open_stage_corners route
+read_clocked_constraints func $repair_modes
+set_dont_use $dont_use
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
+set block [ord::get_db_block]
+source_hook clock_layers
+source_hook repair_setup
+
+proc slack_line {label} {
+    puts [format "%-22s setup %7.3f ns, hold %7.3f ns" $label [worst_slack max] [worst_slack min]]
+}
+
+extract_routed eco_before
+slack_line "before the ECO"
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# The repair sees the old extraction on the nets that it splits, which can
+# hide a miss, so each round is routed and extracted again before the next.
+proc eco_round {round} {
+    set block [ord::get_db_block]
+    remember_cells
+    set cells_before [llength [$block getInsts]]
+    foreach inst [$block getInsts] {
+        set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    set_dont_touch [get_cells [hand_clock_cells]]
+    global_route -start_incremental
+    repair_design
+    if {[worst_slack max] < $::eco_setup_margin} {
+        repair_timing -setup -setup_margin $::eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_touch [get_cells [hand_clock_cells]]
+    assign_new_cells
+    connect_supplies
+    detailed_placement
+
+    # Wires of every net at a new, resized or moved cell are routed again.
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists placed($name)] \
+                && $placed($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+        }
+    }
+    global_route -end_incremental
+    puts "ECO round $round: [expr {[llength [$block getInsts]] - $cells_before}] new cells, $touched nets routed again"
+
+    route_in_detail eco
+    extract_routed eco_round_$round
+    slack_line "after ECO round $round"
+}
+
+proc limit_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set limits [limit_violations]
+    puts "slew, capacitance and fanout violations: $limits"
+    if {[worst_slack max] >= $eco_setup_margin && [worst_slack min] >= $eco_hold_floor && $limits == 0} {
+        break
+    }
+    eco_round $round
+}
+check_placement -verbose
+
+source_hook eco
+save_stage eco

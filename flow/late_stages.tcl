@@ -1,0 +1,356 @@
+# ============================================================================
+# late_stages.tcl    Procedures of the clock, routing and ECO stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# These stages time both corners and take four threads, since the machine
+# is shared with other runs.
+set late_threads        4
+set fast_libs           [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             {*}[lmap master $sram_masters {file join $sram_dir lib ${master}_fast_1p32V_m55C.lib}]]
+set rcx_rules           $platform_dir/IHP_rcx_patterns.rules
+set clock_trunk_layers  Metal4-Metal5
+
+# The SRAM lead is the advance of their clocks on the mean of the switched
+# registers, which the hold of their inputs needs. Delay chains move by one
+# buffer, about 0.1 ns.
+set delay_buffer        sg13g2_buf_2
+set sram_lead           0.20
+set balance_tolerance   0.03
+set balance_rounds      40
+
+# Routing and antenna repair, shared by the routing and ECO stages. The
+# shift mode is repaired beside func, since only it times the scan paths.
+set repair_modes        {shift}
+set hold_margin         0.10
+set diode_cell          sg13g2_antennanp
+set antenna_margin      10
+set antenna_rounds      3
+set route_iterations    64
+set bottom_route_layer  Metal1
+
+set_thread_count $late_threads
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+proc open_stage_corners {stage} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db [file join $::layout_dir $stage.odb]
+}
+
+# Constraints as they stand behind the tree, so that the port budgets count
+# from the registers' mean clock arrival. Further modes get scenes of their
+# own at both corners, so that repairs see them too.
+proc read_clocked_constraints {mode {more_modes {}}} {
+    set ::clock_tree_built 1
+    if {[llength $more_modes] == 0} {
+        read_sdc [file join $::constraints_dir $mode.sdc]
+    } else {
+        read_sdc -mode $mode [file join $::constraints_dir $mode.sdc]
+        foreach other $more_modes {
+            read_sdc -mode $other [file join $::constraints_dir $other.sdc]
+            define_scene ${other}_slow -mode $other -liberty $::slow_libs
+            define_scene ${other}_fast -mode $other -liberty $::fast_libs
+        }
+    }
+    set_propagated_clock [all_clocks]
+    source $::rc_script
+}
+
+proc extract_routed {name} {
+    set spef [file join $::layout_dir $name.spef]
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Worst slack over every path group, mode and corner
+proc worst_slack {delay} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -slack_max 1e30] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Detailed routing, then rounds that place diodes and route their nets
+# again while antenna violations remain
+proc route_in_detail {name} {
+    set drc_report [file join $::layout_dir ${name}_drc.rpt]
+    set options [list -output_drc $drc_report -droute_end_iter $::route_iterations \
+                     -bottom_routing_layer $::bottom_route_layer -top_routing_layer $::max_signal_layer -verbose 1]
+    detailed_route {*}$options
+    assign_routed_cells
+    connect_supplies
+    for {set round 0} {$round < $::antenna_rounds} {incr round} {
+        set antennas [check_antennas -report_file [file join $::layout_dir ${name}_antenna.rpt]]
+        puts "antenna violations after detailed routing, round $round: $antennas"
+        if {$antennas == 0} {
+            return
+        }
+        repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+        assign_routed_cells
+        connect_supplies
+        detailed_placement
+        detailed_route {*}$options
+        assign_routed_cells
+        connect_supplies
+    }
+    error "antenna violations remain after $::antenna_rounds rounds"
+}
+
+# Cells that the router adds (diodes) drive nothing, so they join PD_SW by
+# where they stand, and routed cells never move.
+proc assign_routed_cells {} {
+    set block  [ord::get_db_block]
+    set group  [switched_group]
+    set box    [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [info exists ::known_cells([$inst getName])]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] \
+                && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    remember_cells
+    puts "routed cells: $joined new cells joined PD_SW"
+}
+
+# ----------------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------------
+# Hand-built clock cells are named clk_core_* or clk_smp_*. The always-on
+# tree waits behind a delay chain for the switched tree, whose gate and
+# trunk come first, and each SRAM channel buffer behind one of its own,
+# which sets the lead of its clocks on the registers.
+
+proc clock_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc drive {cell from to} {
+    [$cell findITerm A] connect $from
+    [$cell findITerm X] connect $to
+}
+
+proc hand_clock_cells {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_(core|smp)_} [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Nets of the trunk and of the SRAM branch root, which run on the upper layers
+proc upper_clock_nets {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clk_core_(trunk_\d+|sram_root_buf)$} [$inst getName]]} {
+            lappend names [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+# A chain of buffers lies between a root net and the input pin of a branch.
+# Its head is the cell on the root net.
+proc chain_create {chain root branch_pin x y} {
+    set ::chain_root($chain)   $root
+    set ::chain_pin($chain)    $branch_pin
+    set ::chain_place($chain)  [list $x $y]
+    set ::chain_cells($chain)  {}
+    set ::chain_serial($chain) 0
+}
+
+# Takes up a chain from the database, walking up from its branch pin.
+proc chain_find {chain branch_pin} {
+    set cells  {}
+    set serial 0
+    set net    [$branch_pin getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "chain $chain has no driver on net [$net getName]"
+        }
+        set inst [$driver getInst]
+        if {![regexp "^${chain}_delay_(\\d+)\$" [$inst getName] -> number]} {
+            break
+        }
+        set cells  [linsert $cells 0 $inst]
+        set serial [expr {max($serial, [scan $number %d])}]
+        set net    [[$inst findITerm A] getNet]
+    }
+    set anchor [expr {[llength $cells] ? [lindex $cells 0] : [$branch_pin getInst]}]
+    lassign [$anchor getLocation] x y
+    chain_create $chain $net $branch_pin [dbu_to_um $x] [dbu_to_um $y]
+    set ::chain_cells($chain)  $cells
+    set ::chain_serial($chain) $serial
+}
+
+proc chain_head {chain} {
+    if {[llength $::chain_cells($chain)]} {
+        return [[lindex $::chain_cells($chain) 0] findITerm A]
+    }
+    return $::chain_pin($chain)
+}
+
+proc chain_grow {chain} {
+    set name [format %s_delay_%02d $chain [incr ::chain_serial($chain)]]
+    set cell [clock_cell $::delay_buffer $name {*}$::chain_place($chain)]
+    set net  [new_net ${name}_net]
+    set head [chain_head $chain]
+    $head disconnect
+    $head connect $net
+    drive $cell $::chain_root($chain) $net
+    set ::chain_cells($chain) [linsert $::chain_cells($chain) 0 $cell]
+}
+
+proc chain_shrink {chain} {
+    set cell [lindex $::chain_cells($chain) 0]
+    set net  [[$cell findITerm X] getNet]
+    set ::chain_cells($chain) [lrange $::chain_cells($chain) 1 end]
+    set next [chain_head $chain]
+    $next disconnect
+    $next connect $::chain_root($chain)
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------------
+# Latencies
+# ----------------------------------------------------------------------------
+# Latency of a clock pin at one corner, midway between early and late
+proc clock_latency {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc mean_latency {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set latency [clock_latency $pin $corner]
+        if {$latency ne ""} {
+            set total [expr {$total + $latency}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no clock arrives at the pins measured"
+    }
+    return [expr {$total / $count}]
+}
+
+# Register clock pins of clk_core, always-on or switched; macros are left out.
+proc core_register_pins {kind} {
+    set block [ord::get_db_block]
+    set pins  {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set name [get_full_name [$pin instance]]
+        if {[[[$block findInst $name] getMaster] isBlock]} {
+            continue
+        }
+        if {($kind eq "switched") == [is_switched_name $name]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# A chain grows or shrinks until its branch arrives at the target latency,
+# and stops on the nearer side once the gap changes sign. The update script
+# brings the parasitics up to date after each edit.
+proc branch_gap {chain pins target} {
+    set gap [expr {$target - [mean_latency $pins slow]}]
+    puts [format "  %-18s %2d cells, %7.3f ns to go" $chain [llength $::chain_cells($chain)] $gap]
+    return $gap
+}
+
+proc balance_chain {chain pins target update} {
+    set gap [branch_gap $chain $pins $target]
+    for {set round 0} {$round < $::balance_rounds && abs($gap) > $::balance_tolerance} {incr round} {
+        if {$gap < 0 && [llength $::chain_cells($chain)] == 0} {
+            break
+        }
+        if {$gap > 0} {
+            chain_grow $chain
+        } else {
+            chain_shrink $chain
+        }
+        uplevel #0 $update
+        set last $gap
+        set gap  [branch_gap $chain $pins $target]
+        if {$gap * $last < 0} {
+            if {abs($last) < abs($gap)} {
+                if {$gap > 0} {
+                    chain_grow $chain
+                } else {
+                    chain_shrink $chain
+                }
+                uplevel #0 $update
+                set gap [branch_gap $chain $pins $target]
+            }
+            break
+        }
+    }
+    return $gap
+}
+
+# Balances the always-on tree to the switched registers, and each SRAM
+# channel to the lead ahead of them.
+proc balance_branches {update} {
+    set block [ord::get_db_block]
+    set switched_mean [mean_latency [core_register_pins switched] slow]
+    puts [format "branch balance at the slow corner, switched registers at %.3f ns" $switched_mean]
+    chain_find clk_core_aon [[$block findInst clk_core_aon_root_buf] findITerm A]
+    balance_chain clk_core_aon [core_register_pins aon] $switched_mean $update
+    set channels {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_core_sram_\d+$} [$inst getName]]} {
+            lappend channels [$inst getName]
+        }
+    }
+    foreach chain $channels {
+        set inst [$block findInst $chain]
+        chain_find $chain [$inst findITerm A]
+        set pins {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        balance_chain $chain $pins [expr {$switched_mean - $::sram_lead}] $update
+    }
+}
