@@ -89,3 +89,13 @@ clock-report-bad: $(L)/$(CLOCK_REPORT_STAGE).odb
 	    echo "clock tree report passed a skew bound of 0.05 ns"; exit 1; \
 	fi
 	grep -h 'FAIL' $(L)/clock_tree_bad.txt
+
+# ----------------------------------------------------------------------------
+# Picture of the routed design
+# ----------------------------------------------------------------------------
+.PHONY: routed-picture
+routed-picture: $(L)/routed.png
+
+$(L)/routed.png: $(L)/final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=final LAYOUT_WIRES=1 LAYOUT_IMAGE=$@ \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(L)/routed_picture.log 2>&1 || { tail -20 $(L)/routed_picture.log; exit 1; }
