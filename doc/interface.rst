@@ -244,7 +244,7 @@ Code  Name         Cause
 2     SHORT_BURST  ``smp_valid`` fell before the last window of the last segment was
                    complete
 3     LATE_BANK    At the first pulse strobe of segment s, bank s was not filled
-4     OVERFLOW     A sample word found the FIFO full during the round
+4     OVERFLOW     A sample word found the FIFO full during the receive
 5     ABORT        An ABORT command was accepted
 6     TIMEOUT      The receive timeout expired after a burst start, with the receive
                    not complete
@@ -522,7 +522,10 @@ the timeout unless a new burst follows.
 
 A round also ends on an accepted ABORT, on the receive timeout, on a falling
 ``smp_valid`` before the last window is complete, on a late bank and on a
-FIFO overflow. The timeout counts TIMEOUT ``clk_core`` cycles from the round
+FIFO overflow. An overflow ends the round only while the receive is in
+progress, that is until the flush of the last segment is complete. Sample
+words and overflows after that point are dropped, and the round goes on to
+the first-path check. The timeout counts TIMEOUT ``clk_core`` cycles from the round
 start. If the receive is not complete by then, the round ends with NO_BURST
 when no burst start was seen and with TIMEOUT otherwise. The block flushes
 what it holds and returns only the two-word verdict packet with the status
@@ -564,9 +567,10 @@ off and runs these steps:
    start takes effect.
 
 Steps 4 to 7 take 32 ``clk_core`` cycles from the cycle in which the
-synchronized ``pwr_good`` is first high. With the two synchronizer flops
-and the sampling of STATUS, a READ of STATUS shows bit 0 set from 34 to 36
-cycles after ``pwr_good`` rises at the port.
+synchronized ``pwr_good`` is first high. With the two synchronizer flops,
+STATUS bit 0 is set 34 to 36 cycles after ``pwr_good`` rises at the port. A
+READ of STATUS samples the register when its answer is formed, which is a
+few cycles after the READ word is accepted.
 
 8.2  Off sequence
 -----------------
@@ -684,7 +688,7 @@ Burst started before the round start           Ignored (section 7.3)
 Burst running when the domain powers up        Ignored. NO_BURST at the timeout if no new burst
                                                follows.
 Second burst in a round                        Ignored
-Sample word finds the FIFO full in a round     Word dropped, round ends with OVERFLOW
+Sample word finds the FIFO full in a receive   Word dropped, round ends with OVERFLOW
 ``pkt_out_ready`` held low during readout      The stream waits without loss. The round stays
                                                running, so ROUND_START and POWER_DOWN are refused.
 Response that cannot be queued                 ``pkt_in_ready`` falls until it can be queued
