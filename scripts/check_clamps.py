@@ -496,7 +496,11 @@ def check(design, masters, cells, options, report):
             report.violation("group", f"{component.name} belongs to {options.switched_prefix.rstrip('.')} "
                                       f"but not to the group of {options.region}")
         if grouped and not named:
-            if is_repair_cell(component.master):
+            # Fill, taps and antenna diodes drive nothing and take the rail of
+            # the region they stand in
+            if not signal_outputs(master):
+                pass
+            elif is_repair_cell(component.master):
                 counts["joined"] += 1
             else:
                 report.violation("group", f"always-on cell {component.name} ({component.master}) "

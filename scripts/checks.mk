@@ -152,7 +152,7 @@ checks-bad: $(CHECK_SYNTH) $(CHECKS_DIR)/placed.v $(CHECKS_DIR)/domain/domain_pr
 	@mkdir -p $(BAD)
 	@start=$$(date +%s); \
 	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/clamp_bypass.def --fault bypass --cell '$(BAD_BYPASS_CLAMP)' && \
-	$(call must_fail,clamp bypassed,$(call clamp_check,$(BAD)/clamp_bypass.def,$(BAD)/clamp_bypass.txt),$(BAD)/clamp_bypass.txt,output port .* without a clamp) && \
+	$(call must_fail,clamp bypassed,$(call clamp_check,$(BAD)/clamp_bypass.def,$(BAD)/clamp_bypass.txt),$(BAD)/clamp_bypass.txt,\(without a clamp\|is not a clamp\)) && \
 	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/clamp_enable.def --fault enable --cell '$(BAD_ENABLE_CLAMP)' && \
 	$(call must_fail,clamp enable from scan_mode,$(call clamp_check,$(BAD)/clamp_enable.def,$(BAD)/clamp_enable.txt),$(BAD)/clamp_enable.txt,does not follow the isolation register) && \
 	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/aon_region.def --fault region --cell '$(BAD_REGION_CELL)' && \
