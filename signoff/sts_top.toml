@@ -112,3 +112,42 @@ reason = "FIFO words are read only at entries that the synchronized write pointe
 workload = "test=workload"
 from_ns  = "tx_fill_start_ns"
 to_ns    = "tx_fill_end_ns"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cfg_regs"
+text   = ["default: ;"]
+reason = "a write is executed only at addresses 0x00 to 0x0B, and each of them has its own case item"
+
+[[coverage.exclude]]
+module = "cfg_regs"
+text   = ["if (st_rx_stall && rx_stalls != '1) begin"]
+reason = "the correlator takes the head word of the sample FIFO in every cycle, so the FIFO never reports a stall"
+
+[[coverage.exclude]]
+module = "fp_check"
+text   = ["8'(LOW_TAPS) + 8'((index - 8'(LOW_TAPS)) >> 1)", "8'(LOW_TAPS) + 8'((tap - 8'(LOW_TAPS)) << 1)"]
+reason = "steps beyond LOW_TAPS exist only above 64 taps, and the design has NUM_TAPS = 48"
+
+[[coverage.exclude]]
+module = "fp_check"
+text   = ["default: begin"]
+reason = "the state register holds one of the six encoded states, and no input leads to the other two codes"
+
+[[coverage.exclude]]
+module = "pkt_rx"
+text   = ["default: begin"]
+reason = "the parser state holds HEADER, PAYLOAD or DROP, and no input leads to the fourth code"
+
+[[coverage.exclude]]
+module = "pwr_seq"
+text   = ["default: begin"]
+reason = "the sequencer holds one of its ten encoded states, and no input leads to the other six codes"
+
+[[coverage.exclude]]
+module = "round_ctrl"
+text   = ["default: begin"]
+reason = "the round state holds one of its four encoded states, and no input leads to the other four codes"
