@@ -15,8 +15,7 @@ specification. Concrete cases were worked through the plan step by step and
 its budgets were recomputed, and only faults with a failing case were kept.
 Rows R1 to R12 are from the first review of the plan, and rows S1 to S4 from
 a second review of the revised plan. Every fix is part of the block
-specification and the interface document. A row marked planned is covered by
-a test or run of a later milestone.
+specification and the interface document.
 
 The findings, their fixes and their coverage are listed in the following
 table.
@@ -53,27 +52,28 @@ R4    High      A following round start could refill  Filled flag per bank. ``tx
                                                                                             paused and resumed)
 
 R5    Medium    In scan shift, pattern bits through   In ``scan_mode`` ``pwr_off_req`` is   Scan shift simulation through
-                the sequencer could raise             held low and the switched reset is    every chain, ``pwr_off_req``
-                ``pwr_off_req`` and pulse the         taken from ``rst_n`` alone.           checked low (planned)
-                switched reset, clearing chains 1 to
+                the sequencer could raise             held low and the switched reset is    every chain of the routed netlist,
+                ``pwr_off_req`` and pulse the         taken from ``rst_n`` alone.           ``pwr_off_req`` checked low
+                switched reset, clearing chains 1 to                                        (``make sim-scan``)
                 7 during the shift.
 
 R6    Medium    A round start during the off          The on sequence starts only after     ``test=off_sequence`` (round start
                 handshake, with ``pwr_off_req`` high  ``pwr_good`` has been seen low, and   at each step of the off sequence),
-                and ``pwr_good`` still high,          the round start is held until then.   gate-level power-cycle run
-                released isolation while the supply                                         (planned)
+                and ``pwr_good`` still high,          the round start is held until then.   and the same run on the
+                released isolation while the supply                                         synthesized and routed netlists
+                                                                                            (sign-off gatesim)
                 switched off, or started a round in
                 a clamped domain.
 
-R7    Medium    ``fp_check`` and the readout read     Only the configured segments and tap  Gate-level power-cycle run of a
-                all four CIR banks and 64 words.      words are read, and the first fold    one-segment round (planned),
+R7    Medium    ``fp_check`` and the readout read     Only the configured segments and tap  ``test=power_cycle`` on the
+                all four CIR banks and 64 words.      words are read, and the first fold    routed netlist (sign-off gatesim),
                 After power-up unwritten words are    of each word writes without reading.  ``make taps`` at 48 taps,
                 unknown, and without a power cycle                                          ``test=power_cycle``
                 they hold an earlier round's CIR.
 
-R8    High      The SRAM inputs need 0.7 to 1.1 ns    SRAM clock pins up to 0.3 ns early    Clock tree run (planned), whole
-                of hold at the slow corner against    within the skew target, and one or    sign-off run at both corners
-                0.34 ns of clock-to-Q, so about 600   two delay cells per pin beside the    (planned)
+R8    High      The SRAM inputs need 0.7 to 1.1 ns    SRAM clock pins up to 0.3 ns early    Clock tree run (SRAM clocks 0.14
+                of hold at the slow corner against    within the skew target, and one or    to 0.22 ns early), whole sign-off
+                0.34 ns of clock-to-Q, so about 600   two delay cells per pin beside the    run, hold at both corners
                 macro pins failed hold.               macro.
 
 R9    High      Channels of 60 um left five rows      CIR channels 100 um and polarity      Placement run and its floorplan
@@ -90,12 +90,12 @@ R10   Medium    The cell area estimate of 575,000     Estimate raised to 700,000
 
 R11   Medium    Averaged over a whole round the       The power window is the transmit      ``test=workload`` (FIGURE lines),
                 transmit fill was diluted, so a       fill during reception, marked by      whole sign-off run with the window
-                measured 1.6% could be 2.5% at 1.25   FIGURE lines of the workload run.     set (planned)
+                measured 1.6% could be 2.5% at 1.25   FIGURE lines of the workload run.     set (power and IR)
                 times the real workload.
 
 R12   Medium    The clock trunk ended at the centre   The trunk ends in the logic strip     Clock tree run, insertion and skew
                 of the switched region, which lies    between the polarity and CIR zones.   over every ``clk_core`` sink
-                on a polarity macro where no buffer                                         (planned)
+                on a polarity macro where no buffer                                         (``make clock-report``)
                 can be placed.
 
 S1    High      An unsent transmit sequence blocked   DISCARD command between rounds.       ``test=attack`` (DISCARD after an
