@@ -93,6 +93,15 @@ set row_height  [dbu_to_um [$row_site getHeight]]
 set site_width  [dbu_to_um [$row_site getWidth]]
 set core_sites  [expr {int(ceil($core_width / $site_width))}]
 set core_rows   [expr {int(ceil($core_height / $row_height))}]
+
+# The outline is fixed at RTL freeze. The size derived above is still
+# printed, so that a later netlist shows how far it has moved from it.
+if {[info exists frozen_core_sites]} {
+    puts [format "derived core %d sites x %d rows, frozen outline %d x %d used" \
+              $core_sites $core_rows $frozen_core_sites $frozen_core_rows]
+    set core_sites $frozen_core_sites
+    set core_rows  $frozen_core_rows
+}
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 

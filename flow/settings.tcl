@@ -46,6 +46,11 @@ set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # die corner stay on the cell pins.
 set target_utilization  0.53
 set core_aspect         1.5
+
+# Outline frozen with the RTL: 1,982.40 x 1,323.00 um of core, derived from
+# the netlist at 48 taps at 53% and 3:2
+set frozen_core_sites   4130
+set frozen_core_rows    350
 set core_margin_x       9.60
 set core_margin_y       11.34
 set aon_width           150.0
