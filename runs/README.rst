@@ -26,9 +26,26 @@ place_48             placement     0.801     0         -0.558    9 (1)     -    
 synth_48_cir         synthesis     -0.91     -         -         -         -      1,279,897  First synthesis, section 4
 place_48_cir         placement     0.707     0         -0.539    -         -      1,425,638  Scan chains at 48 taps,
                                                                                              section 4
+route_64_first       routed        -0.49     -         -         -         -      -          Routing, section 2.1
+                                                                                             (repair undone by rerouting)
+cts_64_routed        routed        -         -         -         -         -      -          Clock tree, section 3.3
+                                                                                             (skew 0.800 ns)
+route_48_first       routed        -         -         -0.095    -         -      -          Routing, section 2.2
+                                                                                             (hold into CIR inputs)
+route_48             ECO           1.103     0         0.112     0 (2)     0      1,449,181  Routing, Clock tree
+place_48_clamp       placement     0.707     0         -0.539    -         -      1,425,638  Isolation checks, section 3
+                                                                                             (buffer before a clamp)
+signoff_full1        sign-off      1.004     0         0.101     0 (2)     0      1,449,181  Whole sign-off, section 2
+route_48_frozen      ECO           1.152     0         0.054     0 (2)     0      1,446,880  Whole sign-off, section 1
+signoff_full4        sign-off      1.014     0         0.051     0 (2)     0      1,446,880  Whole sign-off, section 3
+                                                                                             (SIGNOFF PASS)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
+(2) No edge over its capacity, 22 edges over the detailed-routing reserve by one track.
+
+Routed hold is the worse of the slow and fast corners. DRC counts the
+router's markers in the flow and the kit deck's in sign-off.
 
 The records are:
 
@@ -41,4 +58,9 @@ Record                                             Content
                                                    pin fix, placed slack in every mode
 `Scan chains at 48 taps <scan_chains_48.rst>`_     Chains over 1,000 flops and the upper CIR field
                                                    change that fixed them
+`Clock tree <cts_48.rst>`_                         Trunk, branch balance, SRAM lead, routed skew
+`Routing <route_48.rst>`_                          Repair, routing, ECO and the final views
+`Isolation checks <gate_checks_48.rst>`_           Clamp check, domain-off, reset and scan shift
+                                                   simulations, and the clamp buffer fault
+`Whole sign-off <signoff_48.rst>`_                 The two whole sign-off runs
 =================================================  ===================================================

@@ -1,0 +1,99 @@
+..
+   ===========================================================================
+   signoff_48.rst  Whole sign-off runs of the routed design at 48 taps
+   ===========================================================================
+
+###########################################
+Whole sign-off of sts_top at 48 taps
+###########################################
+
+1  Runs
+=======
+
+The whole sign-off command was run twice on the routed design at 48 taps.
+The first run (signoff_full1) read the layout of the routing record before
+the clamp buffer fix, with the configuration of that time. The second run
+(signoff_full4, recorded) read the layout that ``make routed`` built from
+commit 991996f, in a clean worktree of commit bc162fd, with ``--record``.
+Both took about 21 to 25 minutes on the shared machine.
+
+2  First run
+============
+
+27 checks passed, and three failed::
+
+    ERROR coverage     1 of 2 items passed
+            error run: run test=reset_core of sts_tb does not pass: BENCH FAIL
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1322 of 7440 registers' next states differ from the RTL:
+                 u_sw.u_corr_taps.acc_i[0][0], ...
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for full1
+
+The coverage build runs the bench with a seed at which a reset offset put
+the fall of ``rst_n`` in the same time step as a ``clk_core`` edge, and the
+port check ran before the design's reset flops. The testbench now takes the
+fall time in the block that writes ``rst_n`` and skips only that edge.
+
+The register check pairs flops one to one. It found 1,322 accumulator flops
+of ``corr_taps`` whose next states differ and left 129 flops of
+``drbg_aes`` undecided, while the equivalence check, with registers paired
+freely, proved the netlist equal to the RTL. The two units are listed as
+restructured in the sign-off configuration, and the register check then
+passed on the same netlist (6 of 6 items, 163 s).
+
+The record check failed because no figures had been recorded.
+
+3  Recorded run
+===============
+
+The second run gave the verdict below::
+
+    SIGNOFF PASS sts_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its slack figures in ns, for every mode and corner, are listed below. No
+endpoint fails, so every TNS is 0.
+
+======  ============  =========  ========
+Mode    Corner        Setup WNS  Hold WNS
+======  ============  =========  ========
+func    slow 1.08 V   1.014      0.174
+func    typ 1.20 V    1.901      0.105
+func    fast 1.32 V   2.419      0.051
+shift   slow          21.171     0.174
+shift   typ           22.244     0.105
+shift   fast          22.865     0.051
+off     slow          1.082      0.333
+off     typ           1.974      0.192
+off     fast          2.475      0.111
+======  ============  =========  ========
+
+The other figures of the run are listed below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Cells                           41,190 synthesized, 49,068 placed without fill
+Cell and macro area             849,016 um2 and 597,865 um2, 55.2% of the core
+Die and core                    2,001.60 x 1,345.68 um and 1,982.40 x 1,323.00
+                                um
+Wire                            2,783,033 um, 380,639 vias, Metal1 to Metal5
+Router violations, DRC          0 and 0 (kit deck, SRAMs as black boxes)
+LVS                             11 of 11 items
+Power in the window             79.24 mW (clock 15.18, macros 5.29) from 6,639
+                                to 11,667 ns of the workload run
+Static IR drop                  VDD_AON 0.176%, VDD_SW 0.415%, VSS 0.325%,
+                                at most 1.6%
+Mutants                         28 of 30, 17 of 20 in control logic
+Coverage                        11 of 11 items, with 11 of 756 points excluded
+==============================  ==============================================
+
+4  Not checked
+==============
+
+The DRC run checks no metal density, and the SRAMs are black boxes in DRC
+and LVS. The sign-off figure ``clock_skew_ns`` (0.97 ns) is no bar of the
+clocks check. The project's clock report gives 0.306 ns over every
+``clk_core`` sink at the slow corner, with the SRAM clocks 0.14 to 0.22 ns
+early by design. IR drop is static, with ideal supplies at the TopMetal1
+feed points.
