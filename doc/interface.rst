@@ -286,8 +286,8 @@ Address    Name        Access  Reset       Description
 0x0B       TIMEOUT     RW      0x00200000  [23:0] receive timeout in ``clk_core`` cycles
                                            from the round start
 0x10       STATUS      R       0x00000000  Domain and round state (section 4.3)
-0x11       ID          R       0x535401nn  {0x53, 0x54, 0x01, NUM_TAPS}, so 0x53540140 at
-                                           64 taps
+0x11       ID          R       0x535401nn  {0x53, 0x54, 0x01, NUM_TAPS}, so 0x53540130 at
+                                           48 taps
 0x12       RX_WORDS    R       0x00000000  [23:0] words the correlator took from the
                                            FIFO since the last round start, saturating.
                                            The words of an ignored burst count.

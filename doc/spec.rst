@@ -557,6 +557,16 @@ clock pins may run up to 0.3 ns early within the skew (section 3.4).
 ``clk_smp`` drives only the FIFO write side near the west edge and gets a
 short tree of its own.
 
+The built tree moves the switched clock gate beside the ``clk_core`` pin and
+carries the gated clock through five ``sg13g2_buf_16`` to a tap point at
+(1,122, 762) um, in the strip between the zones. The always-on branch waits
+behind a chain of ``sg13g2_buf_2`` for the gate and the trunk. The SRAM
+clock pins have a branch of their own from one trunk buffer ahead of the tap
+point, with one buffer and one delay chain for each channel, which sets
+their lead on the switched registers. On the routed design the latest sink
+is 1.976 ns from the pin, the spread over all 6,561 sinks is 0.306 ns, and
+the SRAM clocks lead by 0.14 to 0.22 ns.
+
 11  Boundary timing budgets
 ===========================
 
