@@ -88,7 +88,30 @@ Mutants                         28 of 30, 17 of 20 in control logic
 Coverage                        11 of 11 items, with 11 of 756 points excluded
 ==============================  ==============================================
 
-4  Not checked
+4  Release run
+==============
+
+``make signoff`` was then run in a clean worktree of commit 67111d8, from
+an empty build folder. It rebuilt the netlist and the layout to the GDS,
+both equal byte for byte to those of the recorded run, ran the whole
+command and then the project's checks of the routed design. It took 23
+minutes::
+
+    PASS  sources                0 s
+    PASS  command             1197 s
+    PASS  checks                50 s
+    PASS  checks-bad            44 s
+    PASS  clock-report           3 s
+    PASS  clock-report-bad       3 s
+    PASS  floorplan              2 s
+    PASS  floorplan-bad          3 s
+    SIGNOFF PASS sts_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    8 passed, 0 failed
+
+The record check passed 19 of 19 items, so every main figure lies within
+2% of the recorded run.
+
+5  Not checked
 ==============
 
 The DRC run checks no metal density, and the SRAMs are black boxes in DRC
