@@ -39,6 +39,8 @@ signoff_full1        sign-off      1.004     0         0.101     0 (2)     0    
 route_48_frozen      ECO           1.152     0         0.054     0 (2)     0      1,446,880  Whole sign-off, section 1
 signoff_full4        sign-off      1.014     0         0.051     0 (2)     0      1,446,880  Whole sign-off, section 3
                                                                                              (SIGNOFF PASS)
+signoff_release      sign-off      1.014     0         0.051     0 (2)     0      1,446,880  Whole sign-off, section 4
+                                                                                             (make signoff, PASS)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
