@@ -66,8 +66,24 @@ proc read_clocked_constraints {mode {more_modes {}}} {
     source $::rc_script
 }
 
+# The platform's RC script sets each via above the contact to a tenth of its
+# resistance in the technology LEF, and extraction takes via resistance from
+# the database. The LEF values are restored before extraction, as sign-off
+# does, so that the routed timing of the flow sees the real vias.
+proc restore_cut_resistance {} {
+    set lef  [open $::tech_lef]
+    set text [read $lef]
+    close $lef
+    foreach {match name body} [regexp -all -inline {\nLAYER (\S+?)\s+TYPE\s+CUT\s*;(.*?)\nEND \1} $text] {
+        if {[regexp {\n\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            [[ord::get_db_tech] findLayer $name] setResistance $ohms
+        }
+    }
+}
+
 proc extract_routed {name} {
     set spef [file join $::layout_dir $name.spef]
+    restore_cut_resistance
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
     read_spef $spef

@@ -104,3 +104,4 @@ $(L)/floorplan_check.pass: $(L)/place.odb scripts/check_floorplan.py flow/settin
 floorplan-check-bad: $(L)/place.odb
 	$(PYTHON) tests/floorplan/bad_floorplan.py --layout-dir $(L)
 include flow/route.mk
+include flow/handoff.mk

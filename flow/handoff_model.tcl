@@ -1,0 +1,20 @@
+# ============================================================================
+# handoff_model.tcl    Liberty timing view of sts_top, one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] late_stages.tcl]
+
+set handoff_dir [file join $layout_dir handoff]
+set corner      [setting_from_env HANDOFF_CORNER slow]
+
+# Each view is written in a session of its own. With both corners loaded,
+# the fast view would take the slow clock-to-output delays.
+foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+}
+read_db [file join $layout_dir final.odb]
+read_sdc [file join $handoff_dir sdc func_view.sdc]
+read_spef [file join $handoff_dir ${design}_$corner.spef]
+
+write_timing_model -library_name ${design}_func_$corner [file join $handoff_dir ${design}_func_$corner.lib]
