@@ -41,6 +41,8 @@ signoff_full4        sign-off      1.014     0         0.051     0 (2)     0    
                                                                                              (SIGNOFF PASS)
 signoff_release      sign-off      1.014     0         0.051     0 (2)     0      1,446,880  Whole sign-off, section 4
                                                                                              (make signoff, PASS)
+route_48_vias        ECO           1.111     0         0.077     0 (2)     0      1,446,880  Hand-off views, section 2.1
+                                                                                             (LEF via resistance)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -64,5 +66,7 @@ Record                                             Content
 `Routing <route_48.rst>`_                          Repair, routing, ECO and the final views
 `Isolation checks <gate_checks_48.rst>`_           Clamp check, domain-off, reset and scan shift
                                                    simulations, and the clamp buffer fault
-`Whole sign-off <signoff_48.rst>`_                 The two whole sign-off runs
+`Whole sign-off <signoff_48.rst>`_                 The two whole sign-off runs and the release run
+`Hand-off views <handoff_48.rst>`_                 The views for chip integration, their checks, and
+                                                   the via resistance of the flow's timing
 =================================================  ===================================================
