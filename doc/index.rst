@@ -17,4 +17,6 @@ Document                              Content
 `Interface <interface.rst>`_          Ports, packets, registers, numbering, sequencing and
                                       concurrent requests
 `Design review <design_review.rst>`_  Review findings, fixes and the tests that cover them
+`Integration <integration.rst>`_      Hand-off views, supplies and taps, clocks and test for
+                                      the chip top
 ====================================  =========================================================
