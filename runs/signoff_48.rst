@@ -109,7 +109,10 @@ minutes::
     8 passed, 0 failed
 
 The record check passed 19 of 19 items, so every main figure lies within
-2% of the recorded run.
+2% of the recorded run. ``make signoff`` was run again in the same way at
+commit 9629f93, after the via resistance change of the flow's timing and
+the hand-off views. The routed DEF was the same byte for byte, and the run
+gave the same verdict and the same eight passing steps in 24 minutes.
 
 5  Not checked
 ==============
