@@ -43,6 +43,8 @@ signoff_release      sign-off      1.014     0         0.051     0 (2)     0    
                                                                                              (make signoff, PASS)
 route_48_vias        ECO           1.111     0         0.077     0 (2)     0      1,446,880  Hand-off views, section 2.1
                                                                                              (LEF via resistance)
+signoff_release2     sign-off      1.014     0         0.051     0 (2)     0      1,446,880  Whole sign-off, section 4
+                                                                                             (make signoff at 9629f93)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
