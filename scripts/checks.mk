@@ -168,3 +168,40 @@ checks-bad: $(CHECK_SYNTH) $(CHECKS_DIR)/placed.v $(CHECKS_DIR)/domain/domain_pr
 	$(call must_fail,scan chain link skipped,$(call gate_sim,scan_shift_tb,$(CHECKS_DIR)/scan,$(BAD)/scan_link.v,1,$(BAD)/scan_shift.log),$(BAD)/scan_shift.log,chain $(BAD_SCAN_CHAIN): ) && \
 	$(call elapsed,checks-bad,$$start)
 
+# ------------------------------------------------------------------------------
+# Power cycle of the routed netlist
+# ------------------------------------------------------------------------------
+
+CHECK_FINAL_NETLIST   ?= $(CHECK_LAYOUT_DIR)/final.v
+CHECK_FINAL_DEF       ?= $(CHECK_LAYOUT_DIR)/final.def
+POWER_CYCLE_TIMEOUT_S ?= 1200
+POWER_CYCLE_DIR        = $(CHECKS_DIR)/power_cycle
+
+# Clamp of tx_valid, whose enable input is left unconnected
+BAD_CUT_CLAMP = u_iso_tx.g_bit[16].u_and
+
+.PHONY: sim-power-cycle sim-power-cycle-bad
+
+$(POWER_CYCLE_DIR)/supply_probes.svh: $(CHECK_FINAL_NETLIST) $(CHECK_FINAL_DEF) tb/gate/gate_probes.py tb/gate/netlist.py
+	@mkdir -p $(dir $@)
+	$(CHECK_PYTHON) tb/gate/gate_probes.py supply --netlist $(CHECK_FINAL_NETLIST) --def $(CHECK_FINAL_DEF) \
+	    --models $(CHECK_MODELS) --out $@
+
+sim-power-cycle: CHECK_TIMEOUT_S = $(POWER_CYCLE_TIMEOUT_S)
+sim-power-cycle: $(POWER_CYCLE_DIR)/supply_probes.svh
+	@start=$$(date +%s); \
+	$(call must_pass,$(call gate_sim,power_cycle_tb,$(POWER_CYCLE_DIR),$(CHECK_FINAL_NETLIST),1,$(POWER_CYCLE_DIR)/power_cycle.log),$(POWER_CYCLE_DIR)/power_cycle.log,POWER CYCLE PASS,^power cycle:); \
+	$(call elapsed,sim-power-cycle,$$start)
+
+# The plusarg goes in with the netlist, because the simulator takes it
+# anywhere on its command line.
+sim-power-cycle-bad: CHECK_TIMEOUT_S = $(POWER_CYCLE_TIMEOUT_S)
+sim-power-cycle-bad: $(POWER_CYCLE_DIR)/supply_probes.svh
+	@mkdir -p $(BAD)
+	@start=$$(date +%s); \
+	$(call must_fail,key not written after power-up,$(call gate_sim,power_cycle_tb,$(POWER_CYCLE_DIR),$(CHECK_FINAL_NETLIST) +skip_key_write,1,$(BAD)/power_cycle_key.log),$(BAD)/power_cycle_key.log,round words differ from expect_) && \
+	$(call elapsed,key not written,$$start) && \
+	start=$$(date +%s) && \
+	$(CHECK_PYTHON) tests/checks/break_netlist.py --netlist $(CHECK_FINAL_NETLIST) --out $(BAD)/clamp_cut.v --fault cut --cell '$(BAD_CUT_CLAMP)' && \
+	$(call must_fail,clamp enable cut in the power cycle,$(call gate_sim,power_cycle_tb,$(POWER_CYCLE_DIR),$(BAD)/clamp_cut.v,1,$(BAD)/power_cycle_clamp.log),$(BAD)/power_cycle_clamp.log,unknown with the domain off: .*tx_valid) && \
+	$(call elapsed,clamp enable cut,$$start)

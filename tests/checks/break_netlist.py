@@ -70,7 +70,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a gate netlist copy with one fault.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fault", required=True, choices=["bypass", "reset", "scan"])
+    parser.add_argument("--fault", required=True, choices=["bypass", "cut", "reset", "scan"])
     parser.add_argument("--cell", help="clamp or flop instance")
     parser.add_argument("--buffer", default="sg13g2_buf_1")
     parser.add_argument("--chains")
@@ -84,6 +84,9 @@ def main():
     if options.fault == "bypass":
         text = bypass_clamp(text, options.cell, options.buffer)
         what = f"clamp {options.cell} replaced by {options.buffer}"
+    elif options.fault == "cut":
+        text = set_pin(text, options.cell, "B", "")
+        what = f"enable of clamp {options.cell} unconnected"
     elif options.fault == "reset":
         text = set_pin(text, options.cell, "RESET_B", "1'b1")
         what = f"reset of {options.cell} tied inactive"
