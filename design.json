@@ -65,7 +65,7 @@
       "+test=rx_errors",
       "+test=abort_overflow",
       "+test=tx_rules",
-      "+test=off_sequence",
+      "+test=off_sequence,scan_entry",
       "+test=attack"
     ]
   },

@@ -1,0 +1,206 @@
+..
+   ===========================================================================
+   bench_48.rst  Testbench runs, coverage and mutant survivors
+   ===========================================================================
+
+##############################################
+Testbench, coverage and mutants at 48 taps
+##############################################
+
+1  Runs
+=======
+
+The self-checking testbench ``sts_tb`` drives ``sts_top`` at 48 taps from
+the generated round cases in tests/cases and checks every output word, every
+transmit transfer and the port rules in every cycle. The sign-off command
+runs it once for each entry of the bench list in design.json. It takes
+twelve entries at most, so the test ``scan_entry`` runs in the same entry
+as ``off_sequence`` (``+test=off_sequence,scan_entry``), after it.
+
+Two runs are quoted. ``signoff_release2`` is the whole sign-off run of the
+release at commit 9629f93. ``bench_48`` is a run of the bench, coverage and
+mutant checks alone on the current RTL with the testbench of this record,
+on three cores::
+
+    signoff run signoff/sts_top.toml -j 3 --only bench,coverage,mutants --out build/h_bench/so
+
+It took 232 s (bench 42 s with the build, coverage 41 s, mutants 231 s,
+partly in parallel). The runs of ``bench_48`` are listed below with their
+simulated length and wall time in Verilator.
+
+==================================  ========  =====  ==========================================
+Run                                 Cycles    Time   Covers
+==================================  ========  =====  ==========================================
+``workload``                        19,987    0.12   One segment at line rate with ready
+                                                     gaps, transmit fill window, sample
+                                                     acceptance
+``four_seg``                        133,805   0.77   Four and three segments, stream waiting
+                                                     for the transmit fill
+``back_to_back``                    40,201    0.23   Writes during a round, second burst,
+                                                     held readout, refused ROUND_START
+``power_cycle``                     40,232    0.22   Rounds across a full off and on sequence
+``reset_core``                      62,565    0.39   ``rst_n`` in mid-burst, inside input and
+                                                     output packets, and in scan mode
+``reset_sw``                        45,689    0.28   Power cycles with samples and packets
+                                                     around them, on sequence timing
+``reset_cross``                     74,061    0.52   ``rst_n`` swept over a FIFO transfer,
+                                                     POWER_DOWN swept over a cycle, both
+``rx_errors``                       107,382   0.56   No burst, timeout, short burst, overflow,
+                                                     late bank, smallest window
+``abort_overflow``                  171,537   0.95   ABORT in each phase, DISCARD, fast
+                                                     sample clock
+``tx_rules``                        101,027   0.56   Transmit stream rules, replay under a new
+                                                     counter, DISCARD in mid-stream
+``off_sequence,scan_entry``         82,348    0.53   ROUND_START at each step of the off
+                                                     sequence, ``rst_n`` during it, and test
+                                                     mode entered during it (section 4)
+``attack``                          84,031    0.49   Attack verdict, spread flag, burst
+                                                     running at power-up
+==================================  ========  =====  ==========================================
+
+Times are in seconds. Every run ends with BENCH PASS, and the simulation
+time of all twelve together is 5.6 s.
+
+2  Coverage
+===========
+
+Coverage counts lines and branches of the RTL over all runs. Both runs give
+the figures below.
+
+==========  ======================  ==================
+Figure      ``signoff_release2``    ``bench_48``
+==========  ======================  ==================
+Lines       1,533 of 1,533          1,533 of 1,533
+Branches    611 of 612 (99.8%)      611 of 612 (99.8%)
+==========  ======================  ==================
+
+The branch left open is the ``then`` arm at rtl/drbg_aes.sv line 226. Eleven
+of 756 points are excluded in the sign-off configuration for the reasons
+below, and six more in constant functions are not counted.
+
+==============  ======  ===================================================================
+Module          Points  Reason
+==============  ======  ===================================================================
+``cfg_regs``    1       A write is executed only at addresses 0x00 to 0x0B, and each has
+                        its own case item (``default``)
+``cfg_regs``    2       The correlator takes the FIFO head word in every cycle, so the
+                        FIFO never reports a stall
+``fp_check``    4       Steps beyond ``LOW_TAPS`` exist only above 64 taps
+``fp_check``    1       No input leads to the two unused state codes
+``pkt_rx``      1       No input leads to the fourth parser state code
+``pwr_seq``     1       No input leads to the six unused sequencer codes
+``round_ctrl``  1       No input leads to the four unused round state codes
+==============  ======  ===================================================================
+
+3  Mutants
+==========
+
+The mutant draw is the same in both runs, because the RTL did not change.
+The results are listed below.
+
+========================  ====================  ============
+Draw                      ``signoff_release2``  ``bench_48``
+========================  ====================  ============
+All modules (bar 26)      28 of 30              30 of 30
+Control logic (bar 14)    17 of 20              18 of 20
+========================  ====================  ============
+
+The five survivors of ``signoff_release2`` are listed below with their
+outcome in ``bench_48``.
+
+======  ========================  ==============================================  =====================
+Number  Place                     Mutation                                        Outcome
+======  ========================  ==============================================  =====================
+2       rtl/pwr_seq.sv:241        ``scan_mode`` stuck at 1 in                     Caught by
+                                  ``assign clk_smp_en = smp_en_sync |             ``scan_entry``
+                                  scan_mode;``
+21      rtl/sync_2ff.sv:18        ``u_pwr_seq.u_sync_smp_en.stage2`` stuck at 1   Caught by
+                                                                                  ``scan_entry``
+91      rtl/fp_check.sv:390       The match of ``if (start) begin`` stuck at 1    Survives, section 5.1
+                                  in the logic of ``last_segment``
+94      rtl/sync_2ff.sv:18        ``u_smp_fifo.u_sync_end.stage2`` never reset    Caught by
+                                                                                  ``scan_entry``
+97      rtl/corr_window.sv:184    ``u_corr_window.segment`` never reset           Survives, section 5.2
+======  ========================  ==============================================  =====================
+
+4  Killed survivors
+===================
+
+Mutants 2 and 21 keep the sample clock gate of the switched domain open
+while the domain is off. In functional operation this is not seen, because
+the gate closes only in the clock stop step of the off sequence, which is
+always followed by the switched reset. Words that the open gate writes into
+the FIFO are cleared by that reset before the clamps open. The bench holds
+the flops across power-off, so the lost supply plays no part.
+
+Mutant 94 leaves the third stage of the burst end synchronizer without
+reset. The on sequence clocks the domain for 24 cycles with the reset
+asserted, which clears the stage from its reset first stage, so it survived
+every power cycle of the bench.
+
+Both become visible when test mode is entered, because ``scan_mode`` holds
+the switched reset off and the clamps open. ``scan_entry`` does this twice:
+
+* It ends one burst, runs a normal off sequence and raises ``scan_mode``
+  with the domain off. The switched reset then ends before any switched
+  clock edge. A round in scan mode with a 1,000-word burst must end with
+  SHORT_BURST. Under mutant 94 the stale stage gives two false burst ends,
+  the burst end counts no longer match, and no verdict comes.
+* It times the off sequence from POWER_DOWN to the rise of ``pwr_off_req``,
+  sends one sample word three ``clk_smp`` cycles after the core clock has
+  stopped, and raises ``scan_mode`` one cycle before the switched reset.
+  RX_WORDS must not change. Under mutants 2 and 21 the word is written and
+  then read::
+
+      [25465.801 ns] scan_entry: check failed: register 0x12 reads 000003e9, expected 000003e8
+      [164791.937 ns] scan_entry: check failed: round output incomplete, 2 words missing (STATUS 00110203, RX_WORDS 1000, 1000 sent)
+
+Both parts passed without a mutant at eight seeds from a random start
+state, and failed at each of them under mutants 2 and 94.
+
+5  Remaining survivors
+======================
+
+Neither remaining survivor can be caught by a test. The statements below
+are arguments, not formal proofs.
+
+5.1  Mutant 91
+--------------
+
+With the mutation, ``last_segment`` is loaded with ``segments - 1`` in every
+IDLE cycle without ``stop``, instead of only on ``start``. It is read only
+in STORE (last segment reached) and VERDICT (``flags``). The checker leaves
+IDLE only on ``start``, and in that cycle both designs load the same value.
+Outside IDLE neither design writes it, and ``stop`` and the unused state
+codes return to IDLE. So in every state in which it is read, the mutated
+register equals the original, and no input sequence shows the mutation at a
+port.
+
+A miter of ``fp_check`` against its mutant (yosys ``mutate`` on the select
+of line 390, ``abc pdr`` in sby) did not finish in 15 minutes, because it
+carries the whole datapath of both copies. The invariant above holds in
+one step and would close a k-induction run if it were added as an
+assertion.
+
+5.2  Mutant 97
+--------------
+
+Without reset, ``segment`` keeps its old value while the switched reset is
+asserted. In IDLE it is cleared at every clock edge, and the state leaves
+IDLE only at an edge, so it is 0 whenever the round state is RUN or FINISH.
+The old value is seen only on ``strobe_bank``, during the reset and until
+the first edge after it ends. Through ``corr_taps`` it reaches ``hand_bank``,
+``fold_bank`` and the ``stage_bank`` registers of ``corr_fold``, in step
+with valid flags that are low, because ``strobe`` needs RUN and every valid
+flag is reset. The CIR bank select ``cir_bank`` and ``hold_bank`` load only
+with a valid request, so the value never reaches a CIR bank, the
+verdict or a port.
+
+6  Not checked
+==============
+
+The new test was run only in RTL in Verilator. The gate-level check
+(gatesim) was not run on the synthesized or routed netlist with the new
+entry. Test mode in mid-sequence is outside functional operation, where
+``scan_mode`` must be low, so the catch of mutants 2, 21 and 94 rests on
+it. Neither remaining survivor has a formal proof.
