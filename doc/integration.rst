@@ -10,14 +10,78 @@ Crabapple-STS integration notes
 1  Views
 ========
 
-``make handoff`` writes the views of the routed block into
-``build/layout/handoff``. The chip top takes the GDS, the abstract LEF, the
-Liberty timing views of the func mode at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners, the netlist with and without supply pins, the SPEF
-of both corners, the SDC of the func, shift and off modes and the UPF. The
-timing reports of every mode and corner come with them. The static IR
-reports of the three rails come from the whole sign-off run
-(``build/signoff/sts_top/ir``).
+``make handoff`` writes the views of the routed block into the ``handoff``
+folder of the layout (``build/layout/handoff``) and reads each of them back.
+Every timing view is written in a session that loads one corner only,
+because with both corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the chip. The read-back check
+confirms this on every view by the arrival at one output (table 1.2).
+
+1.1  Contents
+-------------
+
+The views, their use, corner and mode, and what was checked on them are
+listed below.
+
+==============================  ==================================  ===============  =================================  ==================================
+View                            Use                                 Corner, mode     Checked                            Not checked
+==============================  ==================================  ===============  =================================  ==================================
+``sts_top.gds``                 Chip GDS merge                      -                Sign-off DRC and LVS of the same   Metal density, SRAM interiors
+                                                                                     layout (signoff_release2)          (black boxes)
+``sts_top.v``                   Chip netlist, timing                -                Sign-off equivalence and gate      -
+                                                                                     simulation of ``final.v``
+``sts_top.pg.v``                Chip LVS, power-aware simulation    -                Written from the database          Not simulated, not compared by LVS
+``sts_top.lef``                 Chip floorplan and routing          -                Pins, obstructions, supply pins    Antenna of a chip net beyond the
+                                                                                     (read-back), chip route and taps   pin data that the abstract gives
+                                                                                     (section 4)
+``sts_top_func_slow.lib``       Chip setup timing                   1.08 V, 125 C,   Pins, clock-to-output against the  Exceptions with ``-to`` (bounds
+                                                                    func             fast view                          on ``scan_out``) are left out
+``sts_top_func_fast.lib``       Chip hold timing                    1.32 V, -40 C,   As above                           SRAMs at -55 C, their only fast
+                                                                    func                                                view
+``sts_top_shift_slow.lib``      Chip scan shift timing, setup       1.08 V, 125 C,   Pins, clock-to-``scan_out``,       ``scan_en`` and ``scan_mode`` are
+                                                                    shift            ``scan_in`` setup and hold         held at 1, so they have no arcs
+``sts_top_shift_fast.lib``      Chip scan shift timing, hold        1.32 V, -40 C,   As above                           As above
+                                                                    shift
+``sts_top_slow.spef``,          Flat chip timing                    both             Read by every timing session       Same wires at both corners (one
+``sts_top_fast.spef``                                                                                                   process model in the rules)
+``sdc/MODE.sdc``                Block constraints as timed          func, shift,     Read by the timing sessions        -
+                                                                    off
+``sts_top.upf``                 Chip power intent                   -                Copy of the block's UPF            Not merged into a chip UPF
+``timing/MODE_CORNER.rpt``      Block timing record                 every mode and   Totals and worst slacks against    -
+                                                                    corner           ``summary.tsv``, paths present
+``ir/NET.*``, ``summary.rst``   Static drop and tap currents        typical, func    Copied from the sign-off ir        Current density is not judged
+                                                                                     check, read back (section 2.2)
+==============================  ==================================  ===============  =================================  ==================================
+
+1.2  Read-back figures
+----------------------
+
+The arrivals that the read-back check found in hand-off run h_handoff (the
+layout and constraints of commit 9629f93) are listed below, in ns.
+
+======  ===============  =============  ==============  ==============
+Mode    Output           Arrival        Slow view       Fast view
+======  ===============  =============  ==============  ==============
+func    ``tx_valid``     late / early   3.340 / 2.729   1.432 / 1.261
+shift   ``scan_out[2]``  late / early   2.933 / 2.853   1.357 / 1.321
+======  ===============  =============  ==============  ==============
+
+In the shift views the setup of ``scan_in[2]`` against ``clk_core`` is
+-1.043 ns (slow) and -0.570 ns (fast), and its hold 1.383 ns and 0.716 ns,
+since the clock reaches the first flop through the tree.
+
+1.3  Scan shift view
+--------------------
+
+The chip needs timing views of the shift mode as well. In shift the chip
+drives ``scan_in[7:0]`` from its test pins or from other blocks and takes
+``scan_out[7:0]`` on at 25 MHz, and it must time those paths against the
+setup and hold of the first flop of each chain and the clock-to-output of
+the last one. The func view cannot serve, since it holds ``scan_en`` and
+``scan_mode`` at 0 and bounds the scan ports by a plain maximum delay. The
+shift views hold both at 1, so the chip must do the same in its shift mode.
+The off mode needs no view of its own, because it times only the always-on
+paths, which the func views hold with the same clocks and budgets.
 
 2  Supplies
 ===========
@@ -37,12 +101,86 @@ Net           Taps  Place
 ============  ====  =========================================================
 
 The exact coordinates are in the sign-off sources of the block, which the
-power grid stage writes. ``VDD_SW`` is switched by the chip's external load
-switch under the handshake of ``pwr_off_req`` and ``pwr_good`` (interface
-document, Power sequencing). The block's static drop at the workload is at
-most 0.415% of the supply on any rail. In a hierarchy the chip's own drop
-adds to it, so the 2% limit of the block specification is shared out
-between the levels.
+power grid stage writes, and in table 2.2. ``VDD_SW`` is switched by the
+chip's external load switch under the handshake of ``pwr_off_req`` and
+``pwr_good`` (interface document, Power sequencing).
+
+2.1  Drop budget
+----------------
+
+The block specification allows a static drop of 2% on each rail at 1.25
+times the power of STS reception. The drop of the block and that of the
+chip's feed add, so the 2% is shared out between the two levels. Sign-off
+computes the power of the workload itself, at the typical corner (1.2 V,
+25 C), and the drop at that power, with each tap held at the ideal supply.
+It applies no factor of 1.25. The drop is linear in current, so a figure at
+1.25 times the workload is 1.25 times the figure at the workload.
+
+Note that the locked sign-off limit of 1.6% at the workload is 2% at 1.25
+times, which is the whole budget. The split below holds the block to less.
+Its share is 0.75% at 1.25 times, about 1.4 times its worst measured drop
+(``VDD_SW``), and the chip keeps the rest for its TopMetal2 feed from its
+supply to the taps.
+
+The shares of each rail are given below, in percent of the supply.
+
+=============  ==============  ================
+Level          At workload     At 1.25 times
+=============  ==============  ================
+Block          0.60            0.75
+Chip           1.00            1.25
+Total          1.60            2.00
+=============  ==============  ================
+
+2.2  Drop and tap currents
+--------------------------
+
+The tables below are written by ``scripts/ir_taps.py`` from the output
+folder of a sign-off run, and are refreshed after each release run with::
+
+    python3 scripts/ir_taps.py RUN_FOLDER --run-name RUN --update doc/integration.rst
+
+The current of a tap is the current that leaves its source node in the
+sign-off ir check. A chip feed that reaches one tap alone may have the
+resistance given, from the chip's supply to the tap, at the chip's share.
+
+.. begin generated by scripts/ir_taps.py
+
+.. generated by scripts/ir_taps.py from signoff_release2 (commit 9629f93), do not edit
+
+The static drop of each rail in signoff_release2 (commit 9629f93) is given below, at the workload's power and at 1.25 times it.
+
+===========  ====  ==========  ============  =========  ========  ============
+Rail         Taps  Power (mW)  Current (mA)  Drop (mV)  Drop (%)  At 1.25x (%)
+===========  ====  ==========  ============  =========  ========  ============
+``VDD_AON``  4     6.14        5.12          2.12       0.177     0.221
+``VDD_SW``   5     73.10       60.92         4.98       0.415     0.519
+``VSS``      6     79.20       66.00         3.89       0.324     0.405
+===========  ====  ==========  ============  =========  ========  ============
+
+The current of each TopMetal1 tap is listed below. The feed resistance is the chip's share of 1.25% (15.0 mV) over the tap's current at 1.25 times, and the cut count follows from 10 mA for each TopVia2 cut in the technology LEF.
+
+===========  ===  =======  =======  ============  =============  ==========  ====
+Rail         Tap  x (um)   y (um)   Current (mA)  At 1.25x (mA)  Feed (ohm)  Cuts
+===========  ===  =======  =======  ============  =============  ==========  ====
+``VDD_AON``  1    72.60    86.34    0.46          0.57           26.31       1
+``VDD_AON``  2    72.60    236.34   2.01          2.51           5.96        1
+``VDD_AON``  3    108.60   86.34    0.51          0.64           23.35       1
+``VDD_AON``  4    108.60   236.34   2.13          2.66           5.63        1
+``VDD_SW``   1    1086.84  672.84   9.42          11.77          1.27        2
+``VDD_SW``   2    618.84   342.09   16.36         20.45          0.73        3
+``VDD_SW``   3    1518.84  342.09   8.30          10.38          1.45        2
+``VDD_SW``   4    618.84   1003.59  16.65         20.82          0.72        3
+``VDD_SW``   5    1518.84  1003.59  10.18         12.73          1.18        2
+``VSS``      1    348.84   342.09   14.91         18.64          0.80        2
+``VSS``      2    996.84   342.09   9.43          11.78          1.27        2
+``VSS``      3    1644.84  342.09   6.04          7.55           1.99        1
+``VSS``      4    348.84   1003.59  14.82         18.53          0.81        2
+``VSS``      5    996.84   1003.59  11.40         14.26          1.05        2
+``VSS``      6    1644.84  1003.59  9.42          11.78          1.27        2
+===========  ===  =======  =======  ============  =============  ==========  ====
+
+.. end generated by scripts/ir_taps.py
 
 3  Clocks and resets
 ====================
@@ -55,11 +193,54 @@ inputs and are synchronized inside the block. The port budgets of the
 block specification are held in the constraints of each mode, counted from
 the mean clock arrival at the port registers.
 
-4  Test
+4  Abstract trial
+=================
+
+``make abstract-trial`` uses the abstract as a chip would. The router reads
+the kit and ``sts_top.lef``, places the block in an empty die with 100.8 um
+on each side (a whole number of track pitches, so the chip's tracks run on
+the block's pins), and links the chip top of ``tests/cases/abstract_top``.
+That top connects 12 block ports to chip pins on all four die edges. Two of
+them stand on the far side of the die from their block pins, so their nets
+must go round the block. The router then routes the signals on Metal2 to
+Metal5, and each rail gets one TopMetal2 tap of 10 um with 3 x 3 TopVia2
+cuts onto its TopMetal1 pin, at the rail's first sign-off source.
+
+The trial fails on a router violation, an open net (the wire and pin shapes
+of a net must form one piece), any wire or via over the block on Metal1 to
+Metal5 outside the net's own pin, or a tap that misses its own pin or
+touches another net's. ``make abstract-trial-bad`` runs it on a copy of the
+abstract without its Metal1 to Metal5 obstructions and passes only when the
+trial fails there on the keep-out.
+
+The results of hand-off run h_handoff are listed below.
+
+=======================================  =============================  ===================================
+Figure                                   Abstract                       Abstract without obstructions
+=======================================  =============================  ===================================
+Signal nets routed                       12                             12
+Wire length, vias                        4,867 um, 20 vias              4,557 um, 16 vias
+Router violations                        0                              0
+Open nets                                0                              0
+Shapes over the block off its pins       0                              13 (``pkt_in_data0`` on Metal4,
+                                                                        straight across the block)
+Taps on their own TopMetal1 pin          3 of 3                         3 of 3
+Run time (two threads)                   under 1 s                      under 1 s
+Verdict                                  pass                           FAIL, as required
+=======================================  =============================  ===================================
+
+The trial does not show that the chip can route a full set of 208 signal
+pins, or route beside the block in congested channels. It checks no
+antenna rule at the chip, no timing and no spacing from TopMetal2 to
+chip wires other than the taps, and it runs no DRC deck on a merged GDS.
+The taps are single points, so their drop is not analysed here.
+
+5  Test
 =======
 
 ``scan_mode`` and ``scan_en`` are held low in functional operation. Shift
 runs at 25 MHz on eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of
 731 to 970 flops. Chain 0 is always-on, chain 1 holds the ``clk_smp`` flops
 and chains 2 to 7 the switched ``clk_core`` flops, so the switched domain
-must be on while chains 1 to 7 shift.
+must be on while chains 1 to 7 shift. The shift timing views hold
+``scan_en`` and ``scan_mode`` at 1 (section 1.3).

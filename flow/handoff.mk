@@ -2,22 +2,31 @@
 # handoff.mk    Make rules of the hand-off views
 # ============================================================================
 
-H                := $(L)/handoff
-HANDOFF_CORNERS  := slow fast
-HANDOFF_SCRIPTS  := flow/handoff.tcl flow/handoff_timing.tcl flow/handoff_model.tcl
-HANDOFF_UPF      := upf/$(TOP).upf
+H                   := $(L)/handoff
+HANDOFF_CORNERS     := slow fast
+HANDOFF_VIEW_MODES  := func shift
+HANDOFF_THREADS     := 2
+HANDOFF_SCRIPTS     := flow/handoff.tcl flow/handoff_timing.tcl flow/handoff_model.tcl
+HANDOFF_UPF         := upf/$(TOP).upf
+IR_NETS             := VDD_AON VDD_SW VSS
+
+export HANDOFF_THREADS HANDOFF_VIEW_MODES
 
 HANDOFF_VIEWS := $(H)/$(TOP).gds $(H)/$(TOP).v $(H)/$(TOP).pg.v $(H)/$(TOP).lef $(H)/$(TOP).upf \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(corner).spef $(H)/$(TOP)_func_$(corner).lib) \
-                 $(foreach mode,$(LAYOUT_MODES),$(H)/sdc/$(mode).sdc) $(H)/sdc/func_view.sdc \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(mode)_$(corner).lib)) \
+                 $(foreach mode,$(LAYOUT_MODES),$(H)/sdc/$(mode).sdc) \
+                 $(foreach mode,$(HANDOFF_VIEW_MODES),$(H)/sdc/$(mode)_view.sdc) \
                  $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/timing/$(mode)_$(corner).rpt)) \
                  $(H)/timing/summary.tsv
+IR_VIEWS      := $(foreach net,$(IR_NETS),$(H)/ir/$(net).log $(H)/ir/$(net).voltage.csv $(H)/ir/$(net).current.csv) \
+                 $(H)/ir/summary.rst
 
-.PHONY: handoff handoff-check-bad
+.PHONY: handoff handoff-check-bad abstract-trial abstract-trial-bad
 
-handoff: $(H)/check.pass
+handoff: $(H)/check.pass $(H)/ir/summary.rst
 	@missing=0; \
-	for view in $(HANDOFF_VIEWS); do \
+	for view in $(HANDOFF_VIEWS) $(IR_VIEWS); do \
 	    if [ ! -s $$view ]; then echo "missing or empty: $$view"; missing=1; fi; \
 	done; \
 	test $$missing -eq 0
@@ -31,7 +40,7 @@ $(H)/handoff.sum: $(L)/final.gds FORCE
 
 # Each corner runs in sessions of its own, one after the other to keep within
 # the thread budget. The func session of a corner comes first, since it
-# writes the SPEF that the other modes and the timing view read.
+# writes the SPEF that the other modes and the timing views read.
 $(HANDOFF_VIEWS) &: $(H)/handoff.sum
 	mkdir -p $(H)/logs
 	cp $(L)/final.gds $(H)/$(TOP).gds
@@ -45,12 +54,46 @@ $(HANDOFF_VIEWS) &: $(H)/handoff.sum
 	    done; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner $(PNR) flow/handoff_model.tcl \
-	        > $(H)/logs/model_$$corner.log 2>&1 || { tail -20 $(H)/logs/model_$$corner.log; exit 1; }; \
+	    for mode in $(HANDOFF_VIEW_MODES); do \
+	        LAYOUT_MODE=$$mode HANDOFF_CORNER=$$corner $(PNR) flow/handoff_model.tcl \
+	            > $(H)/logs/model_$${mode}_$$corner.log 2>&1 || { tail -20 $(H)/logs/model_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	awk 'FNR > 1 || NR == 1' $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/timing/$(mode)_$(corner).tsv)) \
 	    > $(H)/timing/summary.tsv
 	cat $(H)/timing/summary.tsv
+
+# ----------------------------------------------------------------------------
+# IR reports
+# ----------------------------------------------------------------------------
+# The static drop of the three rails is the sign-off command's ir check.
+# By default make runs that check alone into a folder of its own. IR_FROM
+# names the folder of a run that already has it, such as that of
+# make signoff (build/signoff/sts_top), which is then only read.
+IR_FROM ?=
+ifeq ($(IR_FROM),)
+IR_RUN := $(H)/signoff
+$(IR_RUN)/report.json: $(L)/final.gds signoff/$(TOP).toml signoff/$(TOP).limits.toml signoff/$(TOP).sources.toml
+	mkdir -p $(H)/logs
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only ir -j $(HANDOFF_THREADS) --out $(IR_RUN) \
+	    > $(H)/logs/signoff_ir.log 2>&1 || { tail -20 $(H)/logs/signoff_ir.log; exit 1; }
+	grep -h '^SIGNOFF' $(H)/logs/signoff_ir.log
+else
+IR_RUN := $(IR_FROM)
+endif
+
+# The reports are copied as they are, and the summary reads each of them
+# back. It fails unless the run judged this layout's DEF.
+$(H)/ir/summary.rst: $(IR_RUN)/report.json scripts/ir_taps.py signoff/$(TOP).sources.toml
+	mkdir -p $(H)/ir
+	for net in $(IR_NETS); do \
+	    for report in $$net.log $$net.voltage.csv $$net.current.csv; do \
+	        cp $(IR_RUN)/ir/$$report $(H)/ir/$$report; \
+	    done; \
+	done
+	$(PYTHON) scripts/ir_taps.py $(IR_RUN) --layout-def $(L)/final.def > $@.new
+	mv $@.new $@
+	head -12 $@
 
 # ----------------------------------------------------------------------------
 # Read-back checks
@@ -60,17 +103,55 @@ $(HANDOFF_VIEWS) &: $(H)/handoff.sum
 $(H)/check.pass: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	$(OPENROAD) -exit -no_init flow/handoff_check.tcl > $(H)/logs/check.log 2>&1 || { cat $(H)/check.txt; exit 1; }
 	cat $(H)/check.txt
+	for mode in $(filter-out func,$(HANDOFF_VIEW_MODES)); do \
+	    HANDOFF_CHECK_MODE=$$mode $(OPENROAD) -exit -no_init flow/handoff_check.tcl > $(H)/logs/check_$$mode.log 2>&1 \
+	        || { cat $(H)/check_$$mode.txt; exit 1; }; \
+	    cat $(H)/check_$$mode.txt; \
+	done
 	touch $@
 
-# The check must also be seen to fail: a copy with the two timing views
+# The check must also be seen to fail: a copy with the two func views
 # exchanged, so that the fast view is the slower one.
 handoff-check-bad: $(H)/check.pass
 	rm -rf $(H)_bad
-	mkdir -p $(H)_bad/handoff
-	cp $(H)/$(TOP).lef $(H)_bad/handoff/
+	mkdir -p $(H)_bad/handoff/timing
+	cp $(H)/$(TOP).lef $(H)/$(TOP)_shift_*.lib $(H)_bad/handoff/
+	cp $(H)/timing/*.rpt $(H)/timing/summary.tsv $(H)_bad/handoff/timing/
 	sed 's/^library ($(TOP)_func_slow)/library ($(TOP)_func_fast)/' $(H)/$(TOP)_func_slow.lib > $(H)_bad/handoff/$(TOP)_func_fast.lib
 	sed 's/^library ($(TOP)_func_fast)/library ($(TOP)_func_slow)/' $(H)/$(TOP)_func_fast.lib > $(H)_bad/handoff/$(TOP)_func_slow.lib
 	if LAYOUT_DIR=$(H)_bad $(OPENROAD) -exit -no_init flow/handoff_check.tcl > $(H)_bad/check.log 2>&1; then \
 	    echo "hand-off check passed exchanged timing views"; exit 1; \
 	fi
 	grep -h 'FAIL' $(H)_bad/handoff/check.txt
+
+# ----------------------------------------------------------------------------
+# Abstract trial
+# ----------------------------------------------------------------------------
+# A chip top routes a few signals to the block's pins and taps each rail,
+# with the abstract as the only view of the block.
+TRIAL_DIR    := $(H)/abstract_trial
+TRIAL_INPUTS := flow/abstract_trial.tcl $(LAYOUT_COMMON) tests/cases/abstract_top/chip_top.v \
+                tests/cases/abstract_top/pins.tsv signoff/$(TOP).sources.toml
+
+abstract-trial: $(TRIAL_DIR)/trial.pass
+
+$(TRIAL_DIR)/trial.pass: $(H)/$(TOP).lef $(TRIAL_INPUTS)
+	mkdir -p $(TRIAL_DIR)
+	$(PNR) flow/abstract_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 || { cat $(TRIAL_DIR)/trial.txt; exit 1; }
+	cat $(TRIAL_DIR)/trial.txt
+	touch $@
+
+# The trial must also be seen to fail: an abstract without its obstructions
+# on Metal1 to Metal5, across which the router takes the nets that go round
+# the block.
+abstract-trial-bad: $(H)/$(TOP).lef $(TRIAL_INPUTS)
+	rm -rf $(TRIAL_DIR)_bad
+	mkdir -p $(TRIAL_DIR)_bad
+	awk '/^  OBS/ {obs = 1} obs && /LAYER Metal[1-5] ;/ {skip = 1; next} obs && /LAYER/ {skip = 0} \
+	     !(obs && skip && /RECT/)' $(H)/$(TOP).lef > $(TRIAL_DIR)_bad/$(TOP).lef
+	if ABSTRACT_LEF=$(TRIAL_DIR)_bad/$(TOP).lef ABSTRACT_TRIAL_DIR=$(TRIAL_DIR)_bad \
+	        $(PNR) flow/abstract_trial.tcl > $(TRIAL_DIR)_bad/trial.log 2>&1; then \
+	    echo "abstract trial passed an abstract without obstructions"; exit 1; \
+	fi
+	grep -h 'FAIL' $(TRIAL_DIR)_bad/trial.txt
+	grep -q 'FAIL wires and vias over the block' $(TRIAL_DIR)_bad/trial.txt

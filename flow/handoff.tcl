@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] late_stages.tcl]
 # ----------------------------------------------------------------------------
 set handoff_dir         [file join $layout_dir handoff]
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set_thread_count [setting_from_env HANDOFF_THREADS 2]
 
 file mkdir $handoff_dir
 open_stage final

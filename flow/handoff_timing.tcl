@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] late_stages.tcl]
 set handoff_dir [file join $layout_dir handoff]
 set mode        [setting_from_env LAYOUT_MODE func]
 set corner      [setting_from_env HANDOFF_CORNER slow]
+set view_modes  [setting_from_env HANDOFF_VIEW_MODES {func shift}]
+set_thread_count [setting_from_env HANDOFF_THREADS 2]
 file mkdir [file join $handoff_dir sdc] [file join $handoff_dir timing]
 
 # Only this corner's libraries are loaded, as sign-off times each corner.
@@ -44,9 +46,9 @@ if {$corner eq "slow"} {
     # The timing views are written from a copy without the set_driving_cell
     # lines, which name the slow library and which a model can count into
     # every arc.
-    if {$mode eq "func"} {
+    if {$mode in $view_modes} {
         set source [open $sdc]
-        set view   [open [file join $handoff_dir sdc func_view.sdc] w]
+        set view   [open [file join $handoff_dir sdc ${mode}_view.sdc] w]
         foreach line [split [read -nonewline $source] \n] {
             if {![string match set_driving_cell* $line]} {
                 puts $view $line
