@@ -120,7 +120,9 @@ Note that the locked sign-off limit of 1.6% at the workload is 2% at 1.25
 times, which is the whole budget. The split below holds the block to less.
 Its share is 0.75% at 1.25 times, about 1.4 times its worst measured drop
 (``VDD_SW``), and the chip keeps the rest for its TopMetal2 feed from its
-supply to the taps.
+supply to the taps. The block's sign-off configuration holds it
+to its share with a goal of 0.60% on the drop figure, because the locked
+limit can't be tightened in a file that includes it.
 
 The shares of each rail are given below, in percent of the supply.
 

@@ -102,6 +102,18 @@ from   = ["u_sw.u_smp_fifo.entry"]
 reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
 
 # ----------------------------------------------------------------------------
+# Block share of the drop budget
+# ----------------------------------------------------------------------------
+# The drop of the block and that of the chip's feed add. The block keeps
+# 0.60% at the workload (0.75% at 1.25 times) and leaves the rest of the
+# specification's 2% to the chip, as the integration notes share it. The
+# limit itself can't be tightened here, because an included file sets it.
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.6
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The window is the transmit fill during reception, which the workload run
