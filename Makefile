@@ -86,6 +86,7 @@ include flow/layout.mk
 include flow/ci.mk
 include tb/taps.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 # ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them

@@ -169,6 +169,53 @@ foreach entry [lrange $misplaced 0 9] {
     say "         $entry"
 }
 
+# ----------------------------------------------------------------------------
+# Spread by sink group
+# ----------------------------------------------------------------------------
+# The SRAM clock pins lead the switched registers on purpose, for the hold of
+# their inputs, so the skew above holds that lead. The registers' own spread
+# and the lead are given apart, with the clock gate, which is no sink.
+set register_times {}
+set switched_times {}
+foreach group {"always-on registers" "switched registers"} {
+    if {[dict exists $groups $group]} {
+        set times [lmap entry [dict get $groups $group] {lindex $entry 0}]
+        lappend register_times {*}$times
+        if {$group eq "switched registers"} {
+            set switched_times $times
+        }
+    }
+}
+
+set gate_times {}
+foreach inst $core_clock_insts {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        set times [latency [get_pins [$inst getName]/CLK]]
+        if {$times ne {}} {
+            lappend gate_times [$inst getName]/CLK [lindex $times 0]
+        }
+    }
+}
+
+say "spread by sink group"
+dict for {group entries} $groups {
+    set times [lmap entry $entries {lindex $entry 0}]
+    say [format "  %-20s %8.3f" $group [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+if {[llength $register_times]} {
+    say [format "  registers alone      %8.3f" \
+             [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
+}
+if {[llength $switched_times] && [dict exists $groups "SRAM clock pins"]} {
+    set switched_mean [expr {[tcl::mathop::+ {*}$switched_times] / [llength $switched_times]}]
+    set leads [lmap entry [dict get $groups "SRAM clock pins"] {expr {$switched_mean - [lindex $entry 0]}}]
+    say [format "  SRAM lead on the switched registers' mean %.3f to %.3f (set to %.2f)" \
+             [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $sram_lead]
+}
+foreach {name time} $gate_times {
+    say [format "  clock gate pin %s at %.3f" $name $time]
+}
+
 close $report
 if {$failed} {
     puts "clock tree report: FAIL"
