@@ -47,19 +47,21 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis restructures
+# Registers that the register check can't pair
 # ----------------------------------------------------------------------------
-# The register check pairs flops one to one. These two units fail it, while
-# the equivalence check, which lets registers pair freely, proves the whole
-# netlist equal to the RTL.
+# Synthesis keeps every register of these units under its source name. The
+# check's RTL reader renames the elements of unpacked arrays (tap_hand as a
+# vector with element 0 at the top, acc_i and acc_q as memory words of 16
+# elements), so it compares flops with other elements' registers. With the
+# flops renamed its way, the check proves all 7,412 registers one to one.
 
 [[retimed]]
 registers = ["u_sw.u_corr_taps.*"]
-reason    = "1,322 accumulator flops whose next states differ one to one, proved equal as a whole"
+reason    = "the check's reader renames unpacked array elements; 1,322 flops mispaired, proved one to one under its names (register check record)"
 
 [[retimed]]
 registers = ["u_sw.u_drbg_aes.*"]
-reason    = "129 AES state and SubBytes flops left undecided one to one, proved equal as a whole"
+reason    = "129 SubBytes and state flops left undecided beside the mispaired corr_taps flops; proved with them once those are renamed (register check record)"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
