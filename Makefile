@@ -119,16 +119,16 @@ test:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    case $$step in \
-	        model)             command='$(ci_model)' ;; \
-	        function)          command='$(ci_function)' ;; \
-	        place-check)       command='$(ci_place-check)' ;; \
-	        place-equivalence) command='$(ci_place-equivalence)' ;; \
-	        placed-timing)     command='$(ci_placed-timing)' ;; \
-	        early)             command='$(ci_early)' ;; \
-	        floorplan)         command='$(ci_floorplan)' ;; \
-	        floorplan-bad)     command='$(ci_floorplan-bad)' ;; \
-	        checks)            command='$(ci_checks)' ;; \
-	        taps)              command='$(ci_taps)' ;; \
+	        model)              command='$(ci_model)' ;; \
+	        function)           command='$(ci_function)' ;; \
+	        place-check)        command='$(ci_place-check)' ;; \
+	        place-equivalence)  command='$(ci_place-equivalence)' ;; \
+	        placed-timing)      command='$(ci_placed-timing)' ;; \
+	        early)              command='$(ci_early)' ;; \
+	        floorplan)          command='$(ci_floorplan)' ;; \
+	        floorplan-bad)      command='$(ci_floorplan-bad)' ;; \
+	        checks)             command='$(ci_checks)' ;; \
+	        taps)               command='$(ci_taps)' ;; \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(CI_DIR)/$$step.log 2>&1; then \
@@ -171,16 +171,24 @@ signoff-sources-check: $(L)/pdn.odb
 # and the project's own checks of the routed design follow, each also on its
 # broken input. Every step runs, and the summary gives the counts.
 SIGNOFF_DIR   ?= $(BUILD)/signoff
-SIGNOFF_STEPS := sources command checks checks-bad clock-report clock-report-bad floorplan floorplan-bad
+SIGNOFF_STEPS := sources command checks checks-bad power-cycle power-cycle-bad clock-report clock-report-bad \
+                 floorplan floorplan-bad path-report handoff handoff-bad abstract-trial abstract-trial-bad
 
-so_sources          = $(MAKE) --no-print-directory signoff-sources-check
-so_command          = $(SIGNOFF) run $(SIGNOFF_CFG)
-so_checks           = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_checks-bad       = $(MAKE) --no-print-directory checks-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_clock-report     = $(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=eco
-so_clock-report-bad = $(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_STAGE=eco
-so_floorplan        = $(MAKE) --no-print-directory floorplan-check
-so_floorplan-bad    = $(MAKE) --no-print-directory floorplan-check-bad
+so_sources            = $(MAKE) --no-print-directory signoff-sources-check
+so_command            = $(SIGNOFF) run $(SIGNOFF_CFG)
+so_checks             = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_checks-bad         = $(MAKE) --no-print-directory checks-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_clock-report       = $(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=eco
+so_clock-report-bad   = $(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_STAGE=eco
+so_floorplan          = $(MAKE) --no-print-directory floorplan-check
+so_floorplan-bad      = $(MAKE) --no-print-directory floorplan-check-bad
+so_power-cycle        = $(MAKE) --no-print-directory sim-power-cycle CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_power-cycle-bad    = $(MAKE) --no-print-directory sim-power-cycle-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)
+so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_DIR)/$(TOP)
+so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
+so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_DIR)/$(TOP)
+so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 
 .PHONY: signoff
 signoff: final eco-timing
@@ -188,14 +196,21 @@ signoff: final eco-timing
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    case $$step in \
-	        sources)          command='$(so_sources)' ;; \
-	        command)          command='$(so_command)' ;; \
-	        checks)           command='$(so_checks)' ;; \
-	        checks-bad)       command='$(so_checks-bad)' ;; \
-	        clock-report)     command='$(so_clock-report)' ;; \
-	        clock-report-bad) command='$(so_clock-report-bad)' ;; \
-	        floorplan)        command='$(so_floorplan)' ;; \
-	        floorplan-bad)    command='$(so_floorplan-bad)' ;; \
+	        sources)            command='$(so_sources)' ;; \
+	        command)            command='$(so_command)' ;; \
+	        checks)             command='$(so_checks)' ;; \
+	        checks-bad)         command='$(so_checks-bad)' ;; \
+	        clock-report)       command='$(so_clock-report)' ;; \
+	        clock-report-bad)   command='$(so_clock-report-bad)' ;; \
+	        floorplan)          command='$(so_floorplan)' ;; \
+	        floorplan-bad)      command='$(so_floorplan-bad)' ;; \
+	        power-cycle)        command='$(so_power-cycle)' ;; \
+	        power-cycle-bad)    command='$(so_power-cycle-bad)' ;; \
+	        path-report)        command='$(so_path-report)' ;; \
+	        handoff)            command='$(so_handoff)' ;; \
+	        handoff-bad)        command='$(so_handoff-bad)' ;; \
+	        abstract-trial)     command='$(so_abstract-trial)' ;; \
+	        abstract-trial-bad) command='$(so_abstract-trial-bad)' ;; \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
