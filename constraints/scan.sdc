@@ -20,3 +20,14 @@ set_input_delay  {*}$sample_arrival -max 16.0 $scan_sample_inputs
 set_input_delay  {*}$sample_arrival -min  0.0 $scan_sample_inputs
 set_output_delay {*}$sample_arrival -max 16.0 $scan_sample_outputs
 set_output_delay {*}$sample_arrival -min  0.0 $scan_sample_outputs
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en reaches the flops of both clocks and the test enables of both clock
+# gates, so it is budgeted against each clock's arrival.
+set_input_delay {*}$core_arrival   -max 16.0 [get_ports scan_en]
+set_input_delay {*}$core_arrival   -min  0.0 [get_ports scan_en]
+set_input_delay {*}$sample_arrival -max 16.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$sample_arrival -min  0.0 [get_ports scan_en] -add_delay

@@ -5,9 +5,11 @@
 set core_period   40.0
 set sample_period 40.0
 
-# Shift holds scan_en and scan_mode high. scan_mode bypasses the reset
-# synchronizers and opens isolation, and scan_en opens every clock gate.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# scan_mode stays high through a whole test, bypasses the reset
+# synchronizers and opens isolation. scan_en is left free, because it falls
+# and rises around every capture edge, so its own paths and the capture paths
+# are timed in this mode as well.
+set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] scan.sdc]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
+set_thread_count [setting_from_env LAYOUT_THREADS $threads]
 file mkdir $layout_dir
 
 # ----------------------------------------------------------------------------
@@ -241,4 +241,116 @@ proc connect_supplies {} {
     puts [format "supply connection: %d cells on VDD_AON, %d cells on VDD_SW, %d macro supply pins" \
               [dict get $counts aon] [dict get $counts switched] [dict get $counts macro_pins]]
     return $counts
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# Regions of the tree: the always-on column, the switched rows west of the
+# macros, and the channels between the macros. The strip between the
+# polarity and CIR zones is split at its middle, each half going with the
+# zone beside it.
+proc macro_zones {} {
+    set pol_west  1e9
+    set pol_top   0.0
+    set cir_west  1e9
+    set cir_floor 1e9
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set box    [$inst getBBox]
+        if {$master eq $::pol_bank_master} {
+            set pol_west [expr {min($pol_west, [dbu_to_um [$box xMin]] - $::macro_halo)}]
+            set pol_top  [expr {max($pol_top, [dbu_to_um [$box yMax]])}]
+        } elseif {$master eq $::cir_bank_master} {
+            set cir_west  [expr {min($cir_west, [dbu_to_um [$box xMin]] - $::macro_halo)}]
+            set cir_floor [expr {min($cir_floor, [dbu_to_um [$box yMin]])}]
+        }
+    }
+    return [dict create pol_west $pol_west cir_west $cir_west split_y [expr {($pol_top + $cir_floor) / 2}]]
+}
+
+proc scan_enable_region {inst x y zones} {
+    if {[domain_of $inst] ne "PD_SW"} {
+        return aon
+    }
+    set west [dict get $zones [expr {$y < [dict get $zones split_y] ? "pol_west" : "cir_west"}]]
+    return [expr {$x >= $west ? "channels" : "west"}]
+}
+
+# Walks the scan enable net from its port through buffers and inverters,
+# level by level. Returns the sink pins, each with its depth in cells and
+# the number of inversions before it, and the cells passed.
+proc scan_enable_walk {} {
+    set block [ord::get_db_block]
+    set nets  [list [list [[$block findBTerm $::scan_enable_port] getNet] 0]]
+    set sinks   {}
+    set buffers {}
+    set depth   0
+    while {[llength $nets]} {
+        set next {}
+        foreach entry $nets {
+            lassign $entry net inversions
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend buffers $inst
+                    lappend next [list [[$inst findITerm X] getNet] $inversions]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend buffers $inst
+                    lappend next [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+                } else {
+                    lappend sinks [list $iterm $depth $inversions]
+                }
+            }
+        }
+        set nets $next
+        incr depth
+    }
+    return [list $sinks $buffers]
+}
+
+# Levels and buffers of the tree by region, and with timing loaded the
+# insertion delay and the worst slew on its pins.
+proc scan_enable_report {{timed 0}} {
+    lassign [scan_enable_walk] sinks buffers
+    set zones  [macro_zones]
+    set counts [dict create aon 0 west 0 channels 0]
+    foreach inst $buffers {
+        lassign [$inst getLocation] x y
+        dict incr counts [scan_enable_region $inst [dbu_to_um $x] [dbu_to_um $y] $zones]
+    }
+    set levels 0
+    foreach sink $sinks {
+        set levels [expr {max($levels, [lindex $sink 1])}]
+    }
+    puts "scan enable tree"
+    puts [format "  sinks %d, buffers %d, levels %d" [llength $sinks] [llength $buffers] $levels]
+    dict for {region count} $counts {
+        puts [format "  %-9s %5d buffers" $region $count]
+    }
+    if {!$timed} {
+        return
+    }
+    set port      [get_ports $::scan_enable_port]
+    set late_in   [get_property $port arrival_max]
+    set early_in  [get_property $port arrival_min]
+    set latest    -1e30
+    set earliest  1e30
+    set slew      0.0
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set latest   [expr {max($latest, [get_property $pin arrival_max] - $late_in)}]
+        set earliest [expr {min($earliest, [get_property $pin arrival_min] - $early_in)}]
+        set slew     [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    foreach inst $buffers {
+        set input [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] 0]
+        set slew  [expr {max($slew, [get_property $input slew_max])}]
+    }
+    puts [format "  insertion %.3f to %.3f ns, worst slew %.3f ns" $earliest $latest $slew]
 }

@@ -62,9 +62,10 @@ proc pin_xy {name} {
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every switching port gets a buffer of its own. The ports under case
-# analysis (scan_en, scan_mode) are left out by the command and get theirs
-# one at a time, the clocks get their roots below.
+# Every switching port gets a buffer of its own. The command leaves out the
+# ports under case analysis, so scan_mode gets its buffer one at a time, and
+# scan_en already has the port buffer of its tree. The clocks get their
+# roots below.
 proc port_buffered {bterm} {
     set net [$bterm getNet]
     if {[$bterm getIoType] eq "INPUT"} {
@@ -292,6 +293,7 @@ puts [format "  always-on registers  %7.3f" [mean_latency [core_register_pins ao
 puts [format "  switched registers   %7.3f" [mean_latency [core_register_pins switched] slow]]
 puts [format "  SRAM clock pins      %7.3f" \
           [mean_latency [lmap iterm $sram_clock_pins {get_pins [[$iterm getInst] getName]/A_CLK}] slow]]
+scan_enable_report
 report_cts
 report_worst_slack -max
 report_worst_slack -min

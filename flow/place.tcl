@@ -105,6 +105,13 @@ source [file join $flow_dir stitch.tcl]
 read_sdc [file join $constraints_dir func.sdc]
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# The tree is built as soon as its sinks have their places, because the
+# electrical repair below would otherwise buffer the net as a long chain.
+source [file join $flow_dir scan_enable.tcl]
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -136,3 +136,21 @@ set report_paths        10
 set transmit_flops      {u_sw.u_tx_stream.tx_[vd]*}
 set transmit_offset     0.96
 set transmit_reach      20.0
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# Cells by level from the leaves up, the last entry for every level above.
+# Each net drives eight pins at most, the Liberty fanout limit, and seven on
+# average, so that clusters can be cut at gaps of 10 um or more. Feeds from
+# the port to the region roots get a repeater every 500 um.
+set scan_enable_sink_pins {SCE}
+set scan_enable_fanout    8
+set scan_enable_mean      7
+set scan_enable_gap       10.0
+set scan_enable_step      500.0
+set scan_enable_cells     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_root_cell sg13g2_buf_16
+set scan_enable_port_cell sg13g2_buf_16
+set scan_enable_feed_cell sg13g2_buf_8
+set scan_enable_prefix    scan_enable_
