@@ -65,11 +65,13 @@ R6    Medium    A round start during the off          The on sequence starts onl
                 switched off, or started a round in
                 a clamped domain.
 
-R7    Medium    ``fp_check`` and the readout read     Only the configured segments and tap  ``test=power_cycle`` on the
-                all four CIR banks and 64 words.      words are read, and the first fold    routed netlist (sign-off gatesim),
-                After power-up unwritten words are    of each word writes without reading.  ``make taps`` at 48 taps,
-                unknown, and without a power cycle                                          ``test=power_cycle``
-                they hold an earlier round's CIR.
+R7    Medium    ``fp_check`` and the readout read     Only the configured segments and tap  Four-state power-cycle round of
+                all four CIR banks and 64 words.      words are read, and the first fold    the routed netlist with every
+                After power-up unwritten words are    of each word writes without reading.  switched flop and SRAM word lost
+                unknown, and without a power cycle                                          (``make sim-power-cycle``),
+                they hold an earlier round's CIR.                                           ``test=power_cycle`` on both
+                                                                                            netlists (sign-off gatesim),
+                                                                                            ``make taps`` at 48 taps
 
 R8    High      The SRAM inputs need 0.7 to 1.1 ns    SRAM clock pins up to 0.3 ns early    Clock tree run (SRAM clocks 0.14
                 of hold at the slow corner against    within the skew target, and one or    to 0.22 ns early), whole sign-off
@@ -90,8 +92,8 @@ R10   Medium    The cell area estimate of 575,000     Estimate raised to 700,000
 
 R11   Medium    Averaged over a whole round the       The power window is the transmit      ``test=workload`` (FIGURE lines),
                 transmit fill was diluted, so a       fill during reception, marked by      whole sign-off run with the window
-                measured 1.6% could be 2.5% at 1.25   FIGURE lines of the workload run.     set (power and IR)
-                times the real workload.
+                measured 1.6% could be 2.5% at 1.25   FIGURE lines of the workload run.     set (power and IR), goal of 0.60%
+                times the real workload.                                                    on the block's drop
 
 R12   Medium    The clock trunk ended at the centre   The trunk ends in the logic strip     Clock tree run, insertion and skew
                 of the switched region, which lies    between the polarity and CIR zones.   over every ``clk_core`` sink
@@ -121,7 +123,47 @@ S4    Medium    A burst already running when the      A burst start is recognize
                                                       timeout.
 ====  ========  ====================================  ====================================  ==================================
 
-2  Corrections and checked items
+2  Sign-off review
+==================
+
+A later read of the landed constraints, flow and run records, made after
+the first sign-off, found the faults below. Each has its fix and the run
+that covers it.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+C1    Medium    The register check paired             Cause found in the names of the       Register check record (renamed
+                ``corr_taps`` and ``drbg_aes`` only   check's RTL reader, not in            DEF: 7,412 of 7,412 registers
+                as whole units, so no record showed   synthesis. The netlist keeps source   proved one to one), equivalence
+                that their flops map one to one onto  names. The entries stay, with the     check of every run
+                the RTL for an ECO or scan            cause as their reason.
+                diagnosis.
+
+C2    High      ``scan_en`` was under case analysis   The shift mode holds only             Scan enable record, shift mode of
+                in every mode, so its 28-level chain  ``scan_mode``. ``scan_en`` has the    every sign-off run (setup and hold
+                was never timed against the 16 ns     16 ns budget and a tree by region of  at both corners)
+                scan port budget, and capture paths   6 to 9 levels.
+                in shift were not timed either.
+
+C3    Medium    Mutant survivors 2, 21, 91, 94 and    Bench record with each survivor's     ``test=scan_entry`` (kills 2, 21
+                97 were said to be invisible at the   line and effect. A test of test-mode  and 94), bench record (argument
+                ports, but no record held the         entry during power-down kills three.  for 91 and 97)
+                argument.
+
+C4    Low       Records gave worst slack only, and    Path report of the routed design      Timing path record
+                the README explained the sign-off     with the sign-off parasitics. The     (``make path-report`` in
+                figure ``clock_skew_ns`` (0.97 ns)    figure is the sample clock's, from    ``make signoff``)
+                wrongly.                              its enable synchronizer ahead of the
+                                                      gate to the FIFO flops.
+
+C5    Medium    The integration notes shared the 2%   Block 0.60% at the workload (0.75%    IR goal of every sign-off run,
+                drop limit between block and chip     at 1.25 times), chip 1.00% (1.25%),   hand-off IR reports with tap
+                without figures, and the locked 1.6%  held by a sign-off goal.              currents
+                left the chip nothing.
+====  ========  ====================================  ====================================  ==================================
+
+3  Corrections and checked items
 ================================
 
 The first review also corrected the width argument of the tap accumulators.
