@@ -56,7 +56,7 @@ View                            Use                                 Corner, mode
 1.2  Read-back figures
 ----------------------
 
-The arrivals that the read-back check found in hand-off run h_handoff (the
+The arrivals that the read-back check found in hand-off run handoff_trial (the
 layout and constraints of commit 9629f93) are listed below, in ns.
 
 ======  ===============  =============  ==============  ==============
@@ -215,7 +215,7 @@ touches another net's. ``make abstract-trial-bad`` runs it on a copy of the
 abstract without its Metal1 to Metal5 obstructions and passes only when the
 trial fails there on the keep-out.
 
-The results of hand-off run h_handoff are listed below.
+The results of hand-off run handoff_trial are listed below.
 
 =======================================  =============================  ===================================
 Figure                                   Abstract                       Abstract without obstructions

@@ -22,7 +22,7 @@ release at commit 9629f93. ``bench_48`` is a run of the bench, coverage and
 mutant checks alone on the current RTL with the testbench of this record,
 on three cores::
 
-    signoff run signoff/sts_top.toml -j 3 --only bench,coverage,mutants --out build/h_bench/so
+    signoff run signoff/sts_top.toml -j 3 --only bench,coverage,mutants --out build/bench/so
 
 It took 232 s (bench 42 s with the build, coverage 41 s, mutants 231 s,
 partly in parallel). The runs of ``bench_48`` are listed below with their

@@ -18,7 +18,7 @@ design of ``route_48_vias``. It runs in four states with the kit's cell and
 SRAM models and without timing, as the domain-off simulation does. It was
 run as::
 
-    make sim-power-cycle sim-power-cycle-bad CHECKS_DIR=build/h_pc/checks
+    make sim-power-cycle sim-power-cycle-bad CHECKS_DIR=build/power_cycle/checks
 
 The simulator ran on two threads. The domain-off simulation, whose probe
 writer this run extends, still passed on the synthesized netlist and on the

@@ -22,7 +22,7 @@ All runs below judge the routed layout of ``route_48_vias`` (the DEF of the
 release run ``signoff_release2`` at commit 9629f93) with the register check
 alone, from a copy of the sign-off configuration without the two entries::
 
-    signoff run CONFIG --only rtl --out build/lead_reg/so
+    signoff run CONFIG --only rtl --out build/register_check/so
 
 =======  =============================  ========================  ==========
 Run      Input                          Result                    Time (s)
