@@ -71,4 +71,11 @@ Record                                             Content
 `Whole sign-off <signoff_48.rst>`_                 The two whole sign-off runs and the release run
 `Hand-off views <handoff_48.rst>`_                 The views for chip integration, their checks, and
                                                    the via resistance of the flow's timing
+`Register check <register_check_48.rst>`_          Why ``corr_taps`` and ``drbg_aes`` did not pair
+                                                   one to one, and the renamed-DEF proof
+`Scan enable <scan_enable_48.rst>`_                ``scan_en`` timed in shift, and its tree by region
+`Testbench <bench_48.rst>`_                        Bench runs, coverage, mutants and each survivor
+`Power cycle <power_cycle_48.rst>`_                Four-state power-cycle round of the routed netlist
+`Timing paths <timing_paths_48.rst>`_              Worst paths by kind and interface, and the clock
+                                                   sink groups behind ``clock_skew_ns``
 =================================================  ===================================================
