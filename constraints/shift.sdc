@@ -18,13 +18,6 @@ source [file join [file dirname [info script]] scan.sdc]
 # Functional ports
 # ------------------------------------------------------------------------------
 
-set functional_inputs  [get_ports {pkt_in_valid pkt_in_data[*] pkt_in_last pkt_out_ready smp_valid smp_data[*] tx_ready}]
-set functional_outputs [get_ports {pkt_in_ready pkt_out_valid pkt_out_data[*] pkt_out_last tx_valid tx_data[*] pwr_off_req}]
-
-# The logic around the block shifts as well, so the functional ports carry no
-# data and have no budget in this mode. A bound of one shift period keeps
-# their paths timed.
-set_max_delay -ignore_clock_latency $core_period -from $functional_inputs
-
-# The functional outputs are bounded likewise.
-set_max_delay -ignore_clock_latency $core_period -to $functional_outputs
+# Capture cycles take the functional inputs, which the tester drives on the
+# shift clock, so the ports keep their functional budgets at the shift period.
+source [file join [file dirname [info script]] interfaces.sdc]

@@ -27,6 +27,43 @@ name = "off"
 sdc  = ["constraints/off.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift
+# ----------------------------------------------------------------------------
+# scan_en is free in shift, so capture cycles take the functional inputs and
+# launch the functional outputs, which the tester handles on the shift clock.
+# The functional ports keep the specification's budgets in this mode too.
+
+[[timing.port]]
+name      = "pkt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name     = "smp_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.2]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "pwr_off_req"
+modes     = ["shift"]
+output_ns = [0.0, 3.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -91,7 +128,20 @@ reason = "sample clock enable of the sequencer, a level held for the whole on in
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+modes  = ["func", "off"]
 reason = "block reset, asserted asynchronously and released through a reset synchronizer per clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives rst_n to the flops directly"
+
+[[crossing]]
+scheme = "static"
+from   = ["pwr_good"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the power-good synchronizer, and the tester holds pwr_good through a scan test"
 
 [[crossing]]
 scheme = "reset"
