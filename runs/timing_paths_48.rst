@@ -197,10 +197,63 @@ insertion and 0.343 ns of skew, with 0.175 ns over the registers alone and a
 lead of 0.158 to 0.239 ns. The 0.306 ns of the earlier clock report was taken
 before the via resistance change of the flow's timing.
 
-6  Not checked
+6  Release 1.0
+==============
+
+The path report ran again as a step of ``make signoff`` on the release
+layout (run signoff_release3, commit 7ee2535), with the parasitics of that
+run. Its layout has the ``scan_en`` tree and the shift-mode port budgets,
+so some paths moved. The worst path of each kind is listed below, in ns.
+
+=============================  ======  ==================================================
+Path                           Slack   From and to
+=============================  ======  ==================================================
+Setup 1 (func, slow)           0.982   ``tx_stream.head[1]`` to ``tx_stream.tx_data[2]``
+Setup 2                        1.013   ``fp_check.smaller[2]`` to ``fp_check.magnitude[19]``
+Setup 3                        1.061   ``pkt_out_ready`` to ``pkt_tx.pkt_out_data[20]``
+AES                            1.083   ``drbg_aes.mode[0]`` to ``drbg_aes.out_blocks[241]``
+SRAM read                      1.214   ``cir_bank1`` ``A_DOUT[39]`` to ``cir_bank1.dout[39]``
+Hold (func, fast)              0.027   ``drbg_aes.wr_data[2]`` to ``pol_bank3`` ``A_DIN[2]``
+Packet in, out                 1.061,  ``pkt_out_ready``; ``pkt_out_data[6]``
+                               2.208
+Sample in                      3.695   ``smp_data[1]`` to ``smp_fifo.data_in[1]``
+Transmit in, out               1.543,  ``tx_ready``; clamp enable to ``tx_valid``
+                               2.452
+Transmit out, switched data    2.749   ``tx_stream.tx_data[15]`` to ``tx_data[15]``
+Power in, out                  6.348,  ``pwr_good`` synchronizer; ``pwr_off_req``
+                               2.207
+=============================  ======  ==================================================
+
+The transmit word select and the first-path magnitude now come first, and
+the packet port third. The limits and next steps of sections 2 to 4 hold
+for them. The worst hold is now the write data of the polarity banks at the
+fast corner, where the SRAM clock lead, balanced at the slow corner, is
+shortest. The SRAM lead at the fast corner is the next thing to balance.
+
+The sink groups of the release run are listed below, at the slow corner.
+
+========  ====================  =====  ========  ======  ======  =======================
+Clock     Group                 Sinks  Earliest  Latest  Spread  In clock_skew_ns
+========  ====================  =====  ========  ======  ======  =======================
+clk_core  always-on registers   731    1.814     1.844   0.029   yes
+clk_core  switched registers    5,818  1.930     2.076   0.147   yes
+clk_core  SRAM clock pins       12     1.747     1.793   0.046   no, lead 0.189 to 0.235
+clk_core  clock gate pin        1      0.160     0.160   -       no
+clk_smp   always-on registers   2      0.174     0.174   -       yes
+clk_smp   switched registers    896    1.081     1.115   0.033   yes
+========  ====================  =====  ========  ======  ======  =======================
+
+The release run's ``clock_skew_ns`` of 0.941 ns is again the sample clock's
+spread from its two enable synchronizer flops to the FIFO flops. The
+``clk_core`` registers spread by 0.262 ns and every ``clk_core`` sink with
+the SRAM clock pins by 0.330 ns. The flow's clock report of the same layout
+gives 2.023 ns of insertion and 0.320 ns of skew, which are the release
+figures in the README.
+
+7  Not checked
 ==============
 
 Only the func mode was reported. The shift and off modes and the typical
-corner were not. The remedies of sections 2 to 4 were not tried. The excerpts must
-be cut again from the report of the next release run, which also refreshes
-the figures.
+corner were not. The remedies of sections 2 to 4 were not tried. The excerpts of sections 2
+to 4 are those of signoff_release2, and section 6 gives only the headline
+lines of the release run.
