@@ -79,7 +79,9 @@ drives ``scan_in[7:0]`` from its test pins or from other blocks and takes
 setup and hold of the first flop of each chain and the clock-to-output of
 the last one. The func view cannot serve, since it holds ``scan_en`` and
 ``scan_mode`` at 0 and bounds the scan ports by a plain maximum delay. The
-shift views hold both at 1, so the chip must do the same in its shift mode.
+shift views hold ``scan_mode`` at 1 and leave ``scan_en`` free with the
+16 ns scan port budget, since it changes around every capture edge, so the
+chip must hold ``scan_mode`` in its shift mode and time ``scan_en``.
 The off mode needs no view of its own, because it times only the always-on
 paths, which the func views hold with the same clocks and budgets.
 
@@ -245,4 +247,4 @@ runs at 25 MHz on eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of
 731 to 970 flops. Chain 0 is always-on, chain 1 holds the ``clk_smp`` flops
 and chains 2 to 7 the switched ``clk_core`` flops, so the switched domain
 must be on while chains 1 to 7 shift. The shift timing views hold
-``scan_en`` and ``scan_mode`` at 1 (section 1.3).
+``scan_mode`` at 1 and time ``scan_en`` (section 1.3).

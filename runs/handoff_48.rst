@@ -134,16 +134,27 @@ an emptied timing report. ``make handoff-check-bad`` exchanges the two
 timing views in a copy and passes only when the check fails there, on
 "fast view faster than slow at tx_valid".
 
-4  Not done
+4  Release 1.0
+==============
+
+For release 1.0 the hand-off also has Liberty views of the shift mode at
+both corners, each written in a session of its own, because the chip times
+``scan_in``, ``scan_out`` and ``scan_en`` against its own shift clock. It
+collects the sign-off IR reports of the three rails and reads each back,
+and a trial places the abstract in a small chip top (integration notes,
+sections 1 and 4). In ``make signoff`` at commit 7ee2535 (signoff_release3)
+the views, their read-back check, the check's broken input and the abstract
+trial with its broken abstract all passed.
+
+5  Not done
 ===========
 
-- IR drop is not analysed by the flow. The reports of the three rails come
-  from the sign-off run (``ir/VDD_AON.log``, ``VDD_SW.log``, ``VSS.log``),
-  with 0.176%, 0.415% and 0.325% drop.
+- IR drop is not analysed by the flow. The reports of the three rails are
+  those of the sign-off run, collected by ``make handoff``.
 - Both SPEF files carry the same wires, because the platform's rules hold
   one process model.
 - The fast view uses the SRAMs' fast views at -55 C, the only fast corner
   that the kit gives them, beside the cells at -40 C.
-- Only the func mode has timing views. The netlist with supplies was not
-  simulated or compared by LVS, and the abstract was not used by a real
-  chip route.
+- The netlist with supplies was not simulated or compared by LVS. The
+  abstract trial routes 12 of its 208 pins and checks TopMetal2 and its vias
+  by geometry only.
