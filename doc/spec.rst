@@ -420,6 +420,11 @@ them. ``scan_mode`` bypasses the reset synchronizers and holds the clamps
 open. The chains are stitched by location after global
 placement, and none ends on the first stage of a synchronizer. Shift runs at
 25 MHz with 16 ns input and output budgets, 40% of the period each way.
+``scan_en`` has the same input budget, since it changes around every
+capture edge, and the shift mode holds only ``scan_mode`` constant. Its
+distribution is a buffer tree by region, the always-on column, the
+switched rows west of the macros and the channels between them, with at
+most eight pins on a net.
 
 9  Floorplan
 ============
