@@ -45,10 +45,25 @@ route_48_vias        ECO           1.111     0         0.077     0 (2)     0    
                                                                                              (LEF via resistance)
 signoff_release2     sign-off      1.014     0         0.051     0 (2)     0      1,446,880  Whole sign-off, section 4
                                                                                              (make signoff at 9629f93)
+rtl_1                sign-off      -         -         -         -         -      -          Register check, section 1
+                                                                                             (1,322 mispaired flops)
+rtl_2                sign-off      -         -         -         -         -      -          Register check, section 3
+                                                                                             (renamed DEF, PASS)
+scan_enable_48       ECO           0.982     0         0.027     -         0      -          Scan enable
+                                                                                             (tree by region)
+signoff_full5        sign-off      0.982     0         0.027     0 (3)     0      1,456,223  Whole sign-off, section 5
+                                                                                             (shift crossings, record)
+signoff_release3     sign-off      0.982     0         0.027     0 (3)     0      1,456,223  Whole sign-off, section 5
+                                                                                             (make signoff at 7ee2535)
+signoff_record3      sign-off      0.982     0         0.027     0 (3)     0      1,456,223  Whole sign-off, section 5
+                                                                                             (recorded)
+signoff_release_1_0  sign-off      @R@                                                      Whole sign-off, section 5
+                                                                                             (release bars)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
 (2) No edge over its capacity, 22 edges over the detailed-routing reserve by one track.
+(3) No edge over its capacity, 21 edges over the detailed-routing reserve by one or two tracks.
 
 Routed hold is the worse of the slow and fast corners. DRC counts the
 router's markers in the flow and the kit deck's in sign-off.
