@@ -57,7 +57,7 @@ signoff_release3     sign-off      0.982     0         0.027     0 (3)     0    
                                                                                              (make signoff at 7ee2535)
 signoff_record3      sign-off      0.982     0         0.027     0 (3)     0      1,456,223  Whole sign-off, section 5
                                                                                              (recorded)
-signoff_release_1_0  sign-off      @R@                                                      Whole sign-off, section 5
+signoff_release_1_0  sign-off      0.982     0         0.027     0 (3)     0      1,456,223  Whole sign-off, section 5
                                                                                              (release bars)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 

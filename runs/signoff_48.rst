@@ -114,12 +114,89 @@ commit 9629f93, after the via resistance change of the flow's timing and
 the hand-off views. The routed DEF was the same byte for byte, and the run
 gave the same verdict and the same eight passing steps in 24 minutes.
 
-5  Not checked
+5  Release 1.0
+==============
+
+Commit a24beaa added the ``scan_en`` tree and its shift timing, the power
+cycle, the path report and the hand-off steps to ``make signoff``. Its run
+in a clean worktree (signoff_full5, 35 minutes) passed all 14 project steps
+and 28 checks, and failed two::
+
+    FAIL  crossings    11 of 13 items passed
+          fail unlisted/shift: 384 crossings with no [[crossing]] entry: pkt_in_data[9]
+          (asynchronous) to u_pkt_rx.skid_word[9] (clk_core), ...
+          fail reset/rst_n: in mode shift, rst_n to u_cfg_regs.busy_q: stage 1 of 2 ...
+    FAIL  record       17 of 19 items passed
+          fail excepted_endpoints: 19912, recorded as 5021 (within 0.02)
+          fail timed_endpoints: 44816, recorded as 37372 (within 747)
+
+With ``scan_en`` free, the shift mode follows capture paths. The functional
+inputs had only a one-period bound in shift, so they counted as
+asynchronous, and ``scan_mode`` bypasses the reset and power-good
+synchronizers, so ``rst_n`` and ``pwr_good`` reach flops directly. Commit
+7ee2535 gave the functional ports their budgets in shift and ``rst_n`` and
+``pwr_good`` shift-mode crossing entries, and the changed figures were
+recorded from a run of the crossings, timing and constraint checks.
+
+``make signoff`` in a clean worktree of commit 7ee2535 (signoff_release3)
+then passed in 38 minutes::
+
+    PASS  sources                0 s
+    PASS  command             1421 s
+    PASS  checks                57 s
+    PASS  checks-bad            47 s
+    PASS  power-cycle          313 s
+    PASS  power-cycle-bad      191 s
+    PASS  clock-report           3 s
+    PASS  clock-report-bad       3 s
+    PASS  floorplan              2 s
+    PASS  floorplan-bad          3 s
+    PASS  path-report           60 s
+    PASS  handoff               33 s
+    PASS  handoff-bad            1 s
+    PASS  abstract-trial         1 s
+    PASS  abstract-trial-bad     0 s
+    SIGNOFF PASS sts_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    15 passed, 0 failed
+
+On the same build, a whole run with ``--record`` (signoff_record3) wrote the
+figures to the record, and a run with the release bars (``--release``,
+signoff_release_1_0) followed, with nothing pending::
+
+    signoff_record3       SIGNOFF PASS sts_top: 29 passed; not applicable: frozen,
+                          rebuilt, levels, faults, record (20 minutes)
+    signoff_release_1_0   PASS  record       19 of 19 items passed
+                          SIGNOFF PASS sts_top: 30 passed; not applicable: frozen,
+                          rebuilt, levels, faults (8 minutes, release bars)
+
+The main figures of signoff_release3 are listed below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Setup WNS, func                 0.982 (slow), 1.915 (typ), 2.409 (fast)
+Hold WNS, func                  0.215 (slow), 0.103 (typ), 0.027 (fast)
+Setup, hold WNS, shift          19.812 / 0.215 (slow), 22.201 / 0.027 (fast)
+Setup, hold WNS, off            1.205 / 0.332 (slow), 2.498 / 0.110 (fast)
+Cells                           41,190 synthesized, 49,518 placed
+Utilization                     55.5% placed
+Wire                            2,808,314 um, 383,370 vias
+Router violations, DRC          0 and 0
+LVS                             11 of 11 items
+Power in the window             79.05 mW (clock 14.97, macros 5.29)
+Static IR drop                  VDD_AON 0.182%, VDD_SW 0.415%, VSS 0.309%,
+                                goal 0.60%
+Mutants                         30 of 30, 18 of 20 in control logic
+Coverage                        100% lines, 99.8% branches
+``clock_skew_ns``               0.941 (the sample clock's, no bar)
+==============================  ==============================================
+
+6  Not checked
 ==============
 
 The DRC run checks no metal density, and the SRAMs are black boxes in DRC
-and LVS. The sign-off figure ``clock_skew_ns`` (0.97 ns) is no bar of the
-clocks check. The project's clock report gives 0.306 ns over every
-``clk_core`` sink at the slow corner, with the SRAM clocks 0.14 to 0.22 ns
-early by design. IR drop is static, with ideal supplies at the TopMetal1
+and LVS. The sign-off figure ``clock_skew_ns`` is no bar of the clocks check,
+and is the sample clock's (timing path record). The project's clock report
+of the release layout gives 0.320 ns over every ``clk_core`` sink at the
+slow corner, with the SRAM clocks about 0.19 to 0.24 ns early by design. IR drop is static, with ideal supplies at the TopMetal1
 feed points.
