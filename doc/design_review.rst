@@ -163,7 +163,63 @@ C5    Medium    The integration notes shared the 2%   Block 0.60% at the workloa
                 left the chip nothing.
 ====  ========  ====================================  ====================================  ==================================
 
-3  Corrections and checked items
+3  Clock gating review
+======================
+
+The clock gating plan of release 1.1 (block specification, section 10.1)
+was reviewed before its RTL was written, against the block specification
+and the plan only. The review worked through an enable that falls a cycle
+early or rises a cycle late, a gate in the shift-capture cycle, a gate
+across power-down and power-up, and the clock report with sinks behind
+gates, and recomputed the enable budget and the power estimate.
+
+The findings are listed in the following table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+G1    Medium    At power-up every gate enable sits    Each group keeps its release 1.0      Gate-level power-cycle run (no
+                at its reset value for the 16 reset   load condition, so every register     unknown at the ports after the
+                cycles, so gated registers without    holds the same value in every cycle.  clamps open, one-segment round
+                reset take no edge, while the plan    The accumulator enable includes the   against the reference), locked
+                said every pipeline register takes    inactive state and clears them in     testbench
+                a defined value in that window.       reset. The power-up text is limited
+                                                      to free-running registers.
+
+G2    Low       The enable budget of 5.9 ns left out  Restated as about 5.3 ns for up to    Clock gating checks of every
+                clock-to-Q, the spread of the         1.7 mm of buffered wire.              sign-off run, gate enable section
+                launching registers and OCV, and                                            of the timing path record
+                ``tx_stream`` lies 1.7 mm from the
+                tap point, not 1.2 mm.
+
+G3    Low       The FIFO entries, now on a gated      Listed with its bound. Every          Sign-off crossings and slack
+                and delay-chained ``clk_smp``, feed   ``clk_smp`` to ``clk_core`` path is   checks, locked testbench
+                ``clk_core`` through the read         bounded by one core period, and an    (sample acceptance and every
+                multiplexer, a crossing that the      entry is read two core periods after  round against the reference)
+                plan did not list.                    its pointer changes.
+
+G4    Low       The domain and region tables put      Both tables name the two domain       Floorplan check and clamp check
+                "the clock gates" in ``PD_AON``, so   gates only, and ``PD_SW`` holds the   of every ``make signoff``
+                a script written from them would      gates of its own registers.
+                place the ``PD_SW`` gates in the AON
+                column with unclamped enables.
+
+G5    Low       The clocks section said ``scan_en``   The clocks section states that        Scan shift simulation through
+                alone forces the domain gates on; in  ``scan_mode`` holds both domain       every chain, locked testbench
+                a capture cycle the ``clk_smp`` gate  enables high after the synchronizer,  (``test=scan_entry``)
+                would then take its enable from two   as the RTL of release 1.0 does.
+                unscanned synchronizer flops.
+====  ========  ====================================  ====================================  ==================================
+
+The review left three points open. The chains ahead of the gates are
+balanced at the slow corner, so free to gated paths without logic between
+them are checked at the fast corner by sign-off. The SRAM lead at the fast
+corner is recorded in the clock tree record. A configuration write accepted
+between ROUND_START and the latch of the configuration in the switched
+domain can apply to either round, as the interface document states, and
+gating does not change that.
+
+4  Corrections and checked items
 ================================
 
 The first review also corrected the width argument of the tap accumulators.

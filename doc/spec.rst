@@ -266,7 +266,8 @@ Mode        ``clk_core``          ``clk_smp``           Use
 ``clk_smp`` clocks only the FIFO write side, near the west edge.
 ``clk_core`` clocks everything else. The switched part of each clock starts
 at an AON clock gate (``u_cg_core_sw``, ``u_cg_smp_sw``), which
-``pwr_seq`` enables and ``scan_en`` forces on. The ``clk_smp`` gate enable
+``pwr_seq`` enables. ``scan_mode`` holds both enables high after the
+synchronizer, and ``scan_en``, the gates' test enable, forces them on. The ``clk_smp`` gate enable
 is synchronized into ``clk_smp`` by a ``sync_2ff`` before its gate. The only
 paths between the clocks are the FIFO's Gray pointers, its burst and
 overflow events and the ``clk_smp`` gate enable. Each passes a two-flop
@@ -333,9 +334,11 @@ holds it for 16 ``clk_core`` cycles (114.3 ns). The ``clk_smp`` gate starts
 up to about three ``clk_smp`` cycles (24 ns) after the ``clk_core`` gate,
 because of its enable synchronizer, which leaves at least 90 ns or eleven
 ``clk_smp`` edges with both clocks running and the reset asserted. Every
-pipeline register without reset thus takes a defined value from the reset
-control flops ahead of it, and the macros see idle cycles before their
-first access. After release, 8 ``clk_core`` cycles (57.1 ns, seven
+free-running pipeline register without reset thus takes a defined value
+from the reset control flops ahead of it, and the macros see idle cycles
+before their first access. A register without reset that loads only under
+an enable keeps its unknown value until its first load (section 10.1), and
+no output reads it before then. After release, 8 ``clk_core`` cycles (57.1 ns, seven
 ``clk_smp`` cycles) cover the two-edge release of both switched reset
 synchronizers before the clamps open.
 
@@ -350,8 +353,9 @@ so a burst already running at power-up is not taken as a new burst.
 -------------------------
 
 The UPF describes two domains. ``PD_AON`` is the top scope and holds the
-packet port, ``cfg_regs``, ``pwr_seq``, the clock gates and the clamps.
-``PD_SW`` is ``u_sw`` and holds everything else, the SRAMs included. The
+packet port, ``cfg_regs``, ``pwr_seq``, the two domain clock gates and
+the clamps. ``PD_SW`` is ``u_sw`` and holds everything else, the SRAMs
+and the clock gates of its own registers included. The
 supply nets are listed below.
 
 ============  ========================================  =================================
@@ -457,7 +461,7 @@ x measured east and y north from the south-west corner of the core.
 Region                     Extent (um)          Contents
 =========================  ===================  =============================================
 AON column                 x 0 to 150,          ``PD_AON``, packet port, ``cfg_regs``,
-                           full height          ``pwr_seq``, clock gates, clamps
+                           full height          ``pwr_seq``, domain clock gates, clamps
 ``PD_SW``                  x 150 to 1,920,      All switched logic and the 12 macros
                            full height
 Logic area                 x 150 to about       FIFO and ``corr_align`` in the west, tap
@@ -571,6 +575,126 @@ point, with one buffer and one delay chain for each channel, which sets
 their lead on the switched registers. On the routed design the latest sink
 is 1.976 ns from the pin, the spread over all 6,561 sinks is 0.306 ns, and
 the SRAM clocks lead by 0.14 to 0.22 ns.
+
+10.1  Clock gates
+----------------
+
+Most registers of the block hold their value in most cycles, and in release
+1.0 each of them took a clock edge in every cycle. In the transmit fill
+window of the workload run, 48.1 of 79.1 mW were register power and 15.0 mW
+the clock network. Register groups that load in few cycles of that window
+are therefore clocked through a clock gate of their own, which passes an
+edge only in the cycles in which the group loads. The gate's enable is the
+group's own load condition, and the group's registers have no hold
+multiplexer of their own, so a group loads exactly when its gate is open.
+Where the registers of one group load under different conditions (the
+configuration fields, the accumulators of one tap group), the gate opens on
+the union and the remaining selection stays in the logic.
+
+Every gate is a ``cg_icg`` wrapper, a latch-based gate whose test enable is
+``scan_en``, as for the two domain gates. Scan shift therefore clocks every
+flop, and in a capture cycle each gate follows its functional enable, so the
+enable logic is tested too. Each group keeps the load condition that it had before gating, so every
+register holds the same value in every cycle as in release 1.0, power-up
+included. The accumulators, for example, are cleared during the switched
+reset because their enable includes the inactive state. A group without
+reset that loads only under its condition (the FIFO entries, the cipher
+state, the ``fp_check`` datapath) keeps its unknown value after power-up
+until its first load, as before, and the SRAM capture registers follow
+the macro outputs, which change only on a read. Each enable depends only
+on registers with a reset, so that after a reset or a power-up the gate's latch, which is
+transparent while its clock is low, holds a known value before the first
+edge passes. The gates of ``PD_SW`` lie in that region and draw from
+``VDD_SW``, and the domain gate stops their clocks with the domain.
+
+The gates are listed below with the register power of their groups in the
+fill window of release 1.0 (power record of sts_top).
+
+=====================  ===========================================  ======================================  =====  =====  ========
+Unit                   Registers                                    Enable                                  Gates  Flops  Power mW
+=====================  ===========================================  ======================================  =====  =====  ========
+``cfg_regs``           configuration fields (key, counter,          executed write                          1      335    2.03
+                       segments, window, thresholds, timeout)
+``pkt_rx``             request and word registers                   their loads                             2      136    0.82
+``pkt_tx``             response, read and output words              their loads                             3      162    1.01
+``corr_taps``          ``acc_i`` and ``acc_q``, eight taps a gate   strobe, hand-over or clear of the       6      1,248  6.87
+                                                                    group's taps
+``corr_window``        polarity word and its prefetch               prefetch return, group start            1      63     0.31
+``drbg_aes``           output blocks                                pair end                                1      256    1.35
+``drbg_aes``           transmit key and counter copy                transmit fill start                     1      256    1.57
+``drbg_aes``           round key                                    its load phases, and while idle         1      128    1.06
+``drbg_aes``           cipher state and SubBytes                    running                                 1      256    2.60
+``fp_check``           datapath and segment results                 check running, result store             2      787    4.74
+``round_ctrl``         latched configuration                        round start                             1      335    2.03
+``cir_readout``        packet queue                                 push                                    1      139    0.84
+``tx_stream``          word queue                                   push                                    1      131    0.79
+SRAM wrappers          read capture register                        read issued in the previous cycle       12     416    2.48
+``smp_fifo``           FIFO entries, one gate an entry              write of that entry                     8      776    3.65
+=====================  ===========================================  ======================================  =====  =====  ========
+
+The 42 gates cover 5,424 flops and 32.2 mW of register power. Weighted by
+the share of window cycles in which each group loads, 22 to 26 mW of that is
+saved, depending on the strobe rate of the accumulators (31% of the
+window cycles); the cipher state saves almost nothing there, because the
+DRBG runs through the window, and the leaf buffers behind closed gates save part of the clock
+network's power as well. The power goal of release 1.1 is 63.2 mW in the
+same window, 20% below release 1.0.
+
+Some registers stay on the free clock:
+
+* ``corr_align``, the window shift register of ``corr_window``, the
+  ``smp_fifo`` input register and the ``corr_fold`` pipeline load in
+  nearly every cycle of reception, one word a cycle, so a gate would save
+  little and cost an enable path.
+* The tap strobe, hand-over and polarity registers of ``corr_taps`` are the
+  enables of the accumulator gates.
+* State machines, counters, valid bits, status registers and the FIFO
+  pointers are small, and most of them hold the enables themselves.
+* Synchronizers and reset synchronizers must see every edge.
+* ``pwr_seq`` runs while the domain is off.
+
+Operand isolation of the tap adders was considered and left out. Their
+inputs are the sample window, which changes only when a word is taken, and
+the power table gives no unit name to combinational cells, so the power of
+the dropped sums can't be read from it. Isolating them would add 1,248
+gates to the accumulate loop, whose one-cycle budget the architecture
+fixes.
+
+Each gate hangs from the root of its branch, as a node of the hand-built
+tree. The ``PD_SW`` gates of ``clk_core`` are driven from the trunk ahead
+of its last buffer at the tap point, like the SRAM branch, the AON gates
+from the AON branch root, and the FIFO gates from the output of the
+``clk_smp`` domain gate. The tree builder gives each gated net a tree of
+its own, and a delay chain ahead of each gate brings its registers to the
+mean arrival of the free registers of its clock, so that the project's
+clock report counts every sink behind every gate within the 3.0 ns insertion
+and 0.6 ns skew targets. A gate is then clocked about 0.9 ns before the
+registers that launch its enable. Its enable path has the period less that
+lead, the gate's setup and the uncertainty, 7.142 - 0.9 - 0.1 - 0.21 =
+5.93 ns, and after the launch clock-to-Q (0.34 ns), the spread of the
+launching registers (0.15 ns) and 5% OCV on the unshared clock paths
+(0.15 ns) about 5.3 ns. That covers a few levels of logic and up to
+1.7 mm of buffered wire, the distance from ``tx_stream`` at the west edge
+to the tap point.
+
+The FIFO entries are the data of the sample crossing, and their gated
+clock may arrive up to the skew target after the free write pointer. Every
+``clk_smp`` to ``clk_core`` path is bounded by one core period without
+clock latency, and an entry is read at least two core periods after the
+pointer that covers it has changed, so about 7 ns of margin remain.
+
+The chains ahead of the gates are balanced at the slow corner. Free to
+gated paths without logic between them (the FIFO input register to the
+entries, scan data between chains) are held by hold repair at both
+corners and checked at the fast corner in sign-off. The project's clock
+report traces through every gate, so it counts the registers and macro
+pins behind the gates as sinks and never a gate's clock pin.
+
+The SRAM clock lead on the registers was balanced at the slow corner only
+in release 1.0, and at the fast corner it was too small for the hold of the
+polarity bank write data (+0.027 ns). The chains of the SRAM channels are
+now balanced at both corners, and the lead at each corner is recorded in the
+clock tree record.
 
 11  Boundary timing budgets
 ===========================
