@@ -93,4 +93,6 @@ Record                                             Content
 `Power cycle <power_cycle_48.rst>`_                Four-state power-cycle round of the routed netlist
 `Timing paths <timing_paths_48.rst>`_              Worst paths by kind and interface, and the clock
                                                    sink groups behind ``clock_skew_ns``
+`Power <power_48.rst>`_                            Power of release 1.0 by group, unit and register,
+                                                   and the load cycles behind the clock gating plan
 =================================================  ===================================================
