@@ -177,6 +177,27 @@ workload = "test=workload"
 from_ns  = "tx_fill_start_ns"
 to_ns    = "tx_fill_end_ns"
 
+# Release 1.1 recovers a fifth of release 1.0's 79.05 mW in this window by
+# clock gating (block specification, section 10.1).
+
+[[goal]]
+figure = "power_mw"
+max    = 63.2
+
+# ----------------------------------------------------------------------------
+# Hold at the fast corner
+# ----------------------------------------------------------------------------
+# The SRAM clock lead is balanced at both corners, which leaves the SRAM
+# write inputs a hold margin of their own above the 50 ps uncertainty.
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.05
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.05
+
 # ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
