@@ -6,6 +6,7 @@ module cfg_regs #(
   parameter int NUM_TAPS = 48
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         req_valid,
@@ -164,7 +165,24 @@ module cfg_regs #(
   // Configuration registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_clk;
+
+  cg_icg u_cg_config (
+    .clk         (clk),
+    .enable      (do_write),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  // Reset gates the check, which lint counts as a synchronous use of rst_n.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Only a taken write to a configuration address opens the gate
+  assert property (@(posedge clk) !rst_n || !do_write
+                   || (req_valid && req_ready && req_write && req_addr <= ADDR_TIMEOUT));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_key        <= '0;
       cfg_counter    <= '0;
@@ -172,7 +190,7 @@ module cfg_regs #(
       cfg_window     <= RESET_WINDOW;
       cfg_thresholds <= RESET_THRESHOLDS;
       cfg_timeout    <= RESET_TIMEOUT;
-    end else if (do_write) begin
+    end else begin
       unique case (req_addr)
         ADDR_KEY0:       cfg_key[127:96]     <= req_data;
         ADDR_KEY1:       cfg_key[95:64]      <= req_data;

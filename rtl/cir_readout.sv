@@ -6,6 +6,7 @@ module cir_readout #(
   parameter int NUM_TAPS = 48
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst_n,
 
   input  logic              start,
@@ -250,18 +251,40 @@ module cir_readout #(
   assign push = valid_d3;
   assign pop  = rd_valid && rd_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic queue_clk;
+
+  cg_icg u_cg_queue (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  // Reset gates the check, which lint counts as a synchronous use of rst_n.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Only a word issued three cycles earlier enters the queue
+  assert property (@(posedge clk) !rst_n || !push || $past(issue, 3));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         queue[i] <= '0;
       end
+    end else begin
+      queue[tail] <= {tag_d3.final_word, tag_d3.last, word_value};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       head   <= '0;
       tail   <= '0;
       queued <= '0;
     end else begin
       if (push) begin
-        queue[tail] <= {tag_d3.final_word, tag_d3.last, word_value};
-        tail        <= tail + 2'd1;
+        tail <= tail + 2'd1;
       end
       if (pop) begin
         head <= head + 2'd1;

@@ -6,6 +6,7 @@ module corr_taps #(
   parameter int NUM_TAPS = 48
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic                    rx_active,
 
@@ -120,8 +121,8 @@ module corr_taps #(
   logic        tap_strobe [BASE_TAPS];
   logic        tap_pol    [BASE_TAPS];
   logic        tap_hand   [BASE_TAPS];
-  logic [12:0] acc_i      [BASE_TAPS];
-  logic [12:0] acc_q      [BASE_TAPS];
+  logic [12:0] tap_sum_i  [BASE_TAPS];
+  logic [12:0] tap_sum_q  [BASE_TAPS];
   logic [12:0] hand_i;
   logic [12:0] hand_q;
 
@@ -147,26 +148,63 @@ module corr_taps #(
   end
 
   // sign select, add, enable
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < BASE_TAPS; tap++) begin
+  for (genvar k = 0; k < BASE_TAPS / 8; k++) begin : g_group
+    logic acc_enable;
+    logic acc_clk;
+
+    always_comb begin
+      acc_enable = !active;
+      for (int tap = 8*k; tap < 8*k + 8; tap++) begin
+        acc_enable = acc_enable | tap_strobe[tap] | tap_hand[tap];
+      end
+    end
+
+    cg_icg u_cg_acc (
+      .clk         (clk),
+      .enable      (acc_enable),
+      .test_enable (scan_en),
+      .gclk        (acc_clk)
+    );
+
+    // loads only while idle, after a pulse or at a hand-over of its taps
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) !rst_n || !acc_enable || !active || $past(strobe) ||
+      (hand_valid && hand_word[5:3] == 3'(k)));
+    /* verilator lint_on SYNCASYNCNET */
+
+    // Each tap keeps its registers inside the group, so that no array is
+    // written on two clocks. A flush hands over one tap of the group at a
+    // time, so the others keep their hold while the gate is open.
+    for (genvar slot = 0; slot < 8; slot++) begin : g_tap
+      localparam int TAP = 8*k + slot;
+
+      logic [12:0] acc_i;
+      logic [12:0] acc_q;
       logic [12:0] sample_i;
       logic [12:0] sample_q;
       logic [12:0] held_i;
       logic [12:0] held_q;
-      sample_i = {{7{window[12*tap+11]}}, window[12*tap+6 +: 6]};
-      sample_q = {{7{window[12*tap+5]}}, window[12*tap +: 6]};
-      held_i   = tap_hand[tap] ? 13'd0 : acc_i[tap];
-      held_q   = tap_hand[tap] ? 13'd0 : acc_q[tap];
-      if (!active) begin
-        acc_i[tap] <= '0;
-        acc_q[tap] <= '0;
-      end else if (tap_strobe[tap]) begin
-        acc_i[tap] <= tap_pol[tap] ? held_i + sample_i : held_i - sample_i;
-        acc_q[tap] <= tap_pol[tap] ? held_q + sample_q : held_q - sample_q;
-      end else if (tap_hand[tap]) begin
-        acc_i[tap] <= '0;
-        acc_q[tap] <= '0;
+
+      assign sample_i = {{7{window[12*TAP+11]}}, window[12*TAP+6 +: 6]};
+      assign sample_q = {{7{window[12*TAP+5]}}, window[12*TAP +: 6]};
+      assign held_i   = tap_hand[TAP] ? 13'd0 : acc_i;
+      assign held_q   = tap_hand[TAP] ? 13'd0 : acc_q;
+
+      always_ff @(posedge acc_clk) begin
+        if (!active) begin
+          acc_i <= '0;
+          acc_q <= '0;
+        end else if (tap_strobe[TAP]) begin
+          acc_i <= tap_pol[TAP] ? held_i + sample_i : held_i - sample_i;
+          acc_q <= tap_pol[TAP] ? held_q + sample_q : held_q - sample_q;
+        end else if (tap_hand[TAP]) begin
+          acc_i <= '0;
+          acc_q <= '0;
+        end
       end
+
+      assign tap_sum_i[TAP] = acc_i;
+      assign tap_sum_q[TAP] = acc_q;
     end
   end
 
@@ -174,8 +212,8 @@ module corr_taps #(
     hand_i = '0;
     hand_q = '0;
     for (int tap = 0; tap < BASE_TAPS; tap++) begin
-      hand_i = hand_i | (acc_i[tap] & {13{tap_hand[tap]}});
-      hand_q = hand_q | (acc_q[tap] & {13{tap_hand[tap]}});
+      hand_i = hand_i | (tap_sum_i[tap] & {13{tap_hand[tap]}});
+      hand_q = hand_q | (tap_sum_q[tap] & {13{tap_hand[tap]}});
     end
   end
 
@@ -218,7 +256,31 @@ module corr_taps #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // One gate covers the extra taps, which are eight at most
+    logic extra_enable;
+    logic extra_clk;
+
+    always_comb begin
+      extra_enable = !active;
+      for (int tap = 0; tap < EXTRA_TAPS; tap++) begin
+        extra_enable = extra_enable | extra_strobe[tap] | hand_i_sel[tap] | hand_q_sel[tap];
+      end
+    end
+
+    cg_icg u_cg_extra (
+      .clk         (clk),
+      .enable      (extra_enable),
+      .test_enable (scan_en),
+      .gclk        (extra_clk)
+    );
+
+    // loads only while idle, after a pulse or at a hand-over of their words
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) !rst_n || !extra_enable || !active || $past(strobe) ||
+      (hand_valid && hand_word < 6'(2*EXTRA_TAPS)));
+    /* verilator lint_on SYNCASYNCNET */
+
+    always_ff @(posedge extra_clk) begin
       for (int tap = 0; tap < EXTRA_TAPS; tap++) begin
         logic [12:0] sample_i;
         logic [12:0] sample_q;

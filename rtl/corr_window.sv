@@ -6,6 +6,7 @@ module corr_window #(
   parameter int NUM_TAPS = 48
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst_n,
   input  logic                    rx_arm,
   input  logic [2:0]              cfg_segments,    // 1 to 4, stable while rx_arm is high
@@ -166,7 +167,26 @@ module corr_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // polarity clock gate
+  logic pol_enable;
+  logic pol_clk;
+
+  assign pol_enable = read_stage2 || (strobe && group_start);
+
+  cg_icg u_cg_pol (
+    .clk         (clk),
+    .enable      (pol_enable),
+    .test_enable (scan_en),
+    .gclk        (pol_clk)
+  );
+
+  // loads only two cycles after a read or on the first pulse slot of a group
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) !rst_n || !pol_enable || $past(pol_rd_en, 2) ||
+    (aligned_valid && state == RUN && position[5:0] == '0));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge pol_clk) begin
     if (read_stage2) begin
       pol_next <= pol_rd_data;
     end

@@ -4,6 +4,7 @@
 
 module drbg_aes (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         round_start,
@@ -274,11 +275,30 @@ module drbg_aes (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_start) begin
-      tx_key     <= key;
-      tx_counter <= counter;
-    end
+  // Transmit key and counter copy
+  logic tx_copy_clk;
+  logic tx_copy_load;
+
+  assign tx_copy_load = tx_start;
+
+  cg_icg u_cg_tx_copy (
+    .clk         (clk),
+    .enable      (tx_copy_load),
+    .test_enable (scan_en),
+    .gclk        (tx_copy_clk)
+  );
+
+  // Reset gates the checks because flops hold X before it. Verilator then
+  // sees rst_n used both asynchronously and in a clocked expression.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // A running or paused transmit fill still reads the copy.
+  assert property (@(posedge clk) !rst_n || !((mode == MODE_TX || tx_paused) && tx_copy_load));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge tx_copy_clk) begin
+    tx_key     <= key;
+    tx_counter <= counter;
   end
 
   assign tx_seq_segments = 3'(tx_last_bank) + 3'd1;
@@ -354,12 +374,28 @@ module drbg_aes (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (running) begin
-      state <= round_out;
-      for (int b = 0; b < 16; b++) begin
-        sub_bytes[8 * b +: 8] <= tower_inverse(state[8 * b +: 8]);
-      end
+  // Cipher state and SubBytes
+  logic cipher_clk;
+  logic cipher_load;
+
+  assign cipher_load = running;
+
+  cg_icg u_cg_cipher (
+    .clk         (clk),
+    .enable      (cipher_load),
+    .test_enable (scan_en),
+    .gclk        (cipher_clk)
+  );
+
+  // No fill, no cipher step
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) !rst_n || !((mode == MODE_IDLE || mode == MODE_TX_WAIT) && cipher_load));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge cipher_clk) begin
+    state <= round_out;
+    for (int b = 0; b < 16; b++) begin
+      sub_bytes[8 * b +: 8] <= tower_inverse(state[8 * b +: 8]);
     end
   end
 
@@ -371,12 +407,35 @@ module drbg_aes (
   assign next_w2     = round_key[63:32] ^ next_w1;
   assign next_w3     = round_key[31:0] ^ next_w2;
 
-  always_ff @(posedge clk) begin
+  // Round key
+  logic round_key_clk;
+  logic round_key_load;
+
+  assign round_key_load = !running || phase == 5'd21 || phase == PHASE_SPARE || phase[0];
+
+  cg_icg u_cg_round_key (
+    .clk         (clk),
+    .enable      (round_key_load),
+    .test_enable (scan_en),
+    .gclk        (round_key_clk)
+  );
+
+  // Block X adds the round key in the even phase of each round.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) !rst_n || !(running && !phase[0] && round_key_load));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge round_key_clk) begin
     if (!running || phase == 5'd21 || phase == PHASE_SPARE) begin
       round_key <= fill_key;
-    end else if (phase[0]) begin
+    end else begin
       round_key <= {next_w0, next_w1, next_w2, next_w3};
     end
+  end
+
+  // The S-box word stays on the free clock. It must load in the even phase
+  // after each round key load, in which the round key gate is closed.
+  always_ff @(posedge clk) begin
     key_sub_word <= {tower_inverse(round_key[23:16]), tower_inverse(round_key[15:8]),
                      tower_inverse(round_key[7:0]),   tower_inverse(round_key[31:24])};
   end
@@ -395,10 +454,26 @@ module drbg_aes (
   // fill resumes after the pair already written.
   assign out_cancel = out_pair[7] ? tx_discard : round_start;
 
-  always_ff @(posedge clk) begin
-    if (pair_end) begin
-      out_blocks <= {round_out, state};
-    end
+  // Output blocks
+  logic out_blocks_clk;
+  logic out_blocks_load;
+
+  assign out_blocks_load = pair_end;
+
+  cg_icg u_cg_out_blocks (
+    .clk         (clk),
+    .enable      (out_blocks_load),
+    .test_enable (scan_en),
+    .gclk        (out_blocks_clk)
+  );
+
+  // The blocks must hold until all eight words of the last pair are written.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) !rst_n || !(out_active && out_blocks_load));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge out_blocks_clk) begin
+    out_blocks <= {round_out, state};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,6 +6,7 @@ module fp_check #(
   parameter int NUM_TAPS = 48
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst_n,
 
   input  logic              start,
@@ -72,6 +73,46 @@ module fp_check #(
   assign spread_limit = thresholds[31:24];
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // A stop closes the datapath and statistics gate at once. Reads still in
+  // flight then leave the datapath as it is, and the statistics clear in the
+  // start cycle of the next check instead, before any output depends on them.
+  logic datapath_clk;
+  logic check_active;
+  logic result_clk;
+  logic result_store;
+
+  assign check_active = start || state != IDLE;
+  assign result_store = !stop && state == PASS_FIRST && drained;
+
+  cg_icg u_cg_datapath (
+    .clk         (clk),
+    .enable      (check_active),
+    .test_enable (scan_en),
+    .gclk        (datapath_clk)
+  );
+
+  cg_icg u_cg_results (
+    .clk         (clk),
+    .enable      (result_store),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  // Reset gates the checks because flops hold X before it. Verilator then
+  // sees rst_n used both asynchronously and in a clocked expression.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Quiet between checks
+  assert property (@(posedge clk) !rst_n || !(state == IDLE && !start && check_active));
+
+  // Results of a segment store only on the way into STORE
+  assert property (@(posedge clk) !rst_n || !(!(state == PASS_FIRST && pass_first) && result_store));
+  /* verilator lint_on SYNCASYNCNET */
+
+  // ==========================================================================
   // Step decode
   // ==========================================================================
 
@@ -129,7 +170,7 @@ module fp_check #(
   assign upper_d2    = (EXTRA_TAPS > 0) && (step_d2 >= 8'(LOW_TAPS));
   assign complete_d2 = !upper_d2 || step_d2[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (read_d2 && upper_d2 && !step_d2[0]) begin
       held_i <= cir_rdata[59:40];
     end
@@ -175,7 +216,7 @@ module fp_check #(
 
   // The stages load only with valid data, so they stay quiet while corr_fold
   // uses the CIR banks during reception.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (read_d2) begin
       field_tap <= step_tap(step_d2);
       field_i   <= sample_i;
@@ -219,7 +260,7 @@ module fp_check #(
   assign noise     = {noise_high, noise_low[11:4]};
   assign noise_add = mag_valid && !pass_first && (mag_tap >= 8'(NOISE_TAP));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak       <= '0;
       peak_index <= '0;
@@ -249,22 +290,19 @@ module fp_check #(
 
   // The noise sum adds its upper half one cycle after the lower half, with
   // the carry registered between them, to keep each carry chain at 12 bits.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      noise_low     <= '0;
-      noise_high    <= '0;
-      noise_upper   <= '0;
-      noise_carry   <= 1'b0;
-      noise_pending <= 1'b0;
+      noise_low   <= '0;
+      noise_high  <= '0;
+      noise_upper <= '0;
+      noise_carry <= 1'b0;
     end else if (state == IDLE || state == STORE) begin
-      noise_low     <= '0;
-      noise_high    <= '0;
-      noise_upper   <= '0;
-      noise_carry   <= 1'b0;
-      noise_pending <= 1'b0;
+      noise_low   <= '0;
+      noise_high  <= '0;
+      noise_upper <= '0;
+      noise_carry <= 1'b0;
     end else begin
-      noise_high    <= noise_high + 12'(noise_upper) + 12'(noise_carry);
-      noise_pending <= noise_add;
+      noise_high <= noise_high + 12'(noise_upper) + 12'(noise_carry);
       if (noise_add) begin
         {noise_carry, noise_low} <= 13'(noise_low) + 13'(magnitude[11:0]);
         noise_upper              <= magnitude[19:12];
@@ -272,6 +310,16 @@ module fp_check #(
         noise_carry <= 1'b0;
         noise_upper <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_pending <= 1'b0;
+    end else if (state == IDLE || state == STORE) begin
+      noise_pending <= 1'b0;
+    end else begin
+      noise_pending <= noise_add;
     end
   end
 
@@ -297,7 +345,7 @@ module fp_check #(
   assign product_last = (state == THRESHOLD) && (product_count == 5'd0);
   assign partial_sum  = 9'(product[27:20]) + (operand[0] ? 9'(factor) : 9'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (product_load) begin
       product <= '0;
       operand <= (product_index == 2'd0) ? peak : noise;
@@ -322,7 +370,7 @@ module fp_check #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (result_valid) begin
       case (result_index)
         2'd0:    threshold <= 26'(product >> 8);
@@ -363,12 +411,6 @@ module fp_check #(
       first_path     <= '0;
       spread         <= '0;
       flags          <= '0;
-      seg_first_path <= '0;
-      seg_peak_index <= '0;
-      seg_early      <= '0;
-      seg_peak       <= '0;
-      seg_noise      <= '0;
-      seg_sidelobe   <= '0;
       min_fp         <= '0;
       max_fp         <= '0;
       early_any      <= 1'b0;
@@ -426,14 +468,8 @@ module fp_check #(
 
         PASS_FIRST: begin
           if (drained) begin
-            state                   <= STORE;
-            seg_first_path[segment] <= fp_value;
-            seg_peak_index[segment] <= peak_index;
-            seg_early[segment]      <= early_now;
-            seg_peak[segment]       <= peak;
-            seg_noise[segment]      <= noise;
-            seg_sidelobe[segment]   <= sidelobe;
-            early_any               <= early_any || early_now;
+            state     <= STORE;
+            early_any <= early_any || early_now;
             if (fp_value < min_fp) begin
               min_fp <= fp_value;
             end
@@ -470,6 +506,25 @@ module fp_check #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Segment results
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_first_path <= '0;
+      seg_peak_index <= '0;
+      seg_early      <= '0;
+      seg_peak       <= '0;
+      seg_noise      <= '0;
+      seg_sidelobe   <= '0;
+    end else begin
+      seg_first_path[segment] <= fp_value;
+      seg_peak_index[segment] <= peak_index;
+      seg_early[segment]      <= early_now;
+      seg_peak[segment]       <= peak;
+      seg_noise[segment]      <= noise;
+      seg_sidelobe[segment]   <= sidelobe;
     end
   end
 

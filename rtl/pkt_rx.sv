@@ -4,6 +4,7 @@
 
 module pkt_rx (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        pkt_in_valid,
@@ -45,37 +46,66 @@ module pkt_rx (
   logic        word_ready;
   logic        pop;
   logic        main_free;
+  logic        word_load;
 
   assign pkt_in_ready = ready_q;
   assign accept       = pkt_in_valid & ready_q;
   assign pop          = main_valid & word_ready;
   assign main_free    = pop | ~main_valid;
+  assign word_load    = (main_free & skid_valid) | accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
       main_valid <= 1'b0;
-      main_word  <= '0;
       skid_valid <= 1'b0;
-      skid_word  <= '0;
     end else begin
       ready_q <= ~(~main_free & (skid_valid | accept));
 
       if (main_free) begin
         if (skid_valid) begin
           main_valid <= 1'b1;
-          main_word  <= skid_word;
           skid_valid <= 1'b0;
         end else begin
           main_valid <= accept;
-          if (accept) begin
-            main_word <= {pkt_in_last, pkt_in_data};
-          end
         end
       end else if (accept) begin
         skid_valid <= 1'b1;
-        skid_word  <= {pkt_in_last, pkt_in_data};
       end
+    end
+  end
+
+  // Word buffers
+  logic word_clk;
+
+  cg_icg u_cg_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  // Reset gates the checks, which lint counts as a synchronous use of rst_n.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Only an accepted word or a skid word moving up opens the gate
+  assert property (@(posedge clk) !rst_n || !word_load || accept || skid_valid);
+  /* verilator lint_on SYNCASYNCNET */
+
+  // The skid word loads only when main is full, which leaves an accepted
+  // word as the only cause of an open gate.
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_word <= '0;
+      skid_word <= '0;
+    end else if (main_free) begin
+      if (skid_valid) begin
+        main_word <= skid_word;
+      end else begin
+        main_word <= {pkt_in_last, pkt_in_data};
+      end
+    end else begin
+      skid_word <= {pkt_in_last, pkt_in_data};
     end
   end
 
@@ -97,6 +127,7 @@ module pkt_rx (
   logic [7:0]   word_opcode;
   logic [7:0]   word_addr;
   logic         word_last;
+  logic         request_load;
 
   assign word_opcode = main_word[31:24];
   assign word_addr   = main_word[7:0];
@@ -105,21 +136,18 @@ module pkt_rx (
   // Stall while a request waits
   assign word_ready = ~req_valid | req_ready;
 
+  // A header or write data word loads the held fields or a request, and a
+  // dropped packet loads only on its last word.
+  assign request_load = pop && (state == HEADER || state == PAYLOAD || (state == DROP && word_last));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= HEADER;
-      hold_opcode <= '0;
-      hold_addr   <= '0;
-      hold_error  <= '0;
       req_valid   <= 1'b0;
       req_write   <= 1'b0;
       req_read    <= 1'b0;
       req_command <= 1'b0;
       req_fault   <= 1'b0;
-      req_opcode  <= '0;
-      req_addr    <= '0;
-      req_data    <= '0;
-      req_error   <= '0;
     end else begin
       if (req_valid && req_ready) begin
         req_valid <= 1'b0;
@@ -129,9 +157,6 @@ module pkt_rx (
         unique case (state)
           // First word
           HEADER: begin
-            hold_opcode <= word_opcode;
-            hold_addr   <= word_addr;
-
             if (word_opcode == OP_WRITE) begin
               if (word_last) begin
                 req_valid   <= 1'b1;
@@ -139,8 +164,6 @@ module pkt_rx (
                 req_read    <= 1'b0;
                 req_command <= 1'b0;
                 req_fault   <= 1'b1;
-                req_opcode  <= word_opcode;
-                req_error   <= ERR_LENGTH;
               end else begin
                 state <= PAYLOAD;
               end
@@ -151,11 +174,8 @@ module pkt_rx (
                 req_read    <= (word_opcode == OP_READ);
                 req_command <= (word_opcode == OP_COMMAND);
                 req_fault   <= 1'b0;
-                req_opcode  <= word_opcode;
-                req_addr    <= word_addr;
               end else begin
-                hold_error <= ERR_LENGTH;
-                state      <= DROP;
+                state <= DROP;
               end
             end else begin
               if (word_last) begin
@@ -164,11 +184,8 @@ module pkt_rx (
                 req_read    <= 1'b0;
                 req_command <= 1'b0;
                 req_fault   <= 1'b1;
-                req_opcode  <= word_opcode;
-                req_error   <= ERR_OPCODE;
               end else begin
-                hold_error <= ERR_OPCODE;
-                state      <= DROP;
+                state <= DROP;
               end
             end
           end
@@ -181,13 +198,9 @@ module pkt_rx (
               req_read    <= 1'b0;
               req_command <= 1'b0;
               req_fault   <= 1'b0;
-              req_opcode  <= hold_opcode;
-              req_addr    <= hold_addr;
-              req_data    <= main_word[31:0];
               state       <= HEADER;
             end else begin
-              hold_error <= ERR_LENGTH;
-              state      <= DROP;
+              state <= DROP;
             end
           end
 
@@ -199,8 +212,6 @@ module pkt_rx (
               req_read    <= 1'b0;
               req_command <= 1'b0;
               req_fault   <= 1'b1;
-              req_opcode  <= hold_opcode;
-              req_error   <= hold_error;
               state       <= HEADER;
             end
           end
@@ -210,6 +221,78 @@ module pkt_rx (
           end
         endcase
       end
+    end
+  end
+
+  // Request fields
+  logic request_clk;
+
+  cg_icg u_cg_request (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Only a word taken by the parser opens the gate, and in DROP only the last
+  assert property (@(posedge clk) !rst_n || !request_load
+                   || (main_valid && word_ready && (state != DROP || word_last)));
+  /* verilator lint_on SYNCASYNCNET */
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_opcode <= '0;
+      hold_addr   <= '0;
+      hold_error  <= '0;
+      req_opcode  <= '0;
+      req_addr    <= '0;
+      req_data    <= '0;
+      req_error   <= '0;
+    end else begin
+      unique case (state)
+        HEADER: begin
+          hold_opcode <= word_opcode;
+          hold_addr   <= word_addr;
+
+          if (word_opcode == OP_WRITE) begin
+            if (word_last) begin
+              req_opcode <= word_opcode;
+              req_error  <= ERR_LENGTH;
+            end
+          end else if (word_opcode == OP_COMMAND || word_opcode == OP_READ) begin
+            if (word_last) begin
+              req_opcode <= word_opcode;
+              req_addr   <= word_addr;
+            end else begin
+              hold_error <= ERR_LENGTH;
+            end
+          end else begin
+            if (word_last) begin
+              req_opcode <= word_opcode;
+              req_error  <= ERR_OPCODE;
+            end else begin
+              hold_error <= ERR_OPCODE;
+            end
+          end
+        end
+
+        PAYLOAD: begin
+          if (word_last) begin
+            req_opcode <= hold_opcode;
+            req_addr   <= hold_addr;
+            req_data   <= main_word[31:0];
+          end else begin
+            hold_error <= ERR_LENGTH;
+          end
+        end
+
+        DROP: begin
+          req_opcode <= hold_opcode;
+          req_error  <= hold_error;
+        end
+      endcase
     end
   end
 

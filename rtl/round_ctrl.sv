@@ -4,6 +4,7 @@
 
 module round_ctrl (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         cmd_round_start,
@@ -75,21 +76,35 @@ module round_ctrl (
   assign rx_segments = cmd_round_start ? cfg_segments : segments;
   assign rx_window   = cmd_round_start ? cfg_window : window;
 
+  logic config_clk;
+
+  cg_icg u_cg_config (
+    .clk         (clk),
+    .enable      (round_start),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  // Reset gates the check, which lint counts as a synchronous use of rst_n.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // The configuration is taken only by a command that finds no round running
+  assert property (@(posedge clk) !rst_n || !round_start || (cmd_round_start && !st_round_busy && !armed));
+  /* verilator lint_on SYNCASYNCNET */
+
   // Key and counter are datapath only and go without reset.
-  always_ff @(posedge clk) begin
-    if (round_start) begin
-      key     <= cfg_key;
-      counter <= cfg_counter;
-    end
+  always_ff @(posedge config_clk) begin
+    key     <= cfg_key;
+    counter <= cfg_counter;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       segments   <= 3'd1;
       window     <= '0;
       thresholds <= '0;
       timeout    <= '0;
-    end else if (round_start) begin
+    end else begin
       segments   <= cfg_segments;
       window     <= cfg_window;
       thresholds <= cfg_thresholds;

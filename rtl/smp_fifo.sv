@@ -11,6 +11,7 @@ module smp_fifo (
 
   // read side, clk_core_sw
   input  logic        clk_core,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   output logic        word_valid,       // a word is at the head
   output logic [95:0] word_data,
@@ -24,7 +25,7 @@ module smp_fifo (
 
   localparam int DEPTH = 8;
 
-  logic [96:0] entry [DEPTH];
+  logic [96:0] entry_word [DEPTH];
   logic [3:0]  read_bin;
   logic [3:0]  read_gray;
 
@@ -45,6 +46,7 @@ module smp_fifo (
   logic        full;
   logic        end_toggle;
   logic        overflow_toggle;
+  logic [7:0]  entry_enable;
 
   sync_2ff #(.WIDTH(4)) u_sync_read_ptr (
     .clk   (clk_smp),
@@ -94,12 +96,41 @@ module smp_fifo (
     end
   end
 
-  // array
+  // sample word
   always_ff @(posedge clk_smp) begin
     data_in <= smp_data;
-    if (valid_in && !full) begin
-      entry[write_bin[2:0]] <= {burst_start, data_in};
+  end
+
+  // array, one clock gate an entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    assign entry_enable[i] = valid_in && !full && (write_bin[2:0] == 3'(i));
+
+    cg_icg u_cg_entry (
+      .clk         (clk_smp),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    // Loads only on an edge that moves the write pointer off the entry. The
+    // enables are a module vector because Verilator takes the past value of a
+    // signal declared in the loop from its first pass.
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk_smp) !rst_smp_n || !$past(entry_enable[i]) ||
+      ($past(write_bin[2:0]) == 3'(i) && write_bin == $past(write_bin) + 4'd1));
+    /* verilator lint_on SYNCASYNCNET */
+
+    // Each entry is a register of its own, so that no array is written on
+    // two clocks.
+    logic [96:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {burst_start, data_in};
     end
+
+    assign entry_word[i] = entry;
   end
 
   // ==========================================================================
@@ -144,8 +175,8 @@ module smp_fifo (
   assign empty      = (read_gray == write_gray_core);
   assign pop        = word_take && !empty;
   assign word_valid = !empty;
-  assign word_data  = entry[read_bin[2:0]][95:0];
-  assign word_start = entry[read_bin[2:0]][96];
+  assign word_data  = entry_word[read_bin[2:0]][95:0];
+  assign word_start = entry_word[read_bin[2:0]][96];
 
   // The end toggle leaves the write side one clk_smp cycle after the last
   // pointer step of the burst and passes one more stage than the pointers.

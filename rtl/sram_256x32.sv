@@ -4,6 +4,12 @@
 
 module sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
+  // The reset also disables the assertion below, which lint counts as a
+  // synchronous use.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        men,
   input  logic        wen,
   input  logic [7:0]  addr,
@@ -35,8 +41,33 @@ module sram_256x32 (
     .A_BIST_BM   (32'h0)
   );
 
+  // Read flag
+  logic read_issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+    end else begin
+      read_issued <= men & ~wen;
+    end
+  end
+
   // Capture register
-  always_ff @(posedge clk) begin
+  logic capture_clk;
+
+  cg_icg u_cg_capture (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  // Only a read opens the gate
+  assert property (@(posedge clk) disable iff (!rst_n) read_issued |-> $past(men && !wen));
+
+  // The macro output changes only on a read, so dout takes it in the cycle
+  // after each read and holds it otherwise, as when it was loaded every cycle.
+  always_ff @(posedge capture_clk) begin
     dout <= macro_dout;
   end
 

@@ -101,6 +101,7 @@ module sts_sw #(
 
   round_ctrl u_round_ctrl (
     .clk             (clk_core_sw),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_n),
     .cmd_round_start (cmd_round_start),
     .cmd_abort       (cmd_abort),
@@ -156,6 +157,7 @@ module sts_sw #(
 
   drbg_aes u_drbg_aes (
     .clk             (clk_core_sw),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_n),
     .round_start     (round_start),
     .tx_discard      (cmd_discard),
@@ -175,6 +177,7 @@ module sts_sw #(
 
   pol_banks u_pol_banks (
     .clk             (clk_core_sw),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_n),
     .round_start     (round_start),
     .tx_clear        (cmd_discard),
@@ -197,6 +200,7 @@ module sts_sw #(
 
   tx_stream u_tx_stream (
     .clk          (clk_core_sw),
+    .scan_en      (scan_en),
     .rst_n        (rst_core_n),
     .seq_start    (tx_seq_start),
     .seq_segments (tx_seq_segments),
@@ -257,6 +261,7 @@ module sts_sw #(
     .smp_valid  (smp_valid),
     .smp_data   (smp_data),
     .clk_core   (clk_core_sw),
+    .scan_en    (scan_en),
     .rst_core_n (rst_core_n),
     .word_valid (word_valid),
     .word_data  (word_data),
@@ -290,6 +295,7 @@ module sts_sw #(
     .NUM_TAPS (NUM_TAPS)
   ) u_corr_window (
     .clk            (clk_core_sw),
+    .scan_en        (scan_en),
     .rst_n          (rst_core_n),
     .rx_arm         (rx_arm),
     .cfg_segments   (rx_segments),
@@ -320,6 +326,7 @@ module sts_sw #(
     .NUM_TAPS (NUM_TAPS)
   ) u_corr_taps (
     .clk          (clk_core_sw),
+    .scan_en      (scan_en),
     .rst_n        (rst_core_n),
     .rx_active    (rx_active),
     .window       (window),
@@ -386,6 +393,7 @@ module sts_sw #(
     .NUM_TAPS (NUM_TAPS)
   ) u_fp_check (
     .clk            (clk_core_sw),
+    .scan_en        (scan_en),
     .rst_n          (rst_core_n),
     .start          (check_start),
     .stop           (check_stop),
@@ -411,6 +419,7 @@ module sts_sw #(
     .NUM_TAPS (NUM_TAPS)
   ) u_cir_readout (
     .clk            (clk_core_sw),
+    .scan_en        (scan_en),
     .rst_n          (rst_core_n),
     .start          (readout_start),
     .status         (readout_status),
@@ -476,39 +485,47 @@ module sts_sw #(
   end
 
   sram_64x64 u_cir_bank0 (
-    .clk  (clk_core_sw),
-    .men  (cir_men[0]),
-    .wen  (cir_we),
-    .addr (cir_addr),
-    .din  (fold_cir_wdata),
-    .dout (cir_dout[0])
+    .clk     (clk_core_sw),
+    .scan_en (scan_en),
+    .rst_n   (rst_core_n),
+    .men     (cir_men[0]),
+    .wen     (cir_we),
+    .addr    (cir_addr),
+    .din     (fold_cir_wdata),
+    .dout    (cir_dout[0])
   );
 
   sram_64x64 u_cir_bank1 (
-    .clk  (clk_core_sw),
-    .men  (cir_men[1]),
-    .wen  (cir_we),
-    .addr (cir_addr),
-    .din  (fold_cir_wdata),
-    .dout (cir_dout[1])
+    .clk     (clk_core_sw),
+    .scan_en (scan_en),
+    .rst_n   (rst_core_n),
+    .men     (cir_men[1]),
+    .wen     (cir_we),
+    .addr    (cir_addr),
+    .din     (fold_cir_wdata),
+    .dout    (cir_dout[1])
   );
 
   sram_64x64 u_cir_bank2 (
-    .clk  (clk_core_sw),
-    .men  (cir_men[2]),
-    .wen  (cir_we),
-    .addr (cir_addr),
-    .din  (fold_cir_wdata),
-    .dout (cir_dout[2])
+    .clk     (clk_core_sw),
+    .scan_en (scan_en),
+    .rst_n   (rst_core_n),
+    .men     (cir_men[2]),
+    .wen     (cir_we),
+    .addr    (cir_addr),
+    .din     (fold_cir_wdata),
+    .dout    (cir_dout[2])
   );
 
   sram_64x64 u_cir_bank3 (
-    .clk  (clk_core_sw),
-    .men  (cir_men[3]),
-    .wen  (cir_we),
-    .addr (cir_addr),
-    .din  (fold_cir_wdata),
-    .dout (cir_dout[3])
+    .clk     (clk_core_sw),
+    .scan_en (scan_en),
+    .rst_n   (rst_core_n),
+    .men     (cir_men[3]),
+    .wen     (cir_we),
+    .addr    (cir_addr),
+    .din     (fold_cir_wdata),
+    .dout    (cir_dout[3])
   );
 
   // The read select is kept one-hot so that the return mux is a single

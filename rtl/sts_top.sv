@@ -68,6 +68,7 @@ module sts_top #(
 
   pkt_rx u_pkt_rx (
     .clk          (clk_core),
+    .scan_en      (scan_en),
     .rst_n        (aon_rst_n),
     .pkt_in_valid (pkt_in_valid),
     .pkt_in_ready (pkt_in_ready),
@@ -121,6 +122,7 @@ module sts_top #(
     .NUM_TAPS (NUM_TAPS)
   ) u_cfg_regs (
     .clk                (clk_core),
+    .scan_en            (scan_en),
     .rst_n              (aon_rst_n),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
@@ -168,6 +170,7 @@ module sts_top #(
 
   pkt_tx u_pkt_tx (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .rst_n         (aon_rst_n),
     .rsp_valid     (rsp_valid),
     .rsp_ready     (rsp_ready),

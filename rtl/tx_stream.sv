@@ -4,6 +4,7 @@
 
 module tx_stream (
   input  logic        clk,
+  input  logic        scan_en,
   // The reset also disables the assertion at the end, which lint counts as
   // a synchronous use.
   /* verilator lint_off SYNCASYNCNET */
@@ -127,10 +128,20 @@ module tx_stream (
   // Word queue
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[tail] <= rd_data;
-    end
+  logic queue_clk;
+
+  cg_icg u_cg_queue (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  // Only the data of a bank read two cycles earlier enters the queue
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> $past(rd_en, 2));
+
+  always_ff @(posedge queue_clk) begin
+    queue[tail] <= rd_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
