@@ -82,6 +82,105 @@ proc domain_of {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates and tap point
+# ----------------------------------------------------------------------------
+# Gates of the register groups, by name, the two domain gates left out
+proc register_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::clock_gate_master
+                && [$inst getName] ni [list $::core_gate_name $::smp_gate_name]} {
+            lappend gates [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -index 0 $gates] {lindex $entry 1}]
+}
+
+# Branch of a gate, found by walking up its clock through buffers to the
+# switched core clock (switched), the clk_core port (aon) or the switched
+# sample clock (sample).
+proc gate_branch {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            if {[[lindex [$net getBTerms] 0] getName] eq "clk_core"} {
+                return aon
+            }
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[$inst getName] eq $::core_gate_name} {
+            return switched
+        }
+        if {[$inst getName] eq $::smp_gate_name} {
+            return sample
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    error "clock gate [$gate getName] hangs from no known clock branch"
+}
+
+# The tap point stands at the west end of the strip between the polarity
+# and CIR zones, halfway between the macros.
+proc tap_point {} {
+    set pol_top    0.0
+    set cir_bottom 1e9
+    set zone_west  1e9
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set box    [$inst getBBox]
+        if {$master eq $::pol_bank_master} {
+            set pol_top   [expr {max($pol_top, [dbu_to_um [$box yMax]])}]
+            set zone_west [expr {min($zone_west, [dbu_to_um [$box xMin]])}]
+        } elseif {$master eq $::cir_bank_master} {
+            set cir_bottom [expr {min($cir_bottom, [dbu_to_um [$box yMin]])}]
+        }
+    }
+    if {$cir_bottom - $pol_top < 2 * $::macro_halo + 2 * 3.78} {
+        error [format "no rows between the macro zones (%.1f to %.1f um)" $pol_top $cir_bottom]
+    }
+    return [list [expr {$zone_west - $::macro_halo + $::tap_inset}] [expr {($pol_top + $cir_bottom) / 2}]]
+}
+
+# Sites of the register gates, in columns from the root of each branch:
+# east of the tap point, north of the always-on root at the south-west
+# corner, and east of the sample clock pin inside PD_SW.
+proc clock_gate_sites {gates} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set core_x [dbu_to_um [$core xMin]]
+    set core_y [dbu_to_um [$core yMin]]
+    set sw_x   [dbu_to_um [[lindex [[$block findRegion PD_SW] getBoundaries] 0] xMin]]
+    set pin    [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
+    lassign [tap_point] tap_x tap_y
+    set half   [expr {($::gate_column - 1) / 2.0 * $::gate_pitch_y}]
+    set origin [dict create \
+                    switched [list [expr {$tap_x + $::gate_offset}] [expr {$tap_y - $half}]] \
+                    aon      [list [expr {$core_x + $::aon_root_offset + $::gate_offset}] [expr {$core_y + 2 * 3.78}]] \
+                    sample   [list [expr {$sw_x + $::gate_offset}] [dbu_to_um [$pin yCenter]]]]
+    set counts [dict create switched 0 aon 0 sample 0]
+    set sites  {}
+    foreach gate $gates {
+        set branch [gate_branch $gate]
+        set index  [dict get $counts $branch]
+        dict incr counts $branch
+        lassign [dict get $origin $branch] x y
+        lappend sites $gate $branch \
+            [expr {$x + ($index / $::gate_column) * $::gate_pitch_x}] \
+            [expr {$y + ($index % $::gate_column) * $::gate_pitch_y}]
+    }
+    return $sites
+}
+
+# ----------------------------------------------------------------------------
 # Power domains
 # ----------------------------------------------------------------------------
 proc switched_group {} {

@@ -10,18 +10,20 @@ source [file join [file dirname [info script]] late_stages.tcl]
 # ----------------------------------------------------------------------------
 # The trunk runs from the core clock gate at the south-west corner to a tap
 # point at the west end of the strip between the polarity and CIR zones.
-set core_gate_name      u_cg_core_sw.u_cell
-set smp_gate_name       u_cg_smp_sw.u_cell
 set root_buffer         sg13g2_buf_8
 set sram_root_buffer    sg13g2_buf_16
 set trunk_buffer        sg13g2_buf_16
 set trunk_step          400.0
-set tap_inset           24.0
 set channel_buffer      sg13g2_buf_8
 set port_buffer         sg13g2_buf_4
 set aon_chain_start     12
 set leaf_cluster_size   8
 set tree_skew_limit     0.20
+
+# Each root of the register gates drives seven of them, within the fanout
+# limit of eight.
+set gate_root_buffer    sg13g2_buf_8
+set gates_per_root      7
 
 # ----------------------------------------------------------------------------
 # Design at both corners
@@ -102,6 +104,20 @@ set sw_x0   [dbu_to_um [[lindex [[$block findRegion PD_SW] getBoundaries] 0] xMi
 set row     3.78
 
 # ----------------------------------------------------------------------------
+# Register clock gates
+# ----------------------------------------------------------------------------
+# The gates leave the clock nets before the roots are built, and return on
+# roots of their own as nodes of the hand-built tree.
+set register_gates [dict create switched {} aon {} sample {}]
+foreach gate [register_clock_gates] {
+    dict lappend register_gates [gate_branch $gate] $gate
+    [$gate findITerm CLK] disconnect
+}
+puts [format "register clock gates: %d switched, %d always-on, %d sample" \
+          [llength [dict get $register_gates switched]] [llength [dict get $register_gates aon]] \
+          [llength [dict get $register_gates sample]]]
+
+# ----------------------------------------------------------------------------
 # Core clock root and gate
 # ----------------------------------------------------------------------------
 # The gate moves beside the clock pin, so that the switched trunk starts at
@@ -116,11 +132,17 @@ set core_root     [clock_cell $root_buffer clk_core_root_buf [expr {max($pin_x, 
 move_loads $core_port_net $core_root_net
 drive $core_root $core_port_net $core_root_net
 
-set aon_net   [new_net clk_core_aon]
-move_loads $core_root_net $aon_net [list $core_gate_name]
-set aon_root  [clock_cell $root_buffer clk_core_aon_root_buf [expr {$core_x0 + 60.0}] [expr {$core_y0 + 2 * $row}]]
+# The always-on root drives the gates' roots and, through a buffer of its
+# own, the free always-on tree, so that both can be given chains.
+set aon_x         [expr {$core_x0 + $aon_root_offset}]
+set aon_net       [new_net clk_core_aon]
+set aon_free_net  [new_net clk_core_aon_free]
+move_loads $core_root_net $aon_free_net [list $core_gate_name]
+set aon_root      [clock_cell $root_buffer clk_core_aon_root_buf $aon_x [expr {$core_y0 + 2 * $row}]]
+set aon_free_root [clock_cell $root_buffer clk_core_aon_free_buf $aon_x [expr {$core_y0 + 3 * $row}]]
 drive $aon_root $core_root_net $aon_net
-chain_create clk_core_aon $core_root_net [$aon_root findITerm A] [expr {$core_x0 + 60.0}] [expr {$core_y0 + $row}]
+drive $aon_free_root $aon_net $aon_free_net
+chain_create clk_core_aon $core_root_net [$aon_root findITerm A] $aon_x [expr {$core_y0 + $row}]
 for {set count 0} {$count < $aon_chain_start} {incr count} {
     chain_grow clk_core_aon
 }
@@ -128,27 +150,7 @@ for {set count 0} {$count < $aon_chain_start} {incr count} {
 # ----------------------------------------------------------------------------
 # Switched trunk
 # ----------------------------------------------------------------------------
-# The strip lies between the tops of the polarity banks and the bottoms of
-# the CIR banks, both taken with their halos.
-set pol_top    0.0
-set cir_bottom 1e9
-set zone_west  1e9
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set box    [$inst getBBox]
-    if {$master eq $pol_bank_master} {
-        set pol_top   [expr {max($pol_top, [dbu_to_um [$box yMax]])}]
-        set zone_west [expr {min($zone_west, [dbu_to_um [$box xMin]])}]
-    } elseif {$master eq $cir_bank_master} {
-        set cir_bottom [expr {min($cir_bottom, [dbu_to_um [$box yMin]])}]
-    }
-}
-set tap_x [expr {$zone_west - $macro_halo + $tap_inset}]
-set tap_y [expr {($pol_top + $cir_bottom) / 2}]
-if {$cir_bottom - $pol_top < 2 * $macro_halo + 2 * $row} {
-    error [format "no rows between the macro zones (%.1f to %.1f um)" $pol_top $cir_bottom]
-}
-
+lassign [tap_point] tap_x tap_y
 set gate_y [dbu_to_um [lindex [$core_gate getLocation] 1]]
 set trunk_x0     [expr {$sw_x0 + 6.0}]
 set trunk_length [expr {abs($tap_x - $trunk_x0) + abs($tap_y - $gate_y)}]
@@ -201,7 +203,52 @@ set smp_root_net [new_net clk_smp_root]
 set smp_root     [clock_cell $root_buffer clk_smp_root_buf [expr {$core_x0 + 2.0}] $pin_y]
 move_loads $smp_port_net $smp_root_net
 drive $smp_root $smp_port_net $smp_root_net
-set smp_gated_net [[[$block findInst $smp_gate_name] findITerm GCLK] getNet]
+
+# The free switched registers hang from a buffer of their own behind the
+# gate, beside the sample gates' root.
+set smp_gate      [$block findInst $smp_gate_name]
+set smp_gated_net [[$smp_gate findITerm GCLK] getNet]
+set smp_free_net  [new_net clk_smp_free]
+move_loads $smp_gated_net $smp_free_net
+set smp_free_root [clock_cell $root_buffer clk_smp_free_buf [expr {$sw_x0 + 4.0}] \
+                       [dbu_to_um [lindex [$smp_gate getLocation] 1]]]
+drive $smp_free_root $smp_gated_net $smp_free_net
+
+# ----------------------------------------------------------------------------
+# Register gate branches
+# ----------------------------------------------------------------------------
+# The switched gates hang from the trunk ahead of its last buffer, like the
+# SRAM branch, the always-on gates from the always-on root behind its chain,
+# and the sample gates from the sample clock gate. Every root stands west of
+# the gates that it drives, which are taken in rows of the gate columns.
+set feeds [dict create \
+               switched [list [lindex $trunk_nets end] clk_core_gate_root] \
+               aon      [list [$aon_net getName] clk_core_aon_gate_root] \
+               sample   [list [$smp_gated_net getName] clk_smp_gate_root]]
+dict for {branch gates} $register_gates {
+    lassign [dict get $feeds $branch] feed prefix
+    set placed {}
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        lappend placed [list $gate [dbu_to_um $x] [dbu_to_um $y]]
+    }
+    set placed [lsort -real -index 2 [lsort -real -index 1 $placed]]
+    set roots 0
+    for {set first 0} {$first < [llength $placed]} {incr first $gates_per_root} {
+        set group [lrange $placed $first [expr {$first + $gates_per_root - 1}]]
+        set x [expr {[tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 1}]] - $gate_offset / 2}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+        set name [format %s_%d $prefix $roots]
+        set cell [clock_cell $gate_root_buffer $name $x $y]
+        set net  [new_net ${name}_net]
+        drive $cell [$block findNet $feed] $net
+        foreach entry $group {
+            [[lindex $entry 0] findITerm CLK] connect $net
+        }
+        incr roots
+    }
+    puts "register gates, $branch branch: [llength $gates] gates behind $roots roots on $feed"
+}
 
 assign_new_cells
 connect_supplies
@@ -210,7 +257,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-set tree_nets    [list [$aon_net getName] [$tap_net getName] [$smp_gated_net getName]]
+set tree_nets [list [$aon_free_net getName] [$tap_net getName] [$smp_free_net getName]]
+foreach gate [concat {*}[dict values $register_gates]] {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
 set tree_options [list -clk_nets $tree_nets -sink_clustering_size $leaf_cluster_size]
 source_hook cts_tree
 clock_tree_synthesis {*}$tree_options
@@ -250,6 +300,7 @@ foreach pins [dict values $channels] {
     }
 }
 puts "SRAM branch: $channels_built channel buffers for [llength $sram_clock_pins] clock pins"
+
 source_hook clock_layers
 assign_new_cells
 connect_supplies
@@ -289,10 +340,13 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 puts "clock branches after repair (slow corner, mean latency in ns)"
-puts [format "  always-on registers  %7.3f" [mean_latency [core_register_pins aon] slow]]
-puts [format "  switched registers   %7.3f" [mean_latency [core_register_pins switched] slow]]
-puts [format "  SRAM clock pins      %7.3f" \
+puts [format "  free always-on registers  %7.3f" [mean_latency [core_register_pins aon] slow]]
+puts [format "  free switched registers   %7.3f" [mean_latency [core_register_pins switched] slow]]
+puts [format "  SRAM clock pins           %7.3f" \
           [mean_latency [lmap iterm $sram_clock_pins {get_pins [[$iterm getInst] getName]/A_CLK}] slow]]
+foreach gate [register_clock_gates] {
+    puts [format "  behind %-45s %7.3f" [$gate getName] [mean_latency [gate_register_pins $gate] slow]]
+}
 scan_enable_report
 report_cts
 report_worst_slack -max

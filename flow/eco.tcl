@@ -12,9 +12,12 @@ source [file join [file dirname [info script]] late_stages.tcl]
 # up to 0.2 ns, and some long nets by their load, so limits and hold are
 # repaired again on extracted wires. A round starts where setup or a limit
 # fails or hold is under the floor, and repairs hold to the margin of the
-# earlier stages.
+# earlier stages. Sign-off read the polarity bank write data 0.026 ns worse
+# than this extraction, so the floor is 0.05 ns of sign-off hold plus that.
+# Only the ends under the margin are repaired, because padding every end
+# that met it narrowly took 866 buffers for 31 such ends.
 set eco_setup_margin    0.0
-set eco_hold_floor      0.05
+set eco_hold_floor      0.08
 set eco_rounds          3
 
 open_stage_corners route
@@ -51,7 +54,9 @@ proc eco_round {round} {
     if {[worst_slack max] < $::eco_setup_margin} {
         repair_timing -setup -setup_margin $::eco_setup_margin
     }
-    repair_timing -hold -hold_margin $::hold_margin
+    set ::eco_hold_options [list -hold_margin $::hold_margin]
+    source_hook eco_hold
+    repair_timing -hold {*}$::eco_hold_options
     unset_dont_touch [get_cells [hand_clock_cells]]
     assign_new_cells
     connect_supplies

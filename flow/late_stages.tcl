@@ -13,11 +13,14 @@ set fast_libs           [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 set rcx_rules           $platform_dir/IHP_rcx_patterns.rules
 set clock_trunk_layers  Metal4-Metal5
 
-# The SRAM lead is the advance of their clocks on the mean of the switched
-# registers, which the hold of their inputs needs. Delay chains move by one
-# buffer, about 0.1 ns.
+# The SRAM lead is the advance of their clocks on the mean of the free
+# switched registers, which the hold of their inputs needs. Each corner has
+# a floor of its own, because the lead at the fast corner is only 0.4 to 0.5
+# of the slow one on routed wires. A fast lead of 0.12 ns keeps the slow one
+# near 0.3 ns, within the skew target. Delay chains move by one buffer,
+# about 0.1 ns slow and 0.05 ns fast.
 set delay_buffer        sg13g2_buf_2
-set sram_lead           0.20
+set sram_lead           {slow 0.20 fast 0.12}
 set balance_tolerance   0.03
 set balance_rounds      40
 
@@ -286,13 +289,70 @@ proc mean_latency {pins corner} {
     return [expr {$total / $count}]
 }
 
-# Register clock pins of clk_core, always-on or switched; macros are left out.
-proc core_register_pins {kind} {
+# Sink pins of a clock net, found through buffers, inverters and delay
+# cells. Clock gates count as sinks.
+proc clock_sinks {net} {
+    set sinks {}
+    set nets  [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                    lappend sinks $iterm
+                    continue
+                }
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Register clock pins behind a register gate
+proc gate_register_pins {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    return [lmap iterm [clock_sinks $net] {sta_pin $iterm}]
+}
+
+# Timing names of the registers behind any register gate
+proc gated_register_names {} {
+    set names [dict create]
+    foreach gate [register_clock_gates] {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [clock_sinks $net] {
+                dict set names [get_full_name [[sta_pin $iterm] instance]] 1
+            }
+        }
+    }
+    return $names
+}
+
+# Free register clock pins of a clock, always-on or switched, that is those
+# behind no register gate; macros are left out.
+proc free_register_pins {clock kind} {
     set block [ord::get_db_block]
+    set gated [gated_register_names]
     set pins  {}
-    foreach pin [all_registers -clock clk_core -clock_pins] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
         set name [get_full_name [$pin instance]]
-        if {[[[$block findInst $name] getMaster] isBlock]} {
+        if {[dict exists $gated $name] || [[[$block findInst $name] getMaster] isBlock]} {
             continue
         }
         if {($kind eq "switched") == [is_switched_name $name]} {
@@ -302,71 +362,213 @@ proc core_register_pins {kind} {
     return $pins
 }
 
+proc core_register_pins {kind} {
+    return [free_register_pins clk_core $kind]
+}
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# A chain grows or shrinks until its branch arrives at the target latency,
-# and stops on the nearer side once the gap changes sign. The update script
-# brings the parasitics up to date after each edit.
-proc branch_gap {chain pins target} {
-    set gap [expr {$target - [mean_latency $pins slow]}]
-    puts [format "  %-18s %2d cells, %7.3f ns to go" $chain [llength $::chain_cells($chain)] $gap]
+# Every chain is sized in rounds, all chains of a step side by side with one
+# parasitics update a round. A register chain stops on the side nearer its
+# target once the gap changes sign. An SRAM chain stops on the early side,
+# so that the lead at either corner is at most the tolerance short of its
+# floor.
+proc register_gap {chain} {
+    set gap [expr {$::balance_target($chain) - [mean_latency $::balance_pins($chain) slow]}]
+    puts [format "  %-20s %2d cells, %7.3f ns to go" $chain [llength $::chain_cells($chain)] $gap]
     return $gap
 }
 
-proc balance_chain {chain pins target update} {
-    set gap [branch_gap $chain $pins $target]
-    for {set round 0} {$round < $::balance_rounds && abs($gap) > $::balance_tolerance} {incr round} {
-        if {$gap < 0 && [llength $::chain_cells($chain)] == 0} {
-            break
+# The fast corner's room is scaled to slow-corner time by the ratio of the
+# register means, so that one gap steers the chain.
+proc sram_gap {chain} {
+    foreach corner {slow fast} {
+        set lead($corner) [expr {$::balance_mean($corner) - [mean_latency $::balance_pins($chain) $corner]}]
+        set room($corner) [expr {$lead($corner) - [dict get $::sram_lead $corner]}]
+    }
+    set gap [expr {min($room(slow), $room(fast) * $::balance_mean(slow) / $::balance_mean(fast))}]
+    puts [format "  %-20s %2d cells, lead %.3f slow, %.3f fast, %7.3f ns to go" \
+              $chain [llength $::chain_cells($chain)] $lead(slow) $lead(fast) $gap]
+    return $gap
+}
+
+# The always-on chain brings the latest member of its branch to the target,
+# each member taken without the chain of its own.
+proc branch_gap {chain} {
+    set latest -1e30
+    foreach member $::balance_members($chain) {
+        set base [expr {[mean_latency $::balance_pins($member) slow] - [chain_delay $member slow]}]
+        set latest [expr {max($latest, $base)}]
+    }
+    set gap [expr {$::balance_target($chain) - $latest}]
+    puts [format "  %-20s %2d cells, %7.3f ns to go for the latest member" $chain [llength $::chain_cells($chain)] $gap]
+    return $gap
+}
+
+proc chain_delay {chain corner} {
+    if {[llength $::chain_cells($chain)] == 0} {
+        return 0.0
+    }
+    set head [[lindex $::chain_cells($chain) 0] findITerm A]
+    return [expr {[clock_latency [sta_pin $::chain_pin($chain)] $corner] - [clock_latency [sta_pin $head] $corner]}]
+}
+
+proc chain_step {chain gap} {
+    if {$gap > 0} {
+        chain_grow $chain
+    } else {
+        chain_shrink $chain
+    }
+}
+
+# Each entry holds a chain, its gap procedure and its stop rule (nearest or
+# early).
+proc balance_chains {entries update} {
+    set tolerance $::balance_tolerance
+    set active {}
+    foreach entry $entries {
+        lassign $entry chain measure rule
+        set how($chain) [list $measure $rule]
+        set gap($chain) [$measure $chain]
+        lappend active $chain
+    }
+    set settled {}
+    for {set round 0} {$round < $::balance_rounds && [llength $active]} {incr round} {
+        set moving {}
+        foreach chain $active {
+            lassign $how($chain) measure rule
+            set now $gap($chain)
+            if {[info exists last($chain)] && $now * $last($chain) < 0} {
+                if {$rule eq "nearest" ? abs($last($chain)) < abs($now) : $now < -$tolerance} {
+                    chain_step $chain $now
+                    lappend settled $chain
+                }
+                continue
+            }
+            if {abs($now) <= $tolerance || ($now < 0 && [llength $::chain_cells($chain)] == 0)} {
+                continue
+            }
+            chain_step $chain $now
+            set last($chain) $now
+            lappend moving $chain
         }
-        if {$gap > 0} {
-            chain_grow $chain
-        } else {
-            chain_shrink $chain
+        if {[llength $moving] == 0 && [llength $settled] == 0} {
+            break
         }
         uplevel #0 $update
-        set last $gap
-        set gap  [branch_gap $chain $pins $target]
-        if {$gap * $last < 0} {
-            if {abs($last) < abs($gap)} {
-                if {$gap > 0} {
-                    chain_grow $chain
-                } else {
-                    chain_shrink $chain
-                }
-                uplevel #0 $update
-                set gap [branch_gap $chain $pins $target]
-            }
-            break
+        foreach chain [concat $moving $settled] {
+            set gap($chain) [[lindex $how($chain) 0] $chain]
         }
+        set active $moving
+        set settled {}
     }
-    return $gap
 }
 
-# Balances the always-on tree to the switched registers, and each SRAM
-# channel to the lead ahead of them.
-proc balance_branches {update} {
-    set block [ord::get_db_block]
-    set switched_mean [mean_latency [core_register_pins switched] slow]
-    puts [format "branch balance at the slow corner, switched registers at %.3f ns" $switched_mean]
-    chain_find clk_core_aon [[$block findInst clk_core_aon_root_buf] findITerm A]
-    balance_chain clk_core_aon [core_register_pins aon] $switched_mean $update
-    set channels {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^clk_core_sram_\d+$} [$inst getName]]} {
-            lappend channels [$inst getName]
+proc find_chain {chain inst pin} {
+    chain_find $chain [[[ord::get_db_block] findInst $inst] findITerm $pin]
+}
+
+# Register gates of one branch with the chain names they take, in name order
+proc branch_gates {branch prefix} {
+    set gates {}
+    foreach gate [register_clock_gates] {
+        if {[gate_branch $gate] eq $branch} {
+            lappend gates [format %s_%02d $prefix [expr {[llength $gates] / 2}]] $gate
         }
     }
-    foreach chain $channels {
-        set inst [$block findInst $chain]
-        chain_find $chain [$inst findITerm A]
-        set pins {}
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
+    return $gates
+}
+
+# Balances every branch against the free switched registers. The switched
+# target is the latest of its members: the free tree behind the last trunk
+# buffer and each gate, taken without its chain. The always-on chain then
+# brings the latest always-on member to that target, and the free always-on
+# tree and every gate follow with chains of their own. The sample clock
+# gates are balanced to its free registers, and each SRAM channel to its
+# lead at both corners.
+proc balance_branches {update} {
+    set block [ord::get_db_block]
+    array unset ::balance_pins
+    array unset ::balance_target
+    array unset ::balance_members
+
+    # Members of each branch
+    set trunk {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_core_trunk_\d+$} [$inst getName]]} {
+            lappend trunk [$inst getName]
         }
-        balance_chain $chain $pins [expr {$switched_mean - $::sram_lead}] $update
+    }
+    find_chain clk_core_tap [lindex [lsort -dictionary $trunk] end] A
+    set ::balance_pins(clk_core_tap) [core_register_pins switched]
+    set members(switched) clk_core_tap
+    find_chain clk_core_aon_free clk_core_aon_free_buf A
+    set ::balance_pins(clk_core_aon_free) [core_register_pins aon]
+    set members(aon) clk_core_aon_free
+    find_chain clk_smp_free clk_smp_free_buf A
+    set ::balance_pins(clk_smp_free) [free_register_pins clk_smp switched]
+    set members(sample) clk_smp_free
+    foreach {branch prefix} {switched clk_core_gate aon clk_core_aon_gate sample clk_smp_gate} {
+        foreach {chain gate} [branch_gates $branch $prefix] {
+            chain_find $chain [$gate findITerm CLK]
+            set ::balance_pins($chain) [gate_register_pins $gate]
+            lappend members($branch) $chain
+        }
+    }
+
+    # Switched and sample trees
+    set entries {}
+    foreach branch {switched sample} {
+        set latest -1e30
+        foreach member $members($branch) {
+            set base [expr {[mean_latency $::balance_pins($member) slow] - [chain_delay $member slow]}]
+            set latest [expr {max($latest, $base)}]
+        }
+        puts [format "branch balance at the slow corner, %s target %.3f ns (%d members)" \
+                  $branch $latest [llength $members($branch)]]
+        foreach member $members($branch) {
+            set ::balance_target($member) $latest
+            lappend entries [list $member register_gap nearest]
+        }
+    }
+    balance_chains $entries $update
+
+    # Always-on branch
+    foreach corner {slow fast} {
+        set ::balance_mean($corner) [mean_latency [core_register_pins switched] $corner]
+    }
+    puts [format "free switched registers at %.3f ns slow, %.3f ns fast" \
+              $::balance_mean(slow) $::balance_mean(fast)]
+    find_chain clk_core_aon clk_core_aon_root_buf A
+    set ::balance_target(clk_core_aon) $::balance_mean(slow)
+    set ::balance_members(clk_core_aon) $members(aon)
+    balance_chains [list [list clk_core_aon branch_gap nearest]] $update
+
+    # Always-on members and SRAM channels
+    set entries {}
+    foreach member $members(aon) {
+        set ::balance_target($member) $::balance_mean(slow)
+        lappend entries [list $member register_gap nearest]
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_core_sram_\d+$} [$inst getName]]} {
+            continue
+        }
+        set chain [$inst getName]
+        chain_find $chain [$inst findITerm A]
+        set ::balance_pins($chain) [lmap iterm [clock_sinks [[$inst findITerm X] getNet]] {sta_pin $iterm}]
+        lappend entries [list $chain sram_gap early]
+    }
+    balance_chains $entries $update
+
+    puts "SRAM lead on the free switched registers by channel (ns)"
+    foreach entry $entries {
+        set chain [lindex $entry 0]
+        if {[string match clk_core_sram_* $chain]} {
+            puts [format "  %-18s %2d cells  slow %.3f  fast %.3f" $chain [llength $::chain_cells($chain)] \
+                      [expr {$::balance_mean(slow) - [mean_latency $::balance_pins($chain) slow]}] \
+                      [expr {$::balance_mean(fast) - [mean_latency $::balance_pins($chain) fast]}]]
+        }
     }
 }

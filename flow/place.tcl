@@ -86,13 +86,30 @@ if {[llength $edge_flops] == 0} {
 puts "transmit flops held at the west edge of PD_SW: [llength $edge_flops]"
 
 # ----------------------------------------------------------------------------
+# Register clock gates
+# ----------------------------------------------------------------------------
+# The gates stand at the roots of their branches from the start, so that
+# global placement pulls their enable logic towards them and the scan
+# enable tree finds them where the clock tree will use them.
+set gate_counts [dict create switched 0 aon 0 sample 0]
+set held_gates  {}
+foreach {gate branch x y} [clock_gate_sites [register_clock_gates]] {
+    $gate setLocation [um $x] [um $y]
+    $gate setPlacementStatus FIRM
+    dict incr gate_counts $branch
+    lappend held_gates $gate
+}
+puts [format "register clock gates held at their roots: %d switched, %d always-on, %d sample" \
+          [dict get $gate_counts switched] [dict get $gate_counts aon] [dict get $gate_counts sample]]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 remember_cells
 global_placement -timing_driven -density $place_density
 assign_new_cells
 connect_supplies
-foreach inst $edge_flops {
+foreach inst [concat $edge_flops $held_gates] {
     $inst setPlacementStatus PLACED
 }
 

@@ -137,6 +137,21 @@ set transmit_flops      {u_sw.u_tx_stream.tx_[vd]*}
 set transmit_offset     0.96
 set transmit_reach      20.0
 
+# Clock gates. The two domain gates start the switched clocks; every other
+# gate clocks a register group and is held at the root of its branch: the
+# tap point of the trunk, the always-on root at the south-west corner, or
+# the sample clock gate at the west edge of PD_SW. The tap point lies at
+# the west end of the strip between the polarity and CIR zones.
+set clock_gate_master   sg13g2_slgcp_1
+set core_gate_name      u_cg_core_sw.u_cell
+set smp_gate_name       u_cg_smp_sw.u_cell
+set tap_inset           24.0
+set aon_root_offset     60.0
+set gate_offset         20.0
+set gate_pitch_x        20.0
+set gate_pitch_y        7.56
+set gate_column         7
+
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------

@@ -249,7 +249,16 @@ def check_utilization(floorplan, settings, lef, macros, report):
     cells, blocks = split_area(floorplan["components"], lef, macros)
     utilization = 100 * (cells + blocks) / core_area
     target = 100 * float(settings["target_utilization"])
-    report.check(abs(utilization - target) <= 1.0, f"utilization at the floorplan near {target:.0f} %",
+
+    # The outline was sized at the target from the netlist frozen with the
+    # RTL and stays fixed after that. A later, smaller netlist starts below
+    # the target on it, so only the upper bound applies.
+    site_width, site_height = lef["_sites"][settings["site"]]
+    frozen = (int(settings["frozen_core_sites"]) * site_width, int(settings["frozen_core_rows"]) * site_height)
+    size = (core[2] - core[0], core[3] - core[1])
+    report.check(all(abs(a - b) < 1 for a, b in zip(size, frozen)), "core is the outline frozen with the RTL",
+                 f"{size[0] / dbu:.2f} x {size[1] / dbu:.2f} um, frozen {frozen[0] / dbu:.2f} x {frozen[1] / dbu:.2f} um")
+    report.check(utilization <= target + 1.0, f"utilization at the floorplan at most {target + 1.0:.0f} % on that outline",
                  f"{utilization:.2f} %, cells {cells:.0f} um2, macros {blocks:.0f} um2, core {core_area:.0f} um2")
     ratio = (core[2] - core[0]) / (core[3] - core[1])
     report.check(abs(ratio - float(settings["core_aspect"])) <= 0.15, "core about 3:2",

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree_report.tcl    Insertion, skew and rails of the core clock tree
+# clock_tree_report.tcl    Insertion, skew, gates and rails of the clock trees
 # ============================================================================
 
 set flow_scripts [file join [file dirname [file dirname [file normalize [info script]]]] flow]
@@ -11,7 +11,9 @@ set insertion_max [setting_from_env CLOCK_INSERTION_MAX 3.0]
 set skew_max      [setting_from_env CLOCK_SKEW_MAX 0.6]
 set report_name   [setting_from_env CLOCK_REPORT_NAME clock_tree_$stage]
 
-open_stage $stage
+# Both corners are loaded for the SRAM lead. Every other figure is taken at
+# the slow corner.
+open_stage_corners $stage
 read_clocked_constraints func
 if {$stage eq "cts"} {
     estimate_parasitics -placement
@@ -65,19 +67,25 @@ proc trace_clock {net} {
 set sink_iterms {}
 set clock_insts {}
 trace_clock [[$block findBTerm clk_core] getNet]
-set sinks [lmap iterm $sink_iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-set core_clock_insts $clock_insts
+set sinks [lmap iterm $sink_iterms {sta_pin $iterm}]
 trace_clock [[$block findBTerm clk_smp] getNet]
 
-# Latency at the slow corner, midway between early and late
-proc latency {pin} {
-    with_output_to_variable text [list report_arrival -digits 6 $pin]
-    if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+# Latency midway between early and late, and the late arrival
+proc latency {pin {clock clk_core} {corner slow}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         return [list [expr {($early + $late) / 2}] $late]
     }
     return {}
 }
 
+proc stats {times} {
+    return [list [llength $times] [tcl::mathfunc::min {*}$times] \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+
+set gated [gated_register_names]
+set group_names {"always-on free" "always-on gated" "switched free" "switched gated" "SRAM clock pins"}
 set groups [dict create]
 set unclocked {}
 set all {}
@@ -92,10 +100,9 @@ foreach pin $sinks {
     lassign $times mid late
     if {[[[$block findInst $name] getMaster] isBlock]} {
         set group "SRAM clock pins"
-    } elseif {[is_switched_name $name]} {
-        set group "switched registers"
     } else {
-        set group "always-on registers"
+        set group [format "%s %s" [expr {[is_switched_name $name] ? "switched" : "always-on"}] \
+                       [expr {[dict exists $gated $name] ? "gated" : "free"}]]
     }
     dict lappend groups $group [list $mid [get_full_name $pin]]
     lappend all [list $mid [get_full_name $pin]]
@@ -104,15 +111,12 @@ foreach pin $sinks {
 
 say "clk_core tree of stage $stage at the slow corner (latency midway between early and late, ns)"
 say [format "  %-20s %6s %8s %8s %8s" group sinks min mean max]
-foreach group {"always-on registers" "switched registers" "SRAM clock pins"} {
+foreach group $group_names {
     if {![dict exists $groups $group]} {
         say [format "  %-20s %6d" $group 0]
         continue
     }
-    set times [lmap entry [dict get $groups $group] {lindex $entry 0}]
-    say [format "  %-20s %6d %8.3f %8.3f %8.3f" $group [llength $times] \
-             [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-             [tcl::mathfunc::max {*}$times]]
+    say [format "  %-20s %6d %8.3f %8.3f %8.3f" $group {*}[stats [lmap entry [dict get $groups $group] {lindex $entry 0}]]]
 }
 
 set all       [lsort -real -index 0 $all]
@@ -170,50 +174,129 @@ foreach entry [lrange $misplaced 0 9] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# A gate is clocked ahead of the registers that launch its enable, and its
+# enable must meet the setup of the gate's own latch at the slow corner.
+# Every gate's test enable must come from the scan enable tree.
+lassign [scan_enable_walk] scan_sinks scan_buffers
+set scan_pins [dict create]
+foreach sink $scan_sinks {
+    set iterm [lindex $sink 0]
+    dict set scan_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+}
+
+set gate_lines {}
+set worst_enable 1e30
+set without_scan {}
+set failing_enables 0
+foreach gate [register_clock_gates] {
+    set name   [$gate getName]
+    set branch [gate_branch $gate]
+    set clock  [expr {$branch eq "sample" ? "clk_smp" : "clk_core"}]
+    set times  [lmap pin [gate_register_pins $gate] {lindex [latency $pin $clock] 0}]
+    set clock_at [lindex [latency [get_pins $name/CLK] $clock] 0]
+
+    set launch {}
+    foreach start [get_fanin -to [get_pins $name/GATE] -startpoints_only] {
+        if {[$start is_top_level_port]} {
+            continue
+        }
+        set time [lindex [latency $start $clock] 0]
+        if {$time ne ""} {
+            lappend launch $time
+        }
+    }
+    set launch_mean [expr {[llength $launch] ? [tcl::mathop::+ {*}$launch] / [llength $launch] : "nan"}]
+
+    set slack "nan"
+    foreach path [find_timing_paths -scenes slow -path_delay max -to [get_pins $name/GATE] -group_path_count 1] {
+        set slack [get_property $path slack]
+    }
+    if {$slack ne "nan"} {
+        set worst_enable [expr {min($worst_enable, $slack)}]
+        if {$slack < 0} {
+            incr failing_enables
+        }
+    }
+    if {![dict exists $scan_pins $name/SCE]} {
+        lappend without_scan $name
+    }
+    if {[llength $times]} {
+        lassign [stats $times] count low mean high
+    } else {
+        lassign {0 nan nan nan} count low mean high
+    }
+    set launch_text -
+    if {$launch_mean ne "nan"} {
+        set launch_text [format %.3f $launch_mean]
+    }
+    set slack_text -
+    if {$slack ne "nan"} {
+        set slack_text [format %.3f $slack]
+    }
+    lappend gate_lines [format "  %-48s %-8s %5d %7.3f %7.3f %7.3f %7.3f %7s %7s" \
+                            [string map {.u_cell "" \\ ""} $name] $branch $count $low $mean $high $clock_at \
+                            $launch_text $slack_text]
+}
+
+if {[llength $gate_lines]} {
+    say "register clock gates (slow corner, ns): sinks and their latency, the gate's clock,"
+    say "the mean clock of the registers launching its enable, and the enable setup slack"
+    say [format "  %-48s %-8s %5s %7s %7s %7s %7s %7s %7s" gate branch sinks min mean max clock launch slack]
+    foreach line $gate_lines {
+        say $line
+    }
+    verdict [expr {[llength $without_scan] == 0}] \
+        [format "scan_en reaches the test enable of every gate (%d without)" [llength $without_scan]]
+    foreach name [lrange $without_scan 0 9] {
+        say "         $name"
+    }
+    verdict [expr {$failing_enables == 0}] \
+        [format "every gate enable meets its setup (worst %.3f ns, %d failing)" $worst_enable $failing_enables]
+}
+
+# ----------------------------------------------------------------------------
 # Spread by sink group
 # ----------------------------------------------------------------------------
-# The SRAM clock pins lead the switched registers on purpose, for the hold of
-# their inputs, so the skew above holds that lead. The registers' own spread
-# and the lead are given apart, with the clock gate, which is no sink.
+# The SRAM clock pins lead the free switched registers on purpose, for the
+# hold of their inputs, so the skew above holds that lead. The registers'
+# own spread and the lead at both corners are given apart.
 set register_times {}
-set switched_times {}
-foreach group {"always-on registers" "switched registers"} {
+say "spread by sink group"
+foreach group $group_names {
     if {[dict exists $groups $group]} {
         set times [lmap entry [dict get $groups $group] {lindex $entry 0}]
-        lappend register_times {*}$times
-        if {$group eq "switched registers"} {
-            set switched_times $times
+        say [format "  %-20s %8.3f" $group [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+        if {$group ne "SRAM clock pins"} {
+            lappend register_times {*}$times
         }
     }
-}
-
-set gate_times {}
-foreach inst $core_clock_insts {
-    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
-        set times [latency [get_pins [$inst getName]/CLK]]
-        if {$times ne {}} {
-            lappend gate_times [$inst getName]/CLK [lindex $times 0]
-        }
-    }
-}
-
-say "spread by sink group"
-dict for {group entries} $groups {
-    set times [lmap entry $entries {lindex $entry 0}]
-    say [format "  %-20s %8.3f" $group [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 if {[llength $register_times]} {
     say [format "  registers alone      %8.3f" \
              [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
 }
-if {[llength $switched_times] && [dict exists $groups "SRAM clock pins"]} {
-    set switched_mean [expr {[tcl::mathop::+ {*}$switched_times] / [llength $switched_times]}]
-    set leads [lmap entry [dict get $groups "SRAM clock pins"] {expr {$switched_mean - [lindex $entry 0]}}]
-    say [format "  SRAM lead on the switched registers' mean %.3f to %.3f (set to %.2f)" \
-             [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $sram_lead]
-}
-foreach {name time} $gate_times {
-    say [format "  clock gate pin %s at %.3f" $name $time]
+
+if {[dict exists $groups "switched free"] && [dict exists $groups "SRAM clock pins"]} {
+    set free [core_register_pins switched]
+    foreach corner {slow fast} {
+        set free_mean($corner) [mean_latency $free $corner]
+    }
+    say [format "SRAM lead on the free switched registers (mean %.3f ns slow, %.3f ns fast), floors %.2f and %.2f" \
+             $free_mean(slow) $free_mean(fast) [dict get $sram_lead slow] [dict get $sram_lead fast]]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName]
+        }
+    }
+    foreach name [lsort $macros] {
+        set pin [get_pins $name/A_CLK]
+        set slow_lead [expr {$free_mean(slow) - [lindex [latency $pin clk_core slow] 0]}]
+        set fast_lead [expr {$free_mean(fast) - [lindex [latency $pin clk_core fast] 0]}]
+        say [format "  %-40s slow %6.3f  fast %6.3f" $name $slow_lead $fast_lead]
+    }
 }
 
 close $report

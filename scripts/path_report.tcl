@@ -126,6 +126,32 @@ if {$corner eq "slow"} {
         show_path "internal [incr rank]" $facts max
     }
 
+    # The gates are clocked ahead of the registers that launch their enables,
+    # so an enable has less than a period. One line a gate, then the worst.
+    title "Worst clock gate enable paths"
+    set gate_enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $clock_gate_master
+                && [$inst getName] ni [list $core_gate_name $smp_gate_name]} {
+            lappend gate_enables [get_pins [$inst getName]/GATE]
+        }
+    }
+    if {[llength $gate_enables]} {
+        set found [worst_ends max [llength $gate_enables] -to $gate_enables]
+        foreach facts $found {
+            lassign $facts slack role start end
+            say [format "  %.4f  %s to %s" $slack $start $end]
+        }
+        say ""
+        set rank 0
+        foreach facts [lrange $found 0 [expr {$path_count - 1}]] {
+            show_path "gate enable [incr rank]" $facts max
+        }
+    } else {
+        say "no clock gates of register groups"
+        say ""
+    }
+
     title "Worst SRAM read path"
     set sram_clock_pins {}
     foreach pin [all_registers -clock_pins] {
@@ -277,8 +303,8 @@ foreach clock {clk_core clk_smp} {
     if {[llength $srams] && [llength $switched]} {
         set switched_mean [expr {[tcl::mathop::+ {*}$switched] / [llength $switched]}]
         set leads [lmap time $srams {expr {$switched_mean - $time}}]
-        say [format "  SRAM lead on the switched mean %.3f to %.3f, set to %.2f by the clock tree stage" \
-                 [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $sram_lead]
+        say [format "  SRAM lead on the switched mean %.3f to %.3f, at least %.2f by the clock tree stage" \
+                 [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [dict get $sram_lead $corner]]
     }
 }
 
