@@ -8,12 +8,9 @@ module sts_sw #(
   input  logic         clk_core_sw,
   input  logic         clk_smp_sw,
   input  logic         sw_rst_n,
-  // Chains are stitched after placement, so scan_en and scan_in have no
-  // load in RTL.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_mode,
+  // Chains are stitched after placement, so scan_in has no load in RTL.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:1]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
