@@ -150,7 +150,7 @@ reason = "switched reset and synchronized block reset, released through the sync
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_sw.u_smp_fifo.g_entry"]
+from   = ["u_sw.u_smp_fifo.g_entry[*].entry"]
 reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
 
 # ----------------------------------------------------------------------------
