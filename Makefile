@@ -87,6 +87,7 @@ include flow/ci.mk
 include tb/taps.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/gating.mk
 
 # ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them
