@@ -225,8 +225,9 @@ against 7.142 - 0.21 = 6.93 ns, which leaves 0.97 ns. The SRAM clock pins
 must not arrive later than their capture registers.
 
 The macro inputs need 0.7 to 1.1 ns of hold at the slow corner, far more than
-the 0.34 ns clock-to-Q of a flop. The SRAM clock pins are therefore placed up
-to 0.3 ns early within the skew target. With the 50 ps hold uncertainty the
+the 0.34 ns clock-to-Q of a flop. The SRAM clock pins are therefore placed
+early within the skew target, by at least 0.20 ns at the slow corner and
+0.12 ns at the fast one (section 10.1). With the 50 ps hold uncertainty the
 remaining shortfall is 0.75 - 0.64 = 0.11 ns to 1.15 - 0.64 = 0.51 ns per
 pin. One or two delay cells (``sg13g2_dlygate4sd3_1``) beside the macro
 cover it, while setup on the inputs keeps several nanoseconds.
@@ -607,8 +608,9 @@ transparent while its clock is low, holds a known value before the first
 edge passes. The gates of ``PD_SW`` lie in that region and draw from
 ``VDD_SW``, and the domain gate stops their clocks with the domain.
 
-The gates are listed below with the register power of their groups in the
-fill window of release 1.0 (power record of sts_top).
+The gates are listed below with the flops behind them in the synthesized
+netlist and their register power in the fill window of release 1.0 (power
+record of sts_top).
 
 =====================  ===========================================  ======================================  =====  =====  ========
 Unit                   Registers                                    Enable                                  Gates  Flops  Power mW
@@ -624,15 +626,15 @@ Unit                   Registers                                    Enable      
 ``drbg_aes``           transmit key and counter copy                transmit fill start                     1      256    1.57
 ``drbg_aes``           round key                                    its load phases, and while idle         1      128    1.06
 ``drbg_aes``           cipher state and SubBytes                    running                                 1      256    2.60
-``fp_check``           datapath and segment results                 check running, result store             2      787    4.74
+``fp_check``           datapath and segment results                 check running, result store             2      675    4.07
 ``round_ctrl``         latched configuration                        round start                             1      335    2.03
-``cir_readout``        packet queue                                 push                                    1      139    0.84
-``tx_stream``          word queue                                   push                                    1      131    0.79
+``cir_readout``        packet queue                                 push                                    1      136    0.82
+``tx_stream``          word queue                                   push                                    1      128    0.77
 SRAM wrappers          read capture register                        read issued in the previous cycle       12     416    2.48
 ``smp_fifo``           FIFO entries, one gate an entry              write of that entry                     8      776    3.65
 =====================  ===========================================  ======================================  =====  =====  ========
 
-The 42 gates cover 5,424 flops and 32.2 mW of register power. Weighted by
+The 42 gates cover 5,306 flops and 31.4 mW of register power. Weighted by
 the share of window cycles in which each group loads, 22 to 26 mW of that is
 saved, depending on the strobe rate of the accumulators (31% of the
 window cycles); the cipher state saves almost nothing there, because the
@@ -664,12 +666,19 @@ Each gate hangs from the root of its branch, as a node of the hand-built
 tree. The ``PD_SW`` gates of ``clk_core`` are driven from the trunk ahead
 of its last buffer at the tap point, like the SRAM branch, the AON gates
 from the AON branch root, and the FIFO gates from the output of the
-``clk_smp`` domain gate. The tree builder gives each gated net a tree of
-its own, and a delay chain ahead of each gate brings its registers to the
-mean arrival of the free registers of its clock, so that the project's
-clock report counts every sink behind every gate within the 3.0 ns insertion
-and 0.6 ns skew targets. A gate is then clocked about 0.9 ns before the
-registers that launch its enable. Its enable path has the period less that
+``clk_smp`` domain gate. One root buffer feeds seven gates, the fanout
+limit of eight less one. The tree builder gives each gated net a tree of
+its own.
+
+A root buffer, the gate and the gated tree arrive about 0.25 to 0.3 ns
+after the free tree of the same branch, so the latest branch sets the
+target. The free switched tree waits behind a delay chain ahead of the last
+trunk buffer, and a chain ahead of each earlier gate, of the free AON tree
+and of the free ``clk_smp`` tree brings its registers to that arrival. The
+project's clock report traces through every gate and judges every sink
+behind it against the 3.0 ns insertion and 0.6 ns skew targets. A gate is
+then clocked about 0.6 to 0.9 ns before the registers that launch its
+enable. Its enable path has the period less that
 lead, the gate's setup and the uncertainty, 7.142 - 0.9 - 0.1 - 0.21 =
 5.93 ns, and after the launch clock-to-Q (0.34 ns), the spread of the
 launching registers (0.15 ns) and 5% OCV on the unshared clock paths
@@ -693,8 +702,14 @@ pins behind the gates as sinks and never a gate's clock pin.
 The SRAM clock lead on the registers was balanced at the slow corner only
 in release 1.0, and at the fast corner it was too small for the hold of the
 polarity bank write data (+0.027 ns). The chains of the SRAM channels are
-now balanced at both corners, and the lead at each corner is recorded in the
-clock tree record.
+now balanced at both corners, with a floor of 0.20 ns at the slow corner
+and 0.12 ns at the fast one. Meeting the fast floor takes the slow lead of
+some channels to about 0.4 ns, which stays within the skew target. The
+lead does not set the final hold alone, because hold repair settles at its
+own margin, so the ECO repairs every hold end under 0.08 ns, the 0.05 ns
+goal plus the 0.026 ns by which sign-off reads the SRAM write data worse
+than the flow's extraction. The lead at each corner is recorded in the
+clock gating record.
 
 11  Boundary timing budgets
 ===========================

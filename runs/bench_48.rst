@@ -204,3 +204,100 @@ The new test was run only in RTL in Verilator. The gate-level check
 entry. Test mode in mid-sequence is outside functional operation, where
 ``scan_mode`` must be low, so the catch of mutants 2, 21 and 94 rests on
 it. Neither remaining survivor has a formal proof.
+
+7  Release 1.1
+==============
+
+Release 1.1 adds the clock gates of the block specification, section
+10.1, and leaves the testbench as it stood at release 1.0. The locked
+testbench passed all 12 runs unchanged in signoff_gated1 (commit 747958f)
+and in every later run, with the same 19,712 cycles and sample acceptance
+of 1,000 per thousand. The coverage and mutant figures of that run are
+listed below.
+
+=======================  ===================  ==================
+Figure                   ``signoff_release3``  ``signoff_gated1``
+=======================  ===================  ==================
+Lines                    100%                 100%
+Branches                 99.84%               99.84%
+All modules (bar 85%)    30 of 30             29 of 30
+Control logic (bar 70%)  18 of 20             17 of 20
+=======================  ===================  ==================
+
+The RTL changed, so the draw changed too. Three mutants of it were proved
+equivalent and ten set aside by the command's rule. Survivors 91 and 97
+are those of section 5, now at fp_check.sv:432 and corr_window.sv:204. The
+two new survivors are argued below, without a formal proof.
+
+* Mutant 15 (round_ctrl.sv:74) drops ``state == IDLE`` from
+  ``round_start``, which is also the enable of the configuration gate of
+  ``round_ctrl``. ``cmd_round_start`` is a single pulse of ``pwr_seq`` for
+  a ROUND_START that ``cfg_regs`` accepted only with ``st_round_busy`` low
+  and no start pending, and ``round_ctrl`` leaves IDLE only through
+  ``round_start`` itself. So the pulse always finds the state in IDLE, and
+  the mutant computes the same enable in every cycle.
+* Mutant 111 (drbg_aes.sv:230) starts a transmit fill at phase 27 instead
+  of the spare phase 31. The first four cycles then run the cipher on
+  values that no pair end takes, the spare phase loads the transmit key as
+  before, and every block, bank word and filled flag comes out four cycles
+  later and unchanged. The interface document bounds the fill latency from
+  above with 32 cycles in hand (section 7.2 there), so the delay is
+  allowed, and the testbench, which checks the order and content of the
+  banks, can't tell the two apart.
+
+The mutant check simulates the RTL without its assertions. Each gate of
+the RTL carries an assertion of when its enable may be high, which a mutant
+of the enable expression meets in simulation, but a gate can also be
+widened at the gate itself, so that its group is clocked in cycles it does
+not load. Where the group's registers keep their hold selection, that
+changes power and no register value, and the locked testbench can't see it.
+``make gate-widen-bench`` forces the enable of each of the 44 gates (the
+42 of section 10.1 of the block specification and the two domain gates)
+high at the gate in turn, and runs the 12 tests of the locked testbench on
+the RTL in the project's simulator. It caught 20 and left 24 (run
+gating_widen_bench at commit c7f7dad, whose RTL is that of 92273fd):
+
+=================================================  =====  ========================
+Gates widened                                      Gates  Locked testbench
+=================================================  =====  ========================
+configuration, packet word and read, packet        20     caught, by the checks of
+output, CIR queue, transmit queue, ``round_ctrl``         ``workload``,
+configuration, cipher output, round key, transmit         ``four_seg``,
+copy, check results, FIFO entries, ``clk_smp``            ``back_to_back``,
+domain gate                                               ``abort_overflow`` or
+                                                          ``scan_entry``
+``clk_core`` domain gate, packet request, packet   24     survived: the groups
+response, tap accumulators (6), polarity window,          hold their values
+cipher state, ``fp_check`` datapath, SRAM capture
+registers (12)
+=================================================  =====  ========================
+
+These 24 survivors are what the work order foresaw: a gate that opens too
+often costs power and changes nothing at the ports. They get a check of
+their own, outside the locked testbench, in tests/gating/gate_watch.sv. It
+is bound into the design beside the locked testbench and fails a run when a
+gated clock rises in a cycle whose enable, as the gate's unit computes it,
+was low with test mode off. It also counts the clock gate wrappers of the
+elaborated design and fails unless each has exactly one watch.
+
+* ``make gate-watch`` passed all 12 tests with 44 gates and 44 watches
+  (run gating_watch, commit c7f7dad).
+* ``make gate-watch-bad`` is its broken input: each of the 44 gates
+  widened in turn. The watch failed all 44 in the workload test, and the
+  target passes only if every one fails on the watch (run gating_widen,
+commit c7f7dad).
+
+The watch runs on the RTL only, in the project's simulator and not in
+Verilator, and is not part of ``make test``. It judges the gate against
+its unit's enable net, so a mutant of the enable expression itself is left
+to the gate's own assertion, which the mutant check does not run. None of
+the mutants drawn in signoff_gated1 widens a gate enable except mutant 15,
+whose widening is unreachable.
+
+Narrowing an enable changes the function. Leaving the inactive state out of
+the accumulator gates failed six runs on CIR words, because partial sums of
+an aborted round then survive into the next one. A first version of the
+``fp_check`` datapath gate stayed open until its pipeline had drained after
+a stop. Those loads are never read, since the next check reloads every
+stage before use, and a mutant that removed the term survived, so the gate
+was reduced to the plan's enable (check running or starting).
