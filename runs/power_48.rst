@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   power_48.rst  Power of release 1.0 by group, unit and register
+   power_48.rst  Power of releases 1.0 and 1.1 by group, unit and register
    ===========================================================================
 
 #########################
@@ -247,5 +247,132 @@ this one window of the workload test were measured.
 7  Release 1.1
 ==============
 
-The figures after clock gating will be added from the release 1.1 sign-off
-run.
+Release 1.1 gates the clocks of 42 register groups (block specification,
+section 10.1). Its figures come from signoff_gated2, the whole sign-off run
+of ``make signoff`` at commit 92273fd, the RTL and flow of the release, in
+the same window of the same workload test: 6,639 to 11,667 ns, with the
+same 19,712 bench cycles. The release 1.0 figures come from power_rel10, a
+rebuild of commit 7ee2535 in a worktree of its own (``make final``, then
+the command's power check alone), which gave 79.053 mW and the group and
+unit figures of sections 2 and 3 to the last digit. The tables were
+printed with the two folders::
+
+    python3 scripts/power_units.py REL10/signoff_power REL11/signoff/sts_top \
+        --activity --names 1.0,1.1 --clock-of 'u_sw.u_smp_fifo.g_entry*=clk_smp'
+
+Generate blocks are no instances, so the script counts a flop inside one
+(``g_group[k].g_tap[slot]`` of ``corr_taps``, ``g_entry[i]`` of
+``smp_fifo``) to the unit above it, under the register name
+``g_group.g_tap.acc_i``. The FIFO entries are gated ``clk_smp`` flops of a
+new name, whose clock neither the release 1.0 folder nor the rate tells, so
+``--clock-of`` names it. Without it the script stops::
+
+    power_units: REL11/signoff/sts_top: the clock of u_sw.u_smp_fifo.g_entry[0].entry[0]$_DFF_P_ can't be told from its rate 3.12251e+07
+ The script's other checks stand: each group and
+the total agreed with the run's ``report.json`` within 0.001 mW.
+
+7.1  Power by group
+-------------------
+
+The clock network now also holds the 42 new gates, their delay chains and
+the tree builder's buffers behind each gate, which are the added cells.
+
+=============  =========  =========  ======  ======  ========
+Group          Cells 1.0  Cells 1.1  mW 1.0  mW 1.1  Change %
+=============  =========  =========  ======  ======  ========
+Clock network  1,306      1,599      14.97   8.98    -40.0
+Registers      7,447      7,459      48.06   26.83   -44.2
+Combinational  127,450    121,959    10.74   9.87    -8.0
+Macros         12         12         5.29    5.29    +0.0
+Total          136,215    131,029    79.05   50.97   -35.5
+=============  =========  =========  ======  ======  ========
+
+``power_mw`` is 50.97 mW against the goal of 63.2 mW, 35.5% below release
+1.0. Of the 28.08 mW saved, 21.23 mW is register power, 5.99 mW the clock
+network, whose buffers behind each gate toggle only when it opens, and
+0.87 mW combinational. The macros draw the same, since the SRAM
+accesses did not change.
+
+7.2  Register power by unit
+---------------------------
+
+Each SRAM wrapper has one flop more, the ``read_issued`` flag that enables
+its capture gate.
+
+====================================  =========  =========  ======  ======  ===========  ===========  ========
+Unit                                  Flops 1.0  Flops 1.1  mW 1.0  mW 1.1  uW/flop 1.0  uW/flop 1.1  Change %
+====================================  =========  =========  ======  ======  ===========  ===========  ========
+``u_cfg_regs``                        391        391        2.370   0.344   6.06         0.88         -85.5
+``u_pkt_rx``                          146        146        0.887   0.214   6.08         1.47         -75.8
+``u_pkt_tx``                          172        172        1.080   0.227   6.28         1.32         -79.0
+``u_pwr_seq``                         18         18         0.109   0.109   6.05         6.08         +0.4
+``u_pwr_seq.u_sync_pwr_good``         2          2          0.012   0.012   6.02         6.04         +0.4
+``u_pwr_seq.u_sync_smp_en``           2          2          0.016   0.016   7.94         7.96         +0.2
+``u_rst_sync``                        2          2          0.012   0.012   6.11         6.13         +0.4
+``u_sw``                              8          8          0.054   0.058   6.72         7.23         +7.6
+``u_sw.u_cir_bank0``                  40         41         0.242   0.080   6.06         1.96         -66.9
+``u_sw.u_cir_bank1``                  40         41         0.241   0.006   6.03         0.15         -97.4
+``u_sw.u_cir_bank2``                  40         41         0.251   0.015   6.26         0.36         -94.0
+``u_sw.u_cir_bank3``                  40         41         0.242   0.013   6.06         0.31         -94.8
+``u_sw.u_cir_readout``                206        206        1.246   0.424   6.05         2.06         -65.9
+``u_sw.u_corr_align``                 323        323        3.024   3.032   9.36         9.39         +0.3
+``u_sw.u_corr_fold``                  288        288        2.029   2.028   7.04         7.04         -0.0
+``u_sw.u_corr_taps``                  1,452      1,452      8.460   4.492   5.83         3.09         -46.9
+``u_sw.u_corr_window``                693        693        5.650   5.300   8.15         7.65         -6.2
+``u_sw.u_drbg_aes``                   1,017      1,017      7.394   5.148   7.27         5.06         -30.4
+``u_sw.u_fp_check``                   787        787        4.741   0.678   6.02         0.86         -85.7
+``u_sw.u_pol_banks``                  24         24         0.146   0.145   6.07         6.04         -0.4
+``u_sw.u_pol_banks.u_pol_bank0``      32         33         0.157   0.010   4.90         0.29         -93.9
+``u_sw.u_pol_banks.u_pol_bank1``      32         33         0.193   0.006   6.02         0.19         -96.7
+``u_sw.u_pol_banks.u_pol_bank2``      32         33         0.192   0.007   6.01         0.20         -96.6
+``u_sw.u_pol_banks.u_pol_bank3``      32         33         0.192   0.006   6.01         0.19         -96.8
+``u_sw.u_pol_banks.u_pol_bank4``      32         33         0.193   0.008   6.02         0.25         -95.8
+``u_sw.u_pol_banks.u_pol_bank5``      32         33         0.192   0.006   6.01         0.19         -96.8
+``u_sw.u_pol_banks.u_pol_bank6``      32         33         0.193   0.006   6.02         0.18         -96.9
+``u_sw.u_pol_banks.u_pol_bank7``      32         33         0.193   0.007   6.02         0.23         -96.1
+``u_sw.u_round_ctrl``                 375        375        2.277   0.257   6.07         0.69         -88.7
+``u_sw.u_rst_sync_core``              2          2          0.012   0.012   6.09         6.11         +0.3
+``u_sw.u_rst_sync_smp``               2          2          0.011   0.012   5.45         6.08         +11.6
+``u_sw.u_smp_fifo``                   910        910        4.771   3.622   5.24         3.98         -24.1
+``u_sw.u_smp_fifo.u_sync_end``        2          2          0.012   0.012   6.02         6.03         +0.2
+``u_sw.u_smp_fifo.u_sync_overflow``   2          2          0.012   0.012   6.03         6.03         +0.1
+``u_sw.u_smp_fifo.u_sync_read_ptr``   8          8          0.050   0.050   6.26         6.29         +0.5
+``u_sw.u_smp_fifo.u_sync_write_ptr``  8          8          0.056   0.054   6.96         6.79         -2.4
+``u_sw.u_tx_stream``                  191        191        1.150   0.388   6.02         2.03         -66.3
+Total                                 7,447      7,459      48.061  26.829  6.45         3.60         -44.2
+====================================  =========  =========  ======  ======  ===========  ===========  ========
+
+7.3  By gated group
+-------------------
+
+The registers behind gates, from the register table of the same command
+(clocked is the share of the window's cycles in which a flop of the
+register took a clock edge):
+
+=================  ======================  =====  ======  ======  ===========
+Unit               Register                Flops  mW 1.0  mW 1.1  Clocked 1.1
+=================  ======================  =====  ======  ======  ===========
+``cfg_regs``       configuration           332    2.011   0.000   0.0%
+``round_ctrl``     latched configuration   332    2.010   0.009   0.0%
+``fp_check``       whole unit              787    4.741   0.678   0.0% gated
+``corr_taps``      accumulators            1,248  6.870   2.926   31.1%
+``smp_fifo``       FIFO entries            776    3.646   2.529   12.5%
+``drbg_aes``       output blocks           256    1.349   0.866   4.5%
+``drbg_aes``       round key               128    1.060   0.924   51.2%
+``drbg_aes``       state and SubBytes      256    2.601   2.519   97.7%
+``drbg_aes``       transmit key, counter   256    1.568   0.024   0.0%
+``cir_readout``    packet queue            136    0.822   0.003   0.0%
+``tx_stream``      word queue              128    0.770   0.006   0.6%
+``corr_window``    polarity words          63     0.310   0.010   2.0%
+SRAM wrappers      read capture            416    2.481   0.091   0 to 17.3%
+=================  ======================  =====  ======  ======  ===========
+
+The largest remaining registers are ungated by the plan: the correlation
+window (576 flops, 4.97 mW, which change in 31% of the cycles), the
+alignment and fold pipelines (3.03 and 2.03 mW, which load in every cycle),
+and the cipher state, which runs in 97.7% of the window's cycles. The
+accumulators keep 2.9 mW, because a group takes an edge whenever one of its
+eight taps has a strobe or a hand-over. In the register table, every register
+changed in the same share of the window's cycles in both releases, as the
+gated registers hold the same values.
+

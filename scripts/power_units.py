@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import fnmatch
 import json
 import math
 import os
@@ -108,15 +109,29 @@ def read_activity(folder):
     return activity
 
 
+GENERATE_SCOPE = re.compile(r"g_\w+\[\d+\]")
+
+
+# A unit is the instance path above the flop. Generate blocks (g_name[i])
+# are no instances, so they join the register's name without their index:
+# u_corr_taps.g_group[0].g_tap[3].acc_i[7] is register g_group.g_tap.acc_i
+# of unit u_corr_taps.
 def register_name(instance):
     unit, _, leaf = instance.rpartition(".")
-    return unit or "sts_top", re.sub(r"[\[$].*", "", leaf)
+    scopes = []
+    while unit:
+        head, _, last = unit.rpartition(".")
+        if not GENERATE_SCOPE.fullmatch(last):
+            break
+        scopes.insert(0, last.partition("[")[0])
+        unit = head
+    return unit or "sts_top", ".".join(scopes + [re.sub(r"[\[$].*", "", leaf)])
 
 
 # ----------------------------------------------------------------------------
 # Sums
 # ----------------------------------------------------------------------------
-def summarize(folder, with_activity, clocks, clock_of):
+def summarize(folder, with_activity, clocks, clock_of, unit_clock, first, clock_rules):
     cells = read_instances(folder)
     figures = read_figures(folder)
 
@@ -156,12 +171,20 @@ def summarize(folder, with_activity, clocks, clock_of):
             except KeyError as error:
                 raise InputError(f"{folder}: no activity for {error.args[0]}")
             # A flop takes the clock found for it in the first folder, since
-            # behind a clock gate its pin sees fewer edges than the root.
+            # behind a clock gate its pin sees fewer edges than the root. A
+            # flop that the first folder doesn't hold, or whose rate is no
+            # root's, takes the one clock of its unit's flops there.
             if instance not in clock_of:
-                found = [clock for clock, rate in rates.items() if math.isclose(clocked, rate, rel_tol=1e-4)]
+                found = [clock for pattern, clock in clock_rules if fnmatch.fnmatchcase(instance, pattern)][:1]
+                if not found:
+                    found = [clock for clock, rate in rates.items() if math.isclose(clocked, rate, rel_tol=1e-4)]
+                if len(found) != 1:
+                    found = sorted(unit_clock.get(unit, ()))
                 if len(found) != 1:
                     raise InputError(f"{folder}: the clock of {instance} can't be told from its rate {clocked:g}")
                 clock_of[instance] = found[0]
+            if first:
+                unit_clock[unit].add(clock_of[instance])
             rate = rates[clock_of[instance]]
             entry = registers[(unit, register)]
             share = changed / (rate / 2) * 100
@@ -274,13 +297,26 @@ def main():
     parser.add_argument("--names", default="before,after", help="column names of the two folders")
     parser.add_argument("--clocks", default="clk_core,clk_smp", help="clock ports")
     parser.add_argument("--min-flops", type=int, default=16, help="smallest register listed on its own")
+    parser.add_argument("--clock-of", action="append", default=[], metavar="PATTERN=CLOCK",
+                        help="clock of the flops whose instance matches PATTERN, where neither the first "
+                             "folder nor the rate tells it (a gated flop of a new name)")
     args = parser.parse_args()
+    clock_rules = []
+    for rule in args.clock_of:
+        pattern, _, clock = rule.partition("=")
+        if not pattern or clock not in args.clocks.split(","):
+            print(f"power_units: --clock-of {rule}: not PATTERN=CLOCK with one of {args.clocks}", file=sys.stderr)
+            return 1
+        clock_rules.append((pattern, clock))
 
     folders = [args.before] + ([args.after] if args.after else [])
     names = args.names.split(",")[:len(folders)] if args.after else [""]
     clock_of = {}
+    unit_clock = defaultdict(set)
     try:
-        results = [summarize(folder, args.activity, args.clocks.split(","), clock_of) for folder in folders]
+        results = [summarize(folder, args.activity, args.clocks.split(","), clock_of, unit_clock, index == 0,
+                             clock_rules)
+                   for index, folder in enumerate(folders)]
     except InputError as error:
         print(f"power_units: {error}", file=sys.stderr)
         return 1
