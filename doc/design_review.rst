@@ -213,11 +213,27 @@ G5    Low       The clocks section said ``scan_en``   The clocks section states 
 
 The review left three points open. The chains ahead of the gates are
 balanced at the slow corner, so free to gated paths without logic between
-them are checked at the fast corner by sign-off. The SRAM lead at the fast
-corner is recorded in the clock tree record. A configuration write accepted
+them are checked at the fast corner by sign-off. The SRAM lead at both
+corners is recorded in the clock gating record, section 3; after routing it
+falls short of the 0.12 ns fast floor at every SRAM, while fast-corner hold
+stays at +0.076 ns (signoff_gated2). A configuration write accepted
 between ROUND_START and the latch of the configuration in the switched
 domain can apply to either round, as the interface document states, and
 gating does not change that.
+
+A probe after the RTL found one more weakness, listed here with the review's
+rows because it concerns the plan's gates:
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+G6    Low       A gate forced open at its enable      A watch on every gate, bound in       ``make gate-watch`` (12 tests
+                pin, so that its group is clocked in  beside the locked testbench, fails a  pass) and ``make gate-watch-bad``
+                every cycle, passes the locked        run when a gated clock rises with     (44 of 44 widened gates fail),
+                testbench at 24 of 44 gates, since    its unit's enable low.                runs gating_watch and
+                those groups still hold their                                               gating_widen (bench record,
+                values. It costs power only.                                                section 7)
+====  ========  ====================================  ====================================  ==================================
 
 4  Corrections and checked items
 ================================

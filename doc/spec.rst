@@ -578,7 +578,7 @@ is 1.976 ns from the pin, the spread over all 6,561 sinks is 0.306 ns, and
 the SRAM clocks lead by 0.14 to 0.22 ns.
 
 10.1  Clock gates
-----------------
+-----------------
 
 Most registers of the block hold their value in most cycles, and in release
 1.0 each of them took a clock edge in every cycle. In the transmit fill

@@ -215,14 +215,14 @@ and in every later run, with the same 19,712 cycles and sample acceptance
 of 1,000 per thousand. The coverage and mutant figures of that run are
 listed below.
 
-=======================  ===================  ==================
+=======================  ====================  ==================
 Figure                   ``signoff_release3``  ``signoff_gated1``
-=======================  ===================  ==================
-Lines                    100%                 100%
-Branches                 99.84%               99.84%
-All modules (bar 85%)    30 of 30             29 of 30
-Control logic (bar 70%)  18 of 20             17 of 20
-=======================  ===================  ==================
+=======================  ====================  ==================
+Lines                    100%                  100%
+Branches                 99.84%                99.84%
+All modules (bar 85%)    30 of 30              29 of 30
+Control logic (bar 70%)  18 of 20              17 of 20
+=======================  ====================  ==================
 
 The RTL changed, so the draw changed too. Three mutants of it were proved
 equivalent and ten set aside by the command's rule. Survivors 91 and 97
@@ -285,7 +285,7 @@ elaborated design and fails unless each has exactly one watch.
 * ``make gate-watch-bad`` is its broken input: each of the 44 gates
   widened in turn. The watch failed all 44 in the workload test, and the
   target passes only if every one fails on the watch (run gating_widen,
-commit c7f7dad).
+  commit c7f7dad).
 
 The watch runs on the RTL only, in the project's simulator and not in
 Verilator, and is not part of ``make test``. It judges the gate against

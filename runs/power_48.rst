@@ -268,8 +268,8 @@ new name, whose clock neither the release 1.0 folder nor the rate tells, so
 ``--clock-of`` names it. Without it the script stops::
 
     power_units: REL11/signoff/sts_top: the clock of u_sw.u_smp_fifo.g_entry[0].entry[0]$_DFF_P_ can't be told from its rate 3.12251e+07
- The script's other checks stand: each group and
-the total agreed with the run's ``report.json`` within 0.001 mW.
+
+The script's other checks stand: each group and the total agreed with the run's ``report.json`` within 0.001 mW.
 
 7.1  Power by group
 -------------------
