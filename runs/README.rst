@@ -59,11 +59,36 @@ signoff_record3      sign-off      0.982     0         0.027     0 (3)     0    
                                                                                              (recorded)
 signoff_release_1_0  sign-off      0.982     0         0.027     0 (3)     0      1,456,223  Whole sign-off, section 5
                                                                                              (release bars)
+signoff_gated1       sign-off      0.961     0         0.080     0 (4)     0      -          Clock gating, section 1
+                                                                                             (crossing name, clamps)
+route_48_keep        ECO           1.000     0         0.100     0 (4)     0      1,435,820  Clock gating, section 1
+                                                                                             (logic kept in repair)
+signoff_gated2       sign-off      0.724     0         0.076     0 (4)     0      1,435,820  Clock gating, Power
+                                                                                             section 7 (50.97 mW)
+signoff_record4      sign-off      0.724     0         0.076     0 (4)     0      1,435,820  Whole sign-off, section 6
+                                                                                             (recorded, PASS)
+signoff_release4     sign-off      0.724     0         0.076     0 (4)     0      1,435,820  Whole sign-off, section 6
+                                                                                             (make signoff at eb65c97)
+signoff_record5      sign-off      0.724     0         0.076     0 (4)     0      1,435,820  Whole sign-off, section 6
+                                                                                             (recorded)
+signoff_release_1_1  sign-off      0.724     0         0.076     0 (4)     0      1,435,820  Whole sign-off, section 6
+                                                                                             (release bars)
+power_rel10          sign-off      -         -         -         -         -      -          Power, section 7 (1.0
+                                                                                             rebuilt, 79.053 mW)
+rtl_retry            sign-off      -         -         -         -         -      -          Register check, section 6
+                                                                                             (1,322 mispaired again)
+gating_watch         RTL           -         -         -         -         -      -          Testbench, section 7
+                                                                                             (44 gates watched)
+gating_widen         RTL           -         -         -         -         -      -          Testbench, section 7
+                                                                                             (44 of 44 caught)
+gating_widen_bench   RTL           -         -         -         -         -      -          Testbench, section 7
+                                                                                             (20 of 44 caught)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
 (2) No edge over its capacity, 22 edges over the detailed-routing reserve by one track.
 (3) No edge over its capacity, 21 edges over the detailed-routing reserve by one or two tracks.
+(4) No edge over its capacity, 20 edges over the detailed-routing reserve by 21 tracks in all.
 
 Routed hold is the worse of the slow and fast corners. DRC counts the
 router's markers in the flow and the kit deck's in sign-off.
@@ -94,5 +119,9 @@ Record                                             Content
 `Timing paths <timing_paths_48.rst>`_              Worst paths by kind and interface, and the clock
                                                    sink groups behind ``clock_skew_ns``
 `Power <power_48.rst>`_                            Power of release 1.0 by group, unit and register,
-                                                   and the load cycles behind the clock gating plan
+                                                   the load cycles behind the clock gating plan, and
+                                                   release 1.1 beside release 1.0
+`Clock gating <clock_gating_48.rst>`_              The gates of release 1.1 in the tree, the SRAM
+                                                   lead at both corners, the faults found and the
+                                                   floorplan on the frozen outline
 =================================================  ===================================================

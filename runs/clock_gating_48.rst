@@ -27,6 +27,11 @@ signoff_gated2      92273fd     SIGNOFF FAIL on record alone (29 checks passed);
                                 fast hold +0.0759 ns, 50.97 mW
 ==================  ==========  =============================================================
 
+The release run signoff_release4 (``make signoff`` in a clean checkout of
+the release commit eb65c97) rebuilt a routed DEF equal byte for byte to
+that of signoff_gated2, and its clock report and path report are the same,
+so every figure below is also the release run's.
+
 The record check compares a run's figures with runs/signoff.csv, which held
 release 1.0's until a recorded run of release 1.1 replaced them, so its
 failure before that is expected. The release runs are in the whole sign-off
@@ -124,8 +129,9 @@ The slow floor holds at every SRAM. The fast floor holds at none after
 routing, and the lead falls short of it by up to 0.074 ns, at polarity
 banks 6 and 7. The balance sizes the chains on the tree before routing,
 with estimated wires, and was not repeated on the routed clock nets. Hold does not rest on the lead alone, since the ECO repairs every
-hold end under 0.08 ns with the sign-off parasitics (82 hold buffers in
-route_48_keep). The fast-corner hold of signoff_gated2 is +0.0759 ns in
+hold end under 0.08 ns with the flow's own extraction (82 hold buffers in
+route_48_keep), a margin over the 0.05 ns goal for the 0.026 ns by which
+sign-off read the SRAM write data worse than the flow in release 1.0. The fast-corner hold of signoff_gated2 is +0.0759 ns in
 func and shift, against the goal of 0.05 ns, at the CIR bank write data
 (``u_corr_fold.write_word[21]`` to ``u_cir_bank0`` ``A_DIN[21]``). The
 polarity bank write data of release 1.0's worst path

@@ -251,7 +251,10 @@ Release 1.1 gates the clocks of 42 register groups (block specification,
 section 10.1). Its figures come from signoff_gated2, the whole sign-off run
 of ``make signoff`` at commit 92273fd, the RTL and flow of the release, in
 the same window of the same workload test: 6,639 to 11,667 ns, with the
-same 19,712 bench cycles. The release 1.0 figures come from power_rel10, a
+same 19,712 bench cycles. The release run signoff_release4, ``make
+signoff`` in a clean checkout of the release commit eb65c97, repeated every
+figure of the command, so the tables below are also its. The release 1.0
+figures come from power_rel10, a
 rebuild of commit 7ee2535 in a worktree of its own (``make final``, then
 the command's power check alone), which gave 79.053 mW and the group and
 unit figures of sections 2 and 3 to the last digit. The tables were

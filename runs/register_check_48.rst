@@ -133,3 +133,17 @@ Not done: the RTL was not changed to packed vectors, which would give both
 tools the same names, because the RTL is frozen and its function is not at
 fault. The one-to-one proof of ``rtl_2`` was run once, on the layout of
 ``signoff_release2``, and is not a step of ``make signoff``.
+
+6  Retried at release 1.1
+=========================
+
+The check was run again without the two ``[[retimed]]`` entries on the
+routed layout of signoff_gated2 (commit 92273fd), with sign-off command
+1.6d, as run rtl_retry (``--only rtl``, 151 s on four cores). It failed as
+before: 1,322 of 7,452 registers' next states differ from the RTL, the
+first of them ``u_sw.u_corr_taps.fold_i[0]``, and 13 registers of the RTL
+have no partner (``u_sw.u_corr_align.pair[*]``). The release 1.1 RTL keeps
+the unpacked arrays of both units, and the accumulators of ``corr_taps``
+now also sit in generate blocks, so the entries stay, and so does the
+open item of the README that starts with 'tool:'. The one-to-one proof of
+section 3 was not repeated on the release 1.1 layout.

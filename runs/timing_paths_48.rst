@@ -10,110 +10,131 @@ Worst paths and clock sinks of sts_top
 1  Run
 ======
 
-The figures come from the sign-off run signoff_release2 at commit 9629f93.
-``make path-report`` read the routed DEF of that run with its extracted
-parasitics and the func constraints, one corner a session, as sign-off does.
-The slow session gave the same worst setup slack (1.0139 ns) and the fast
-session the same worst hold slack (0.0512 ns) as the sign-off report. The
-excerpts below are cut from ``func_slow.txt`` and ``func_fast.txt`` of the
-report folder. Both sessions took 62 s on two threads.
+The figures of sections 2 to 6 come from the release run of release 1.1,
+signoff_release4: ``make signoff`` in a clean checkout of commit eb65c97.
+Its step ``make path-report`` read the routed DEF of that run with the
+parasitics that its sign-off command extracted and the func constraints,
+one corner a session, as sign-off does. The slow session gave the same
+worst setup slack (+0.7240 ns) and the fast session the same worst hold
+slack (+0.0759 ns) as the sign-off report. The excerpts below are cut from
+``func_slow.txt`` and ``func_fast.txt`` of the report folder. The two
+sessions took 62 s on two threads.
 
 2  Setup paths of the func mode, slow corner
 ============================================
 
-The three worst setup endpoints all start at ``pkt_out_ready``, as listed
-below.
+The three worst setup endpoints are bit 13 of the CIR packet queue of
+``cir_readout``, all from the CIR bank select ``cir_select_d2[1]``:
 
 ======  =========  ==============================================
 Rank    Slack, ns  Endpoint
 ======  =========  ==============================================
-1       1.0139     ``u_pkt_tx.pkt_out_data[20]`` D
-2       1.0973     ``u_pkt_tx.pkt_out_data[11]`` D
-3       1.1253     ``u_pkt_tx.rd_main_word[23]`` D
+1       0.7240     ``u_sw.u_cir_readout.queue[2][13]`` D
+2       0.7995     ``u_sw.u_cir_readout.queue[0][13]`` D
+3       0.8032     ``u_sw.u_cir_readout.queue[3][13]`` D
 ======  =========  ==============================================
 
 ::
 
-                              2.1041    2.1041   clock network delay (propagated)
-                              3.6000    5.7041 v input external delay
-     1   55.9386    0.0573    0.1487    5.8872 v input11391/X (sg13g2_buf_8)
-     6   40.2672    0.2105    0.2392    6.7339 v rebuffer12719/Y (sg13g2_inv_1)
-     1   32.0661    0.4570    0.4857    7.2196 ^ _2661_/Y (sg13g2_a22oi_1)
-                              1.8409    8.9829   clock network delay (propagated)
-                             -0.3605    8.4124   library setup time
-                                        1.0139   slack (MET)
+                              2.3392    2.3392   clock network delay (propagated)
+     1   11.1522    0.0727    0.3978    2.7370 v u_sw.cir_select_d2[1]$_DFF_PP0_/Q (sg13g2_sdfrbpq_2)
+     6   27.4659    0.0889    0.2139    3.4782 v rebuffer7705/X (sg13g2_buf_2)
+     1  110.9371    1.4492    1.1438    4.6220 ^ u_sw._28412_/Y (sg13g2_a22oi_1)
+     1   91.7120    1.0292    1.3810    6.0030 v u_sw._28413_/Y (sg13g2_nand2_1)
+     3  108.4535    0.2958    0.6135    6.6165 v rebuffer10518/X (sg13g2_buf_2)
+     4   38.7701    0.7418    0.6920    7.5522 v u_sw._28421_/Y (sg13g2_nand4_1)
+                    0.0741    0.0005    8.0101 v u_sw.u_cir_readout.queue[2][13]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                              2.0527    9.1947   clock network delay (propagated)
+                             -0.3528    8.7341   library setup time
+                                        0.7240   slack (MET)
 
-The ready of the output packet selects between the main and skid words of
-``pkt_tx`` for every bit of the word. The path is the 3.6 ns port budget, 1.69 ns of
-select logic and 0.36 ns of setup. The budget counts from the late arrival
-of the reference register (2.104 ns), while the capture register is taken
-early (1.841 ns), so the 5% clock derate costs 0.26 ns here. An ``inv_1``
-drives six loads and an ``a22oi_1`` 32 fF, with slews of 0.21 and 0.46 ns.
-If the period shrank, the select would be upsized and fanned out by bit
-group first, and then ``pkt_out_ready`` registered into the skid buffer so
-that it selects nothing in its own cycle.
+The select of the four CIR banks' read words spends 2.5 ns in an
+``a22oi_1`` and a ``nand2_1`` that drive 111 and 92 fF of wire at slews of
+1.45 and 1.03 ns, so it is a sizing fault of repair and not logic depth.
+In release 1.1 the repair stage keeps the netlist's logic (clock gating
+record, section 1), and on this layout the flow's own timing read no setup
+path under +1.000 ns, so repair did not take this one for the worst. The
+capture register is clocked by the queue's gate 0.29 ns before the launch
+register. Upsizing the two cells, or a buffer at the middle of each wire,
+is the first step if the period shrank.
 
-The internal paths, which leave the port budgets aside, lie within 0.05 ns
-of each other. The worst three are listed below.
+The internal paths, which leave the port budgets aside, are the same three.
 
-======  =========  ===============================================  ============================
-Rank    Slack, ns  Path                                             Limit
-======  =========  ===============================================  ============================
-1       1.1704     ``tx_stream.half`` to ``tx_stream.tx_data[2]``   Word select on weak buffers
-2       1.1917     ``drbg_aes.round_key`` to ``key_sub_word``       AES key S-box, 22 cells
-3       1.1972     ``fp_check.threshold[1]`` to ``threshold[23]``   Compare carry chain
-======  =========  ===============================================  ============================
+The worst SRAM read is at 0.9734 ns::
+
+                              2.0653    2.0653   clock network delay (propagated)
+     1   16.8107    0.0845    5.4501    7.5154 ^ u_sw.u_pol_banks.u_pol_bank1.u_macro/A_DOUT[28] (RM_IHPSG13_1P_256x32_c2_bm_bist)
+                              2.0259    9.1679   clock network delay (propagated)
+                             -0.3563    8.7038   library setup time
+                                        0.9734   slack (MET)
+
+The macro's 5.45 ns of access time with derate is the whole path. The
+capture register now sits behind the wrapper's capture gate and is clocked
+0.04 ns before the SRAM, so the read no longer gains the SRAM's lead.
+Below about 6 ns the read would need a second cycle.
+
+3  Clock gating check
+=====================
+
+Sign-off times each gate's enable against the gate's own clock pin as a
+clock gating check. The three worst are the packet port's gates:
+
+======  =========  ==================================================
+Rank    Slack, ns  Path
+======  =========  ==================================================
+1       0.9460     ``pkt_out_ready`` to ``u_pkt_tx.u_cg_read`` GATE
+2       1.1995     ``pkt_out_ready`` to ``u_pkt_tx.u_cg_output`` GATE
+3       1.3975     ``pkt_in_valid`` to ``u_pkt_rx.u_cg_word`` GATE
+======  =========  ==================================================
 
 ::
 
-     6  117.7672    0.7458    0.6382    3.1083 ^ fanout10919/X (sg13g2_buf_1)
-     6  128.4315    0.6506    0.5923    4.1290 v u_sw._52263_/Y (sg13g2_inv_1)
-     1   51.0640    0.9417    0.8912    6.0099 v u_sw._52289_/Y (sg13g2_nand4_1)
-     1  167.0145    0.8598    0.9375    6.9474 v rebuffer5716/X (sg13g2_buf_1)
-                                        1.1704   slack (MET)
+    Endpoint: u_pkt_tx.u_cg_read.u_cell
+              (rising clock gating-check end-point clocked by clk_core)
+                              2.2609    2.2609   clock network delay (propagated)
+                              3.6000    5.8609 v input external delay
+     1   53.7901    0.0563    0.1470    6.0432 v input10140/X (sg13g2_buf_8)
+     1   22.6776    0.1820    0.1789    7.1096 v _2441_/Y (sg13g2_nand2_2)
+                    0.1820    0.0017    7.1113 v u_pkt_tx.u_cg_read.u_cell/GATE (sg13g2_slgcp_1)
+                              1.3706    8.5126   clock network delay (propagated)
+                             -0.2454    8.0573   library setup time
+                                        0.9460   slack (MET)
 
-The transmit select spends 3.0 ns in four cells that drive 51 to 167 fF at
-slews near 0.9 ns, so it is a sizing fault of repair and not logic depth.
-Upsizing those four cells is the first step if the period shrank. The key
-schedule computes SubWord on the fly through 22 cells, and a register
-after the key S-box would be tried next. The threshold compare is a ripple
-of about twenty ``a221oi_1`` stages, which a carry-select compare or a stage of its
-own would shorten. The next internal paths are the accumulators of
-``corr_taps`` (1.2051 ns, ``tap_hand[26]`` to ``acc_i[26][12]``) and the CIR
-read below.
+The port budget of 3.6 ns counts from the late arrival of the reference
+register (2.261 ns), while the gate is clocked at the root of the always-on
+branch (1.371 ns), so the gate's early clock costs 0.89 ns here against a
+register at the end of the tree. The input buffer and eight cells of ready
+logic take 1.25 ns. The flow's clock report gives 1.070 ns for the same
+gate with its own extraction. The other two packet gates follow at 1.20
+and 1.40 ns, and every gate that no port drives keeps more than 2.1 ns in
+the flow's clock report (clock gating record, section 2). If the period shrank, the read words' load condition would be
+taken from a register instead of the port.
 
-The worst SRAM read is at 1.2118 ns::
-
-                              1.9318    1.9318   clock network delay (propagated)
-     1    9.7647    0.0790    5.4611    7.3928 ^ u_sw.u_cir_bank3.u_macro/A_DOUT[1] (RM_IHPSG13_1P_64x64_c2_bm_bist)
-                              1.8939    9.0359   clock network delay (propagated)
-                             -0.3220    8.6052   library setup time
-
-The macro's 5.46 ns of access time with derate is the whole path, so no
-logic can be taken out. A larger SRAM lead, up to the 0.3 ns that the plan
-allows, gives the read more time and the inputs more hold at once. Below
-about 6 ns the read would need a second cycle.
-
-3  Hold path, fast corner
+4  Hold path, fast corner
 =========================
 
-The worst hold endpoint is a CIR data input::
+The worst hold endpoint is a CIR data input, in func and shift alike::
 
-     3   16.7546    0.0410    0.1527    0.9834 ^ u_sw.u_corr_fold.write_word[33]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
-     1    3.2955    0.0205    0.0986    1.1981 ^ hold13299/X (sg13g2_buf_1)
-                    0.0639    0.0005    1.2604 ^ u_sw.u_cir_bank0.u_macro/A_DIN[33] (RM_IHPSG13_1P_64x64_c2_bm_bist)
-                              0.8378    0.8378   clock network delay (propagated)
-                              0.3647    1.2092   library hold time
-                                        0.0512   slack (MET)
+                              0.9297    0.9297   clock network delay (propagated)
+     2   13.2337    0.0468    0.1410    1.0707 ^ u_sw.u_corr_fold.write_word[21]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     2  219.6296    0.2326    0.1317    1.2023 v rebuffer3371/Y (sg13g2_inv_2)
+     2   18.0658    0.0510    0.1303    1.3326 ^ rebuffer3372/Y (sg13g2_inv_4)
+                    0.0681    0.0004    1.3330 ^ u_sw.u_cir_bank0.u_macro/A_DIN[21] (RM_IHPSG13_1P_64x64_c2_bm_bist)
+                              0.8895    0.8895   clock network delay (propagated)
+                              0.0500    0.9395   clock uncertainty
+                             -0.0438    0.8958   clock reconvergence pessimism
+                              0.3614    1.2572   library hold time
+                                        0.0759   slack (MET)
 
-The macro needs 0.365 ns of hold. The lead of the SRAM clocks is balanced at
-the slow corner only, and at the fast corner it shrinks to 0.08 to 0.11 ns,
-so the capture clock (0.838 ns) is no earlier than the launch (0.831 ns).
-The path lives on one hold buffer. Hold does not move with the period. The
-next step is to balance the lead at the fast corner as well, or to put one
-``sg13g2_dlygate4sd3_1`` on each CIR data input as the plan foresees.
+The macro needs 0.361 ns of hold. The write word of the fold reaches both
+banks of its pair through two inverters on a 220 fF net, without a hold
+buffer. The SRAM clock lead at the fast corner is 0.051 to 0.124 ns with
+sign-off's parasitics, and on this path the capture clock is 0.04 ns
+earlier than the launch, which leaves 0.0759 ns against the 0.05 ns goal. The
+polarity bank write data, the worst hold of release 1.0 (+0.027 ns), is at
++0.0792 ns (``drbg_aes.wr_data[1]`` to ``pol_bank2`` ``A_DIN[1]``).
 
-4  Port paths by interface
+5  Port paths by interface
 ==========================
 
 The worst setup path of each interface at the slow corner is listed below.
@@ -121,83 +142,63 @@ The worst setup path of each interface at the slow corner is listed below.
 ===========  =========  ================================================  ===================================
 Interface    Slack, ns  Path                                              Limit
 ===========  =========  ================================================  ===================================
-Packet in    1.0139     ``pkt_out_ready`` to ``pkt_out_data[20]``         Budget and skid select (section 2)
-Packet out   2.1867     ``pkt_out_data[25]`` flop to the pin              Flop drives 109 fF of wire
-Sample in    3.5848     ``smp_valid`` to ``smp_fifo.valid_in``            Budget and the input buffer
-Transmit in  1.2811     ``tx_ready`` to ``tx_stream.queued[2]``           Budget and the queue update
-Transmit     2.3730     ``iso_n_q`` through a clamp to ``tx_valid``       Clamp enable fanout
-out
-Transmit     2.7237     ``tx_stream.tx_data[15]`` to the pin              Flop, clamp and port budget
-out, data
-Power in     6.3386     ``pwr_good`` to its synchronizer                  Bound of one period
-Power out    2.4086     ``off_req_q`` to ``pwr_off_req``                  Budget and the port buffer
+Packet in    0.9460     ``pkt_out_ready`` to ``u_pkt_tx.u_cg_read``       Budget and the gate's early clock
+                        GATE                                              (section 3)
+Packet out   2.3025     ``pkt_out_data[4]`` flop to the pin               Flop drives 89 fF of wire
+Sample in    3.5805     ``smp_data[3]`` to ``smp_fifo.data_in[3]``        Budget and the input buffer
+Transmit in  1.2374     ``tx_ready`` to ``tx_stream.queued[2]``           Budget and the queue update
+Transmit     2.7262     ``tx_stream.tx_valid`` through a clamp to the     Flop drives 171 fF, clamp and port
+out                     pin                                               budget
+Power in     6.3022     ``pwr_good`` to its synchronizer                  Bound of one period
+Power out    2.3311     ``off_req_q`` to ``pwr_off_req``                  Budget and the port buffer
 ===========  =========  ================================================  ===================================
 
-The transmit port is the crossing that the plan sized. The data path takes
-0.77 ns of clock-to-Q (the plan has 0.45), because the flop drives 95 fF,
-0.33 ns in the clamp and 0.22 ns in the port buffer::
+The transmit valid flop drives five loads on 171 fF, 0.76 ns of
+clock-to-Q, then the clamp and the port buffer::
 
-     3   95.4991    0.6051    0.7664    2.8609 ^ u_sw.u_tx_stream.tx_data[15]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
-     1    9.8461    0.0954    0.3341    3.1950 ^ u_iso_tx.g_bit[15].u_and/X (sg13g2_and2_1)
-     1   20.9539    0.1438    0.2165    3.4114 ^ output11548/X (sg13g2_buf_1)
-                             -2.9000    6.1361   output external delay
+     5  170.5193    0.5548    0.7577    3.0423 ^ u_sw.u_tx_stream.tx_valid$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_2)
+     1    7.9580    0.0843    0.3129    3.3552 ^ u_iso_tx.g_bit[16].u_and/X (sg13g2_and2_1)
+     1   21.0323    0.1442    0.2105    3.5657 ^ output10306/X (sg13g2_buf_1)
+                             -2.9000    6.2929   output external delay
+                                        2.7262   slack (MET)
 
-The worse transmit path starts at the isolation register in ``pwr_seq``,
-whose enable reaches the clamps of ``u_iso_tx`` through four buffers::
+``tx_ready`` follows the packet ready with 2.9 ns of budget and 2.3 ns of
+queue logic, and would be registered next. The packet output flop drives
+89 fF to its pin. ``pwr_good`` is asynchronous and bounded by one period,
+and ``pwr_off_req`` is a register and the port buffer.
 
-     8   31.2382    0.2058    0.2350    3.0636 ^ rebuffer3049/X (sg13g2_buf_1)
-     7   29.8973    0.1981    0.3007    3.3644 ^ rebuffer8280/X (sg13g2_buf_1)
-     1    2.9008    0.0547    0.2039    3.5683 ^ u_iso_tx.g_bit[16].u_and/X (sg13g2_and2_1)
-
-The isolation enable is static in normal operation, so this path only times
-the enable edge. A shorter period would first move the transmit and packet
-output flops beside their pins, or give them a stronger drive, and split the
-enable tree of the transmit clamps. ``tx_ready`` follows the packet ready
-with 2.9 ns of budget and 2.2 ns of queue logic, and would be registered
-next. The sample input keeps 3.6 ns, and its only weak point is a
-``buf_1`` input buffer with a 0.38 ns slew. ``pwr_good`` is asynchronous and
-bounded by one period, and ``pwr_off_req`` is a register, a NOR and the port
-buffer.
-
-5  Clock skew figure of sign-off
+6  Clock skew figure of sign-off
 ================================
 
 The sign-off figure ``clock_skew_ns`` is the largest spread of latency
 (midway between early and late) over the register clock pins of one clock,
-taken over every mode and corner. Macro pins and clock gates are not
-counted. The table gives the groups at the slow corner, in ns.
+over every mode and corner; macro pins and clock gate pins are not counted.
+The groups at the slow corner, in ns:
 
 ========  ===================  =====  ========  ======  ======  ======================
 Clock     Group                Sinks  Earliest  Latest  Spread  In ``clock_skew_ns``
 ========  ===================  =====  ========  ======  ======  ======================
-clk_core  always-on registers  731    1.921     1.953   0.032   yes
-clk_core  switched registers   5818   1.939     2.126   0.188   yes
-clk_core  SRAM clock pins      12     1.777     1.855   0.078   no (lead 0.157 to
-                                                                0.235, set to 0.20)
-clk_core  clock gate pin       1      0.160     0.160   -       no
-clk_smp   always-on registers  2      0.174     0.175   0.000   yes
-clk_smp   switched registers   896    1.119     1.143   0.024   yes
-clk_smp   clock gate pin       1      0.175     0.175   -       no
+clk_core  always-on registers  731    2.037     2.122   0.085   yes
+clk_core  switched registers   5,830  2.057     2.235   0.178   yes
+clk_core  SRAM clock pins      12     1.800     1.976   0.177   no (lead 0.184 to
+                                                                0.360)
+clk_core  clock gate pins      35     0.159     1.591   1.432   no
+clk_smp   always-on registers  2      0.163     0.163   0.000   yes
+clk_smp   switched registers   896    1.418     1.541   0.124   yes
+clk_smp   clock gate pins      9      0.163     0.855   0.692   no
 ========  ===================  =====  ========  ======  ======  ======================
 
-The 0.968 ns comes from ``clk_smp`` alone. Its two always-on registers are
-the enable synchronizer ``u_pwr_seq.u_sync_smp_en``, which sits on the
-sample clock root ahead of the gate ``u_cg_smp_sw`` and feeds only that
-gate's enable, while the FIFO write registers sit behind the gate and its
-tree. For ``clk_core`` the command counts 0.205 ns, which leaves the SRAM
-lead out, and with the SRAM clock pins the spread is 0.349 ns. The figure
-therefore measures no ``clk_core`` skew against the 0.6 ns target of the
-block specification, whose skew is taken over every ``clk_core`` sink with
-the macros, 0.349 ns here with sign-off parasitics.
+The 1.379 ns of ``clock_skew_ns`` come from ``clk_smp`` alone: its two
+always-on registers are the enable synchronizer ``u_pwr_seq.u_sync_smp_en``
+on the sample clock root, ahead of the domain gate, and the FIFO registers
+sit behind the domain gate, an entry gate and its tree. It was 0.941 ns in
+release 1.0; the FIFO entry gates and their chains add the difference. The
+``clk_core`` registers spread by 0.198 ns, and every ``clk_core`` sink with
+the SRAM pins by 0.435 ns with sign-off's parasitics; the flow's clock
+report gives 0.444 ns, the README's figure. The switched count includes the
+12 capture flags of the SRAM wrappers (5,830 against 5,818).
 
-The flow's clock report now also gives the spread of each group, of the
-registers alone, the SRAM lead and the clock gate pin. On the same layout
-with the flow's extraction and the LEF via resistance it gives 2.072 ns of
-insertion and 0.343 ns of skew, with 0.175 ns over the registers alone and a
-lead of 0.158 to 0.239 ns. The 0.306 ns of the earlier clock report was taken
-before the via resistance change of the flow's timing.
-
-6  Release 1.0
+7  Release 1.0
 ==============
 
 The path report ran again as a step of ``make signoff`` on the release
@@ -225,8 +226,7 @@ Power in, out                  6.348,  ``pwr_good`` synchronizer; ``pwr_off_req`
 =============================  ======  ==================================================
 
 The transmit word select and the first-path magnitude now come first, and
-the packet port third. The limits and next steps of sections 2 to 4 hold
-for them. The worst hold is now the write data of the polarity banks at the
+the packet port third. The worst hold is now the write data of the polarity banks at the
 fast corner, where the SRAM clock lead, balanced at the slow corner, is
 shortest. The SRAM lead at the fast corner is the next thing to balance.
 
@@ -250,10 +250,11 @@ the SRAM clock pins by 0.330 ns. The flow's clock report of the same layout
 gives 2.023 ns of insertion and 0.320 ns of skew, which are the release
 figures in the README.
 
-7  Not checked
+8  Not checked
 ==============
 
-Only the func mode was reported. The shift and off modes and the typical
-corner were not. The remedies of sections 2 to 4 were not tried. The excerpts of sections 2
-to 4 are those of signoff_release2, and section 6 gives only the headline
-lines of the release run.
+Only the func mode was reported, and only the slow corner's setup and the
+fast corner's hold. The shift and off modes and the typical corner were
+not, though sign-off's slack check covers them. The remedies of sections 2
+to 5 were not tried. Section 7 gives only the headline lines of the
+release 1.0 run.
