@@ -711,6 +711,14 @@ goal plus the 0.026 ns by which sign-off reads the SRAM write data worse
 than the flow's extraction. The lead at each corner is recorded in the
 clock gating record.
 
+As built in release 1.1 (clock gating record, run signoff_release4), the
+tree reaches all 6,573 ``clk_core`` sinks with 2.193 ns of insertion and
+0.444 ns of skew, each gate leads the registers that launch its enable by
+0.56 to 0.97 ns, and the worst enable keeps 0.946 ns at sign-off. The
+balance holds the slow floor after routing, but the fast lead falls to
+0.046 to 0.118 ns, under its floor at every SRAM, and fast-corner hold is
++0.0759 ns through the ECO's repair.
+
 11  Boundary timing budgets
 ===========================
 

@@ -213,7 +213,8 @@ Release 1.1 adds the clock gates of the block specification, section
 testbench passed all 12 runs unchanged in signoff_gated1 (commit 747958f)
 and in every later run, with the same 19,712 cycles and sample acceptance
 of 1,000 per thousand. The coverage and mutant figures of that run are
-listed below.
+listed below; the release run signoff_release4 at commit eb65c97 gave the
+same figures and the same four survivors (15, 91, 97 and 111).
 
 =======================  ====================  ==================
 Figure                   ``signoff_release3``  ``signoff_gated1``
