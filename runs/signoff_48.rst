@@ -191,12 +191,93 @@ Coverage                        100% lines, 99.8% branches
 ``clock_skew_ns``               0.941 (the sample clock's, no bar)
 ==============================  ==============================================
 
-6  Not checked
+6  Release 1.1
+==============
+
+Release 1.1 adds the clock gates of the block specification, section 10.1
+(clock gating record). Its whole sign-off runs, in order:
+
+* signoff_gated1, ``make signoff`` at commit 747958f: SIGNOFF FAIL on
+  crossings and record, 13 of 15 project steps (clock gating record,
+  section 1).
+* signoff_gated2, ``make signoff`` at commit 92273fd, the RTL and flow of
+  the release: SIGNOFF FAIL on record alone, since runs/signoff.csv still
+  held release 1.0's figures, with 29 checks passed, and 14 of 15 project
+  steps, the command the one failing (35 minutes).
+* signoff_record4, ``signoff run signoff/sts_top.toml --record`` on that
+  build: SIGNOFF PASS with 29 checks (21 minutes). Its figures were
+  committed as eb65c97, the release commit, which differs from 92273fd in
+  runs/signoff.csv and in records only.
+
+``make signoff`` was then run in a clean worktree of commit eb65c97, from
+an empty build folder (signoff_release4). It rebuilt the netlist and the
+layout to the GDS, with a routed DEF equal byte for byte to that of
+signoff_gated2 and every figure of the command equal bar its simulation
+time, and took 37 minutes::
+
+    PASS  sources                0 s
+    PASS  command             1518 s
+    PASS  checks                43 s
+    PASS  checks-bad            58 s
+    PASS  power-cycle          139 s
+    PASS  power-cycle-bad      130 s
+    PASS  clock-report           5 s
+    PASS  clock-report-bad       4 s
+    PASS  floorplan              4 s
+    PASS  floorplan-bad          3 s
+    PASS  path-report           75 s
+    PASS  handoff               38 s
+    PASS  handoff-bad            1 s
+    PASS  abstract-trial         1 s
+    PASS  abstract-trial-bad     1 s
+    SIGNOFF PASS sts_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    15 passed, 0 failed
+
+On the same build, a recorded run (signoff_record5) and a run with the
+release bars (signoff_release_1_1) followed::
+
+    signoff_record5       N/A   record       17 figures were written to runs/signoff.csv, not compared
+                          SIGNOFF PASS sts_top: 29 passed; not applicable: frozen,
+                          rebuilt, levels, faults, record (22 minutes)
+    signoff_release_1_1   PASS  record       19 of 19 items passed
+                          SIGNOFF PASS sts_top: 30 passed; not applicable: frozen,
+                          rebuilt, levels, faults (10 minutes, release bars)
+
+The recorded run wrote runs/signoff.csv equal byte for byte to the
+committed one, and the release-bar run had nothing pending.
+
+The main figures of signoff_release4 are listed below.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Setup WNS, func                 0.724 (slow), 1.821 (typ), 2.325 (fast)
+Hold WNS, func                  0.278 (slow), 0.147 (typ), 0.076 (fast)
+Setup, hold WNS, shift          19.640 / 0.278 (slow), 22.128 / 0.076 (fast)
+Setup, hold WNS, off            1.005 / 0.329 (slow), 2.372 / 0.099 (fast)
+Cells                           36,488 synthesized, 45,618 placed
+Utilization                     54.7% placed
+Wire                            2,696,150 um, 354,648 vias
+Router violations, DRC          0 and 0
+LVS                             11 of 11 items
+Power in the window             50.97 mW (clock 8.98, registers 26.83,
+                                logic 9.87, macros 5.29), goal 63.2 mW
+Static IR drop                  VDD_AON 0.06%, VDD_SW 0.303%, VSS 0.183%,
+                                goal 0.60%
+Mutants                         29 of 30, 17 of 20 in control logic
+Coverage                        100% lines, 99.8% branches
+``clock_skew_ns``               1.379 (the sample clock's, no bar)
+==============================  ==============================================
+
+7  Not checked
 ==============
 
 The DRC run checks no metal density, and the SRAMs are black boxes in DRC
 and LVS. The sign-off figure ``clock_skew_ns`` is no bar of the clocks check,
 and is the sample clock's (timing path record). The project's clock report
-of the release layout gives 0.320 ns over every ``clk_core`` sink at the
-slow corner, with the SRAM clocks about 0.19 to 0.24 ns early by design. IR drop is static, with ideal supplies at the TopMetal1
-feed points.
+of the release 1.0 layout gives 0.320 ns over every ``clk_core`` sink at
+the slow corner, with the SRAM clocks about 0.19 to 0.24 ns early by
+design, and that of release 1.1 0.444 ns over 6,573 sinks, those behind the
+gates included. IR drop is static, with ideal supplies at the TopMetal1
+feed points. The whole ``make signoff`` of release 1.0 was not repeated
+after release 1.1; only its power was rebuilt (power record, section 7).
