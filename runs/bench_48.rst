@@ -273,7 +273,7 @@ cipher state, ``fp_check`` datapath, SRAM capture
 registers (12)
 =================================================  =====  ========================
 
-These 24 survivors are what the work order foresaw: a gate that opens too
+These 24 survivors are the expected kind: a gate that opens too
 often costs power and changes nothing at the ports. They get a check of
 their own, outside the locked testbench, in tests/gating/gate_watch.sv. It
 is bound into the design beside the locked testbench and fails a run when a

@@ -151,7 +151,7 @@ of the 53% at which the outline was sized. It now requires the core to be
 the outline frozen with the RTL and the utilization to stay at most 54% on
 it. The die area is 2,693,513 um2, as before (goal at most 2,693,600 um2).
 The specification's 53% is therefore not met as a figure: the outline
-stays frozen, as the work order requires, and the block is 1.4 points
+stays frozen after the RTL freeze, and the block is 1.5 points
 emptier than planned.
 
 5  Not checked
