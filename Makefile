@@ -88,6 +88,7 @@ include tb/taps.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/gating.mk
+include eco/key_clear/eco.mk
 
 # ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them

@@ -24,6 +24,10 @@ always on. Everything else is in the switched domain ``PD_SW``, which the
 chip's load switch turns off between rounds. Every signal leaving ``PD_SW``
 is clamped to 0 while the domain is off.
 
+This document describes revision 0x02 of the block. Release 1.1 is revision
+0x01, which differs only in the ID register and in keeping the session key
+over POWER_DOWN (section 4.4).
+
 The design has one parameter, which is listed below.
 
 =============  =======  ==========================================================
@@ -153,9 +157,17 @@ Code  Name         Accepted when                          Effect
 0x02  ABORT        A round is running                     Ends the round with status ABORT
 0x03  POWER_DOWN   No round is running, no round start    Runs the off sequence (section 8.2). If
                    is pending and no transmit sequence    the domain is already off or powering
-                   is pending                             down, it has no effect.
+                   is pending                             down, it has no effect on the domain.
+                                                          Revision 0x02 also clears KEY0 to KEY3
+                                                          in every domain state. Revision 0x01
+                                                          keeps them.
 0x04  DISCARD      No round is running                    Empties the transmit banks (section 7.5)
 ====  ===========  =====================================  =========================================
+
+In revision 0x02 the MAC must write all four KEY words again after each
+accepted POWER_DOWN and before the next ROUND_START. A round started without
+them runs with the words cleared to 0, and nothing reports it, because the
+key cannot be read.
 
 A round is running from the cycle in which it starts until the last word of
 its verdict packet is taken (STATUS bit 1). A round start is pending while a
@@ -269,14 +281,18 @@ Code  Cause
 -----------------
 
 The registers are in the always-on domain and keep their values while
-``PD_SW`` is off. ``rst_n`` sets them to the reset values below. Bits outside
-the listed fields read as 0 and, except in SEGMENTS, are ignored on write.
+``PD_SW`` is off. The one exception is the key, which revision 0x02 clears on
+every accepted POWER_DOWN. ``rst_n`` sets the registers to the reset values
+below. Bits outside the listed fields read as 0 and, except in SEGMENTS, are
+ignored on write.
 
 =========  ==========  ======  ==========  ===============================================
 Address    Name        Access  Reset       Description
 =========  ==========  ======  ==========  ===============================================
 0x00-0x03  KEY0-KEY3   W       0x00000000  AES key. KEY0 is key[127:96] and KEY3 is
-                                           key[31:0]. A READ returns 0.
+                                           key[31:0]. A READ returns 0. Cleared by an
+                                           accepted POWER_DOWN in revision 0x02, kept in
+                                           revision 0x01.
 0x04-0x07  CTR0-CTR3   RW      0x00000000  Counter V. CTR0 is V[127:96] and CTR3 is
                                            V[31:0].
 0x08       SEGMENTS    RW      0x00000001  [2:0] segments of a round, 1 to 4
@@ -286,8 +302,8 @@ Address    Name        Access  Reset       Description
 0x0B       TIMEOUT     RW      0x00200000  [23:0] receive timeout in ``clk_core`` cycles
                                            from the round start
 0x10       STATUS      R       0x00000000  Domain and round state (section 4.3)
-0x11       ID          R       0x535401nn  {0x53, 0x54, 0x01, NUM_TAPS}, so 0x53540130 at
-                                           48 taps
+0x11       ID          R       0x535402nn  {0x53, 0x54, revision, NUM_TAPS}, so 0x53540230
+                                           at 48 taps in revision 0x02 (section 4.4)
 0x12       RX_WORDS    R       0x00000000  [23:0] words the correlator took from the
                                            FIFO since the last round start, saturating.
                                            The words of an ignored burst count.
@@ -338,6 +354,19 @@ Bits       Field
            power-off.
 [23:16]    Filled flags of banks 7 to 0, bit 16 + b for bank b
 =========  ======================================================================
+
+4.4  Revisions
+--------------
+
+The revision is read from ID bits [15:8]. The two revisions differ only as
+listed below.
+
+========  =============  =============  ==============================================
+Revision  Source         ID at 48 taps  KEY0 to KEY3 after an accepted POWER_DOWN
+========  =============  =============  ==============================================
+0x01      Release 1.1    0x53540130     Kept
+0x02      Key clear ECO  0x53540230     Cleared to 0, whatever the domain state
+========  =============  =============  ==============================================
 
 5  Numbering
 ============
@@ -663,6 +692,15 @@ Case                                           Outcome
 =============================================  ======================================================
 WRITE during a round                           Accepted. READ returns the new value at once, and the
                                                value applies to the next round (section 7.1).
+WRITE of KEY before an accepted POWER_DOWN     Lost in revision 0x02, also when written during the
+                                               round before the POWER_DOWN. Kept in revision 0x01.
+WRITE of KEY after an accepted POWER_DOWN      Applies to the next round. In revision 0x02 the KEY
+                                               words not written since the POWER_DOWN are 0, so a
+                                               WRITE of KEY3 alone gives the key {0, 0, 0, KEY3}.
+POWER_DOWN right after a WRITE                 The WRITE takes effect first. In revision 0x02 the key
+                                               is then cleared, and the WRITE's data word never
+                                               reaches KEY3, although POWER_DOWN's code 0x03 equals
+                                               KEY3's address.
 ROUND_START while a round is running           Refused (ERROR 3). The round continues.
 ROUND_START while a round start is pending     Refused (ERROR 3)
 ROUND_START during the off sequence            Accepted and held (STATUS bit 3) until ``pwr_good``
@@ -676,10 +714,12 @@ ABORT with no round running                    Refused (ERROR 3), also with a ro
                                                or the domain off
 ABORT during the CIR and verdict stream        Accepted, no effect. The round ends with status OK
                                                and its packets are sent.
-POWER_DOWN during a round                      Refused (ERROR 3)
-POWER_DOWN with a round start pending          Refused (ERROR 3)
-POWER_DOWN with a transmit sequence pending    Refused (ERROR 3). The stream continues.
-POWER_DOWN while off or in the off sequence    Accepted, no effect
+POWER_DOWN during a round                      Refused (ERROR 3). The key is kept in both revisions.
+POWER_DOWN with a round start pending          Refused (ERROR 3). The key is kept in both revisions.
+POWER_DOWN with a transmit sequence pending    Refused (ERROR 3). The stream continues, and the key
+                                               is kept in both revisions.
+POWER_DOWN while off or in the off sequence    Accepted, no effect on the domain. Revision 0x02
+                                               clears the key, revision 0x01 keeps it.
 DISCARD during a round                         Refused (ERROR 3)
 WRITE and READ with the domain off             Served normally
 READ during the CIR and verdict stream         READ_RSP before, between or after the round's
