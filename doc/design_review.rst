@@ -235,7 +235,81 @@ G6    Low       A gate forced open at its enable      A watch on every gate, bou
                 values. It costs power only.                                                section 7)
 ====  ========  ====================================  ====================================  ==================================
 
-4  Corrections and checked items
+4  Key clear review
+===================
+
+The planned change of revision 0x02 (block specification, section 10.2)
+was reviewed before its patch was written, against the interface document,
+the block specification and the planned change only. The review worked
+concrete cases through it cycle by cycle: the address alias of POWER_DOWN, a
+refused POWER_DOWN, POWER_DOWN with the domain off and during the off
+sequence, ``rst_n`` during the off sequence, a scan capture cycle, the
+domain-off run, and KEY writes before and after an accepted POWER_DOWN.
+
+The findings are listed in the following table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+K1    High      POWER_DOWN's code 0x03 arrives on     The clear takes priority over the     ``test=back_to_back,key_alias``
+                the request address, which is         load on all 128 key bits.             (POWER_DOWN after WRITE CTR3 gives
+                ``ADDR_KEY3``. With the shared gate                                         a zero key, not {0,0,0,D}),
+                open for a POWER_DOWN, KEY3 would                                           ``off_sequence`` of revision 0x02
+                load the stale data word, and a                                             (16 POWER_DOWNs behind a KEY3
+                clear of KEY0 to KEY2 alone would                                           write), equivalence of the ECO
+                leave {0,0,0,D}.                                                            netlist with the patched RTL
+
+K2    Low       The plan spoke of the command         The block specification names the     ``test=back_to_back,key_alias``
+                packet's data word, but a COMMAND is  word register of ``pkt_rx``, which
+                one word. The word that the gate      holds the last data word and resets
+                would load is the last WRITE's.       to 0.
+
+K3    Medium    A clear taken from the decoded        The clear is the sequencer's request  ``test=tx_rules,key_refused``
+                command instead of the accepted one   itself, raised only for an accepted   (refused while a round runs, while
+                would clear the key, or load KEY3,    POWER_DOWN.                           its transmit sequence is pending
+                on a refused POWER_DOWN.                                                    and with a round start pending;
+                                                                                            the old key shows in the next
+                                                                                            round)
+
+K4    Medium    The interface document says           POWER_DOWN is accepted in both        ``test=power_cycle,key_clear``
+                POWER_DOWN has no effect with the     states and clears the key there too.  (clear with the domain off and
+                domain off or in its off sequence,    The interface document now says it    during the off sequence with
+                while the plan clears the key in      has no effect on the domain.          ``pwr_good`` held high)
+                every domain state.
+
+K5    Medium    A MAC written for revision 0x01       The interface document states that    ``test=power_cycle,key_clear``
+                writes the key once per session or    the MAC writes all four KEY words     (key written during a round lost by
+                ahead of the next round, and then     after every accepted POWER_DOWN       the POWER_DOWN after it),
+                runs a round on a zero key, or on     before the next ROUND_START. A zero   ``test=back_to_back,key_alias``
+                {0,0,0,K3} after a partial rewrite.   key is neither refused nor flagged.   (KEY3 alone gives {0,0,0,K3})
+                Nothing flags it.
+
+K6    Low       ``rst_n`` during the off sequence     None needed: reset and clear agree.   Locked ``test=reset_sw`` and
+                and the clear meet at one edge.                                             ``test=reset_cross`` on revision
+                                                                                            0x02, gate-level reset check of
+                                                                                            the ECO netlist
+
+K7    Medium    The key flops lie in scan chain 0.    Not changed in this revision. The     Scan shift simulation through every
+                Shift loads and unloads them, and     interface document states that scan   chain of the routed ECO netlist
+                entering ``scan_mode`` does not       access reaches the key.
+                clear them. In a capture cycle the
+                clear follows scan-loaded flops.
+
+K8    Medium    The gate enable and the 128 key D     The ECO stage times on sign-off's     Sign-off of the ECO layout (setup,
+                paths gain the acceptance decode, on  own parasitics and repairs the new    hold and clock gating checks), ECO
+                a layout whose timing is frozen.      cells to a setup margin.              record
+====  ========  ====================================  ====================================  ==================================
+
+The review left three points open. The key copies inside ``PD_SW`` (the
+configuration latched by ``round_ctrl`` and the cipher's key) are cleared
+by the switched reset of the off sequence, not by the clear itself, and no
+test looks at them directly. The cycles between an accepted POWER_DOWN and
+the domain leaving the on state, and a POWER_DOWN right after ROUND_START,
+are not stated in the interface document, and behave as in revision 0x01.
+Whether an early end stops the transmit fill, which decides whether a
+POWER_DOWN shortly after it is accepted, is not stated either.
+
+5  Corrections and checked items
 ================================
 
 The first review also corrected the width argument of the tap accumulators.

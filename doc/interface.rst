@@ -634,6 +634,12 @@ Chain  Domain  Clock       Ports
 The chains are stitched after placement, so the RTL ties ``scan_out`` low.
 In functional operation ``scan_mode`` and ``scan_en`` must be low.
 
+Chain 0 holds the KEY registers, so a scan shift reads and loads the
+session key, and entering ``scan_mode`` does not clear it in either
+revision. The chip must therefore allow scan access only where the key may
+be exposed, or the MAC must clear the key by an accepted POWER_DOWN
+(revision 0x02) before test.
+
 10  Resets
 ==========
 

@@ -719,6 +719,36 @@ balance holds the slow floor after routing, but the fast lead falls to
 0.046 to 0.118 ns, under its floor at every SRAM, and fast-corner hold is
 +0.0759 ns through the ECO's repair.
 
+10.2  Revision 0x02: session key cleared by POWER_DOWN
+------------------------------------------------------
+
+In release 1.1 the session key stays in KEY0 to KEY3 after a session ends,
+across every power-down, until the next ``rst_n`` or KEY write. Revision
+0x02 clears the 128 ``cfg_key`` registers at every accepted POWER_DOWN,
+with the domain on, off or in its off sequence, and reads 0x02 in the
+revision field of ID. A refused POWER_DOWN leaves the key, and every other
+register keeps its behaviour. The interface document gives both revisions.
+
+The clear is the sequencer's power-down request itself, so it follows
+acceptance exactly. The configuration registers share one gate, whose
+enable becomes the executed write or the clear. POWER_DOWN's code arrives
+on the request address as 0x03, which is ``ADDR_KEY3``, so with the gate
+open for a POWER_DOWN the case statement would load KEY3 with the word
+register of ``pkt_rx``, which still holds the last data word. The clear
+therefore takes priority over that load on all 128 bits. No register is
+added or removed, and the new enable depends only on registers with a
+reset, as section 10.1 requires.
+
+The revision is a functional ECO on the routed layout of release 1.1, whose
+RTL, testbench and scripts stay unchanged. The fan-in cones of the changed
+registers (the 128 key registers, the gate enable and two bits of the
+response word that carries ID) are copied from a synthesis of the patched
+RTL into the routed database. The logic of the routed release is reused
+where its structure or its function over at most 20 sources is the same,
+the dead cells of the old cones are removed, and the new cells are placed
+near their loads with every other cell held in place. The ECO record gives
+the cells and nets changed and the timing, power and drop before and after.
+
 11  Boundary timing budgets
 ===========================
 
