@@ -27,6 +27,7 @@ set slow_paths       20
 # ends under it. The start layout meets that, so its ends get no padding.
 set eco_hold_floor   0.06
 set eco_setup_margin 0.05
+set eco_estimate_gap 0.20
 set eco_rounds       3
 
 if {$edits eq "" || ![file exists $edits]} {
@@ -389,67 +390,69 @@ proc new_cells {} {
     }]
 }
 
-foreach round {1 2 3 4} {
-    foreach inst [new_cells] {
-        set x 0
-        set y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
+# A cell goes to the centre of its placed loads, and only where none is
+# placed yet to that of every cell it connects to.
+proc peer_centre {inst loads_only} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || ($loads_only && ![$iterm isOutputSignal])} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"
+                    || ($loads_only && [$other isOutputSignal])} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} {
-                    continue
-                }
-                set box [$peer getBBox]
-                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-                incr count
-            }
+            set box [$peer getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
         }
-        if {$count > 0} {
-            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach round {1 2 3 4 5 6} {
+    foreach inst [new_cells] {
+        set centre [peer_centre $inst 1]
+        if {$centre eq {}} {
+            set centre [peer_centre $inst 0]
+        }
+        if {$centre ne {}} {
+            $inst setLocation {*}$centre
             $inst setPlacementStatus PLACED
         }
     }
 }
 
-# Repairs size and buffer the new logic alone, since the start cells are
-# held by dont_touch. New nets carry estimated wires until the first
-# extraction.
-proc hold_start_cells {flag} {
-    foreach inst [$::block getInsts] {
-        if {[info exists ::start([$inst getName])] && ![info exists ::kept([$inst getName])]} {
-            $inst setDoNotTouch $flag
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        set kept([$inst getName]) 1
-    }
-}
-
+# Repairs may size or buffer start cells too, since new loads on start
+# nets can need a stronger driver. Every start cell that changes size is
+# listed for the frozen check, and the others keep their places.
 # Setup is repaired by sizing first and by buffering only where sizing
 # falls short, since each buffer counts against the cells that the ECO adds.
-proc repair_setup_eco {} {
+proc repair_setup_eco {margin buffers} {
     set ::eco_setup_options {}
     source_hook eco_setup
-    if {[worst_slack max] < $::eco_setup_margin} {
-        repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering {*}$::eco_setup_options
+    if {[worst_slack max] < $margin} {
+        repair_timing -setup -setup_margin $margin -skip_buffering {*}$::eco_setup_options
     }
-    if {[worst_slack max] < $::eco_setup_margin} {
-        repair_timing -setup -setup_margin $::eco_setup_margin {*}$::eco_setup_options
+    if {$buffers && [worst_slack max] < $margin} {
+        repair_timing -setup -setup_margin $margin {*}$::eco_setup_options
     }
 }
 
-hold_start_cells 1
+# Before routing the new nets carry estimates, which read the new cones
+# about 0.2 ns better than the first extraction, so sizing aims that much
+# further there.
 repair_design
-repair_setup_eco
-hold_start_cells 0
+repair_setup_eco [expr {$eco_setup_margin + $eco_estimate_gap}] 0
 array unset ::known_cells
 foreach name [array names start] {
     set ::known_cells($name) 1
@@ -460,19 +463,30 @@ connect_supplies
 # ----------------------------------------------------------------------------
 # Legalization with the start cells held
 # ----------------------------------------------------------------------------
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists start($name)] && [lindex $start($name) 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+# Repair steps may push a neighbour aside to place a buffer, so every start
+# cell of unchanged size goes back to its start place before it is held.
+proc legalize_with_start_held {} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![info exists ::start($name)] || [lindex $::start($name) 0] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getLocation] ne [lrange $::start($name) 1 2]} {
+            puts "ECO: [$inst getName] back to its start place"
+            $inst setLocation {*}[lrange $::start($name) 1 2]
+            $inst setOrient [lindex $::start($name) 3]
+        }
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+
+legalize_with_start_held
 
 # Wires of every net at a new, resized or moved cell, and of every net whose
 # pins changed, are routed again.
@@ -524,26 +538,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     global_route -start_incremental
-    hold_start_cells 1
     repair_design
-    repair_setup_eco
+    repair_setup_eco $eco_setup_margin 1
     set ::eco_hold_options [list -hold_margin $eco_hold_floor]
     source_hook eco_hold
     repair_timing -hold {*}$::eco_hold_options
-    hold_start_cells 0
     assign_new_cells
     connect_supplies
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[info exists placed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_with_start_held
     set again 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -571,7 +573,13 @@ set changed_file [open [file join $layout_dir eco_changed.txt] w]
 foreach name [lsort $removed_cells] {
     puts $changed_file "removed\t$name"
 }
-foreach name [lsort $resized_cells] {
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists start($name)] && [lindex $start($name) 0] ne [[$inst getMaster] getName]} {
+        lappend resized_cells $name
+    }
+}
+foreach name [lsort -unique $resized_cells] {
     puts $changed_file "resized\t$name"
 }
 close $changed_file

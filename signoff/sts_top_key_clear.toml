@@ -20,7 +20,7 @@ gds   = "build/eco/key_clear/layout/final.gds"
 start  = "build/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 0x02 copies the cones of the key registers, the configuration gate enable and the ID read into the release 1.1 layout; the dead cells of the old cones and their diodes are removed, the weak stages of the CIR read select are resized, and fill is placed again around the new cells (generated list)"
+reason = "revision 0x02 copies the cones of the key registers, the configuration gate enable and the ID read into the release 1.1 layout; the dead cells of the old cones and their diodes are removed and the weak stages of the CIR read select are resized (generated list)"
 
 # ----------------------------------------------------------------------------
 # Targets of the revision
