@@ -166,7 +166,6 @@ foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count $
 }
 set resized 0
 set buffered 0
-set resized_cells {}
 foreach cell $slow_stages {
     set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
     if {$inst eq "NULL"} {
@@ -183,7 +182,6 @@ foreach cell $slow_stages {
     if {$bigger ne ""} {
         puts "ECO: $cell $master sized to $bigger"
         replace_cell [sta::find_instance $cell] $bigger
-        lappend resized_cells [$inst getName]
         incr resized
     } else {
         set output [lindex [lmap iterm [$inst getITerms] {
@@ -573,14 +571,14 @@ set changed_file [open [file join $layout_dir eco_changed.txt] w]
 foreach name [lsort $removed_cells] {
     puts $changed_file "removed\t$name"
 }
+# A start cell resized in place is no change of placement, so only those
+# that legalization moved are listed.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists start($name)] && [lindex $start($name) 0] ne [[$inst getMaster] getName]} {
-        lappend resized_cells $name
+    if {[info exists start($name)] && [lindex $start($name) 0] ne [[$inst getMaster] getName]
+            && [lrange $start($name) 1 3] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        puts $changed_file "moved\t$name"
     }
-}
-foreach name [lsort -unique $resized_cells] {
-    puts $changed_file "resized\t$name"
 }
 close $changed_file
 save_stage eco
