@@ -44,7 +44,12 @@ def read_report(run_dir, layout_def):
     if checks["ir"].get("status") != "pass":
         raise ReportError(f"{path}: the ir check did not pass ({checks['ir'].get('status')})")
     if layout_def:
-        judged = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+        # A run with a [frozen] table also reads its start DEF, so the
+        # judged DEF is the one whose folder holds the run's GDS.
+        inputs = report.get("inputs", {})
+        folders = {os.path.dirname(name) for name in inputs if name.endswith(".gds")}
+        judged = [digest for name, digest in inputs.items()
+                  if name.endswith(".def") and os.path.dirname(name) in folders]
         with open(layout_def, "rb") as handle:
             own = hashlib.sha256(handle.read()).hexdigest()
         if judged != [own]:
