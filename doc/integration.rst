@@ -12,6 +12,11 @@ Crabapple-STS integration notes
 
 ``make handoff`` writes the views of the routed block into the ``handoff``
 folder of the layout (``build/layout/handoff``) and reads each of them back.
+The views of release 1.2 (revision 0x02) come from its ECO layout, in
+``build/eco/key_clear/layout/handoff``, which ``make signoff`` writes with
+the same rules. The chip must take release 1.2's views together, because
+its netlist, timing and ID differ from release 1.1's while its abstract,
+pins and grid do not.
 Every timing view is written in a session that loads one corner only,
 because with both corners loaded the fast view takes the slow
 clock-to-output and hides hold misses at the chip. The read-back check

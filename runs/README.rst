@@ -83,6 +83,24 @@ gating_widen         RTL           -         -         -         -         -    
                                                                                              (44 of 44 caught)
 gating_widen_bench   RTL           -         -         -         -         -      -          Testbench, section 7
                                                                                              (20 of 44 caught)
+signoff_rebuild      sign-off      0.724     0         0.076     0 (4)     0      1,435,820  ECO, section 7 (release 1.1
+                                                                                             rebuilt here, PASS)
+eco_bench            RTL           -         -         -         -         -      -          ECO, section 2 (12 runs of
+                                                                                             revision 0x02 pass)
+eco_mutants          RTL           -         -         -         -         -      -          ECO, section 2 (29 of 30,
+                                                                                             17 of 20)
+eco_equiv_names      ECO           -         -         -         -         -      -          ECO, section 3 (gate enable
+                                                                                             wrong, not equivalent)
+eco_hold_padding     ECO           0.482     0         0.075     -         -      -          ECO, section 4 (444 and
+                                                                                             521 cells added)
+eco_held_starts      ECO           -0.457    -         0.076     -         -      -          ECO, section 4 (start
+                                                                                             drivers held)
+eco_first_signoff    sign-off      0.082     0         0.075     -         0      -          ECO, section 5 (frozen:
+                                                                                             one flop moved)
+eco_record           sign-off      0.380     0         0.075     -         -      -          ECO, sections 5 and 6
+                                                                                             (recorded, 352 added)
+release_1_2          sign-off      0.380     0         0.075     -         0      -          Whole sign-off, section 7
+                                                                                             (make signoff at 2d234ac)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -124,4 +142,8 @@ Record                                             Content
 `Clock gating <clock_gating_48.rst>`_              The gates of release 1.1 in the tree, the SRAM
                                                    lead at both corners, the faults found and the
                                                    floorplan on the frozen outline
+`ECO of revision 0x02 <eco_key_clear_48.rst>`_     The key clear as patches, its tests, the cones,
+                                                   the ECO stage, the frozen check, timing on
+                                                   sign-off's parasitics, and the figures before
+                                                   and after
 =================================================  ===================================================

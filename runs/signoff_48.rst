@@ -269,7 +269,77 @@ Coverage                        100% lines, 99.8% branches
 ``clock_skew_ns``               1.379 (the sample clock's, no bar)
 ==============================  ==============================================
 
-7  Not checked
+7  Release 1.2
+==============
+
+Release 1.2 is revision 0x02, a functional ECO on release 1.1's routed
+layout (ECO record). ``make signoff`` now rebuilds release 1.1, then the
+ECO layout, runs the command on both configurations (``sts_top`` and
+``sts_top_key_clear``) and runs the project's checks on both layouts. The
+revision's steps are the frozen list check, the command, the equivalence of
+the ECO netlist with the patched RTL, the clamp check with the domain-off,
+reset and scan shift simulations, the power-cycle round, the clock report,
+the floorplan check (on the layout before fill, whose cells it would count
+into the channel density), the path report, the hand-off views and the
+abstract trial, each with its broken input where the release has one. The
+floorplan check's broken input runs for release 1.1 alone.
+
+``make signoff`` in a clean worktree of commit 2d234ac (run release_1_2)
+gave::
+
+    PASS  sources                1 s
+    PASS  command             3167 s
+    PASS  checks                85 s
+    PASS  checks-bad            93 s
+    PASS  power-cycle          345 s
+    PASS  power-cycle-bad      372 s
+    PASS  clock-report           7 s
+    PASS  clock-report-bad       6 s
+    PASS  floorplan              4 s
+    PASS  floorplan-bad          4 s
+    PASS  path-report          101 s
+    PASS  handoff               49 s
+    PASS  handoff-bad            2 s
+    PASS  abstract-trial         1 s
+    PASS  abstract-trial-bad     1 s
+    PASS  eco-frozen-list        2 s
+    PASS  eco-command         2594 s
+    PASS  eco-equivalence       60 s
+    PASS  eco-checks            98 s
+    PASS  eco-checks-bad       101 s
+    PASS  eco-power-cycle      402 s
+    PASS  eco-power-cycle-bad   383 s
+    PASS  eco-clock-report       7 s
+    PASS  eco-clock-report-bad     6 s
+    PASS  eco-floorplan          6 s
+    PASS  eco-path-report      104 s
+    FAIL  eco-handoff           49 s
+    PASS  eco-handoff-bad        1 s
+    PASS  eco-abstract-trial     1 s
+    PASS  eco-abstract-trial-bad     0 s
+    SIGNOFF PASS sts_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sts_top_key_clear: 31 passed; not applicable: rebuilt, levels, faults
+    29 passed, 1 failed: eco-handoff
+
+It took 142 minutes. The one failing step, eco-handoff, wrote and checked
+every view of the revision and then stopped in its IR reports: the
+revision's run also reads its frozen start DEF, and the report script took
+a second DEF as a run of another layout. The script now takes the DEF
+beside the run's GDS (commit fd2d7a1), and the step, run again in the same
+worktree at that commit, passed in 4 seconds. Every other step passed at
+2d234ac.
+
+On builds equal byte for byte to that run's (the same routed DEF of both
+releases), runs under the release bars followed: release_1_1_bars gave
+SIGNOFF PASS for ``sts_top`` with 30 checks, and release_1_2_bars gave
+SIGNOFF PASS for ``sts_top_key_clear`` with 31 checks, the frozen check
+among them, and nothing pending. The revision's record was written by
+eco_record, a recorded run of part of its checks (ECO record, section 5),
+and the whole runs compared it within 2%. The release run itself ran
+without ``--release``, so the release bars were applied by those two runs
+and not inside ``make signoff``.
+
+8  Not checked
 ==============
 
 The DRC run checks no metal density, and the SRAMs are black boxes in DRC
