@@ -88,7 +88,6 @@ include tb/taps.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/gating.mk
-include eco/key_clear/eco.mk
 
 # ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them
@@ -100,15 +99,13 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function eco-function gate-watch place-check place-equivalence placed-timing early floorplan \
+CI_STEPS := model function gate-watch place-check place-equivalence placed-timing early floorplan \
             floorplan-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
 ci_model         = python3 -m unittest discover -s model -q
 ci_function      = $(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-ci_eco-function  = $(MAKE) --no-print-directory eco-sources \
-                   && $(SIGNOFF) run $(ECO_SIGNOFF_CFG) --only design,bench --out $(CI_DIR)/eco_function
 ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
 ci_place-check   = $(CI_LAYOUT) place-check
 ci_place-equivalence = $(CI_LAYOUT) place-equivalence
@@ -127,7 +124,6 @@ test:
 	    case $$step in \
 	        model)              command='$(ci_model)' ;; \
 	        function)           command='$(ci_function)' ;; \
-	        eco-function)       command='$(ci_eco-function)' ;; \
 	        gate-watch)         command='$(ci_gate-watch)' ;; \
 	        place-check)        command='$(ci_place-check)' ;; \
 	        place-equivalence)  command='$(ci_place-equivalence)' ;; \
@@ -177,13 +173,10 @@ signoff-sources-check: $(L)/pdn.odb
 
 # The layout is rebuilt as far as the GDS, the sign-off command judges it,
 # and the project's own checks of the routed design follow, each also on its
-# broken input. The revision's ECO layout follows, with its own sign-off
-# configuration and the same checks. Every step runs, and the summary gives
-# the counts.
+# broken input. Every step runs, and the summary gives the counts.
 SIGNOFF_DIR   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := sources command checks checks-bad power-cycle power-cycle-bad clock-report clock-report-bad \
-                 floorplan floorplan-bad path-report handoff handoff-bad abstract-trial abstract-trial-bad \
-                 $(addprefix eco-,$(ECO_STEPS))
+                 floorplan floorplan-bad path-report handoff handoff-bad abstract-trial abstract-trial-bad
 
 so_sources            = $(MAKE) --no-print-directory signoff-sources-check
 so_command            = $(SIGNOFF) run $(SIGNOFF_CFG)
@@ -202,7 +195,7 @@ so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SI
 so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 
 .PHONY: signoff
-signoff: final eco-timing eco-layout
+signoff: final eco-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -222,21 +215,6 @@ signoff: final eco-timing eco-layout
 	        handoff-bad)        command='$(so_handoff-bad)' ;; \
 	        abstract-trial)     command='$(so_abstract-trial)' ;; \
 	        abstract-trial-bad) command='$(so_abstract-trial-bad)' ;; \
-	        eco-frozen-list)    command='$(eco_frozen-list)' ;; \
-	        eco-command)        command='$(eco_command)' ;; \
-	        eco-equivalence)    command='$(eco_equivalence)' ;; \
-	        eco-checks)         command='$(eco_checks)' ;; \
-	        eco-checks-bad)     command='$(eco_checks-bad)' ;; \
-	        eco-power-cycle)    command='$(eco_power-cycle)' ;; \
-	        eco-power-cycle-bad) command='$(eco_power-cycle-bad)' ;; \
-	        eco-clock-report)   command='$(eco_clock-report)' ;; \
-	        eco-clock-report-bad) command='$(eco_clock-report-bad)' ;; \
-	        eco-floorplan)      command='$(eco_floorplan)' ;; \
-	        eco-path-report)    command='$(eco_path-report)' ;; \
-	        eco-handoff)        command='$(eco_handoff)' ;; \
-	        eco-handoff-bad)    command='$(eco_handoff-bad)' ;; \
-	        eco-abstract-trial) command='$(eco_abstract-trial)' ;; \
-	        eco-abstract-trial-bad) command='$(eco_abstract-trial-bad)' ;; \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
@@ -247,7 +225,7 @@ signoff: final eco-timing eco-layout
 	    fi; \
 	    printf '%-4s  %-18s %5d s   %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(SIGNOFF_DIR)/$$step.log; \
 	done; \
-	for log in command eco-command; do \
+	for log in command; do \
 	    grep -h '^SIGNOFF' $(SIGNOFF_DIR)/$$log.log || echo "no verdict line in $(SIGNOFF_DIR)/$$log.log"; \
 	done; \
 	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \

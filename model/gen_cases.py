@@ -47,7 +47,7 @@ INDOOR = [Path(0, -0.55, 0.70), Path(1, 0.35, 0.35), Path(4, -0.20, 0.25)]
 class Case:
     def __init__(self, name, seed, window, channels, amplitude, noise_sigma,
                  expected_flags, counter=None, attack_seed=0, delay=BURST_DELAY,
-                 thresholds=sts_model.RESET_THRESHOLDS):
+                 thresholds=sts_model.RESET_THRESHOLDS, key=None):
         self.name = name
         self.seed = seed
         self.window = window
@@ -60,7 +60,8 @@ class Case:
         self.thresholds = thresholds
 
         rng = random.Random(seed)
-        self.key = rng.getrandbits(128)
+        drawn = rng.getrandbits(128)
+        self.key = drawn if key is None else key
         drawn = rng.getrandbits(128)
         self.counter = drawn if counter is None else counter
 
@@ -103,6 +104,22 @@ CASES = [
          [Segment(10, URBAN), Segment(9, INDOOR), Segment(8, URBAN)],
          24, 2.0, 0,
          counter=0x00000007_FFFFFFFF_FFFFFFFF_FFFFFF80),
+
+    # Rounds after an accepted POWER_DOWN, which clears the key. key3_only has
+    # the key left when the MAC then writes KEY3 alone. The windows take the
+    # alignment shifts 4 and 6, which the cases above leave out.
+    Case("zero_key", 0x5201, 6404,
+         [Segment(6, URBAN)],
+         24, 2.0, 0,
+         key=0),
+    Case("zero_key_b", 0x5202, 6406,
+         [Segment(9, INDOOR)],
+         26, 2.5, 0,
+         key=0),
+    Case("key3_only", 0x5203, 6411,
+         [Segment(7, URBAN)],
+         24, 2.0, 0,
+         key=0x00000000_00000000_00000000_6A09E667),
 ]
 
 

@@ -26,6 +26,7 @@ CIR_BITS         = 20
 MAGNITUDE_BITS   = 20
 
 RESET_THRESHOLDS = 0x03101840
+REVISION         = 0x02
 
 OP_WRITE         = 0x01
 OP_COMMAND       = 0x02
@@ -33,9 +34,12 @@ OP_CIR           = 0x81
 OP_VERDICT       = 0x82
 
 CMD_ROUND_START  = 0x01
+CMD_POWER_DOWN   = 0x03
 
 REG_KEY0         = 0x00
+REG_KEY3         = 0x03
 REG_CTR0         = 0x04
+REG_CTR3         = 0x07
 REG_SEGMENTS     = 0x08
 REG_WINDOW       = 0x09
 REG_THRESHOLDS   = 0x0A
@@ -275,6 +279,42 @@ def verdict_packet(segments, taps, status, segment_results=None, verdict=None):
         words.append(r["noise_floor"])
         words.append(r["sidelobe"])
     return framed(words)
+
+
+# ---- Registers ---------------------------------------------------------------
+
+def id_word(taps):
+    return (0x53 << 24) | (0x54 << 16) | (REVISION << 8) | taps
+
+
+class Registers:
+    """KEY and CTR words as the MAC leaves them between rounds."""
+
+    def __init__(self):
+        self.key_words = [0] * 4
+        self.counter_words = [0] * 4
+
+    def write(self, address, value):
+        if REG_KEY0 <= address <= REG_KEY3:
+            self.key_words[address - REG_KEY0] = value & MASK32
+        elif REG_CTR0 <= address <= REG_CTR3:
+            self.counter_words[address - REG_CTR0] = value & MASK32
+
+    def power_down(self, round_busy=False, start_pending=False, tx_pending=False):
+        """Returns whether POWER_DOWN is accepted. An accepted one clears the
+        key whether the domain is on, off or in its off sequence."""
+        if round_busy or start_pending or tx_pending:
+            return False
+        self.key_words = [0] * 4
+        return True
+
+    @property
+    def key(self):
+        return sum(word << (96 - 32 * n) for n, word in enumerate(self.key_words))
+
+    @property
+    def counter(self):
+        return sum(word << (96 - 32 * n) for n, word in enumerate(self.counter_words))
 
 
 # ---- Round -------------------------------------------------------------------

@@ -16,6 +16,9 @@ FIPS_KEY        = "000102030405060708090a0b0c0d0e0f"
 FIPS_PLAINTEXT  = "00112233445566778899aabbccddeeff"
 FIPS_CIPHERTEXT = "69c4e0d86a7b0430d8cdb78070b4c55a"
 
+# AES-128 of a zero block under the zero key
+ZERO_CIPHERTEXT = "66e94bd4ef8a2c3b884cfa59ca342b2e"
+
 
 def hand_cir(energies):
     """CIR with Q = 0, so that every tap magnitude equals its I value."""
@@ -196,6 +199,62 @@ class PacketTest(unittest.TestCase):
         self.assertEqual(words[0], (0x81030030, False))
         self.assertEqual(words[1], (0xFFFFFFFF, False))
         self.assertEqual(words[-1], (0x00040000, True))
+
+
+class RegisterTest(unittest.TestCase):
+
+    KEY = 0x2B7E1516_28AED2A6_ABF71588_09CF4F3C
+    COUNTER = 0x00000001_00000002_00000003_00000004
+
+    def written(self):
+        registers = sts_model.Registers()
+        for n in range(4):
+            registers.write(sts_model.REG_KEY0 + n, self.KEY >> (96 - 32 * n))
+            registers.write(sts_model.REG_CTR0 + n, self.COUNTER >> (96 - 32 * n))
+        return registers
+
+    def test_id_word(self):
+        self.assertEqual(sts_model.id_word(48), 0x53540230)
+        self.assertEqual(sts_model.id_word(72), 0x53540248)
+
+    def test_power_down_clears_key(self):
+        registers = self.written()
+        self.assertEqual(registers.key, self.KEY)
+        self.assertTrue(registers.power_down())
+        self.assertEqual(registers.key, 0)
+        self.assertEqual(registers.counter, self.COUNTER)
+
+        # Again with the domain already off
+        registers.write(sts_model.REG_KEY0, 0x12345678)
+        self.assertTrue(registers.power_down())
+        self.assertEqual(registers.key, 0)
+
+    def test_refused_power_down_keeps_key(self):
+        for reason in ("round_busy", "start_pending", "tx_pending"):
+            registers = self.written()
+            self.assertFalse(registers.power_down(**{reason: True}))
+            self.assertEqual(registers.key, self.KEY)
+
+    def test_data_word_on_key3_address(self):
+        # POWER_DOWN's code equals ADDR_KEY3, behind a CTR3 write
+        registers = self.written()
+        registers.write(sts_model.REG_CTR3, 0xC3A55A3C)
+        self.assertEqual(sts_model.CMD_POWER_DOWN, sts_model.REG_KEY3)
+        self.assertTrue(registers.power_down())
+        self.assertEqual(registers.key, 0)
+        self.assertEqual(registers.counter & sts_model.MASK32, 0xC3A55A3C)
+
+    def test_key3_alone_after_clear(self):
+        registers = self.written()
+        registers.power_down()
+        registers.write(sts_model.REG_KEY3, 0x6A09E667)
+        self.assertEqual(registers.key, 0x6A09E667)
+
+    def test_zero_key_round(self):
+        blocks = sts_model.drbg_blocks(0, 0)
+        self.assertEqual(blocks[0], int(ZERO_CIPHERTEXT, 16))
+        banks = sts_model.bank_contents(blocks)
+        self.assertEqual(banks[0][0], 0xCA342B2E)
 
 
 class GeneratorTest(unittest.TestCase):
