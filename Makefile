@@ -11,6 +11,11 @@ TOP      := sts_top
 BUILD    := build
 NUM_TAPS ?= 48
 
+# Core period in ns that synthesis and layout optimize for: the 160 MHz
+# grade. The constraints read it; sign-off sets it for each grade it judges.
+CORE_PERIOD ?= 6.25
+export CORE_PERIOD
+
 include tools/tools.mk
 
 # ------------------------------------------------------------------------------
@@ -54,7 +59,7 @@ SYNTH_INPUTS  := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/$(TOP).stamp: FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),NUM_TAPS=$(NUM_TAPS) $(SYNTH) $(SYNTH_VERSION))
+	$(call stamp,$@,$(SYNTH_INPUTS),NUM_TAPS=$(NUM_TAPS) CORE_PERIOD=$(CORE_PERIOD) $(SYNTH) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/$(TOP).stamp
 	$(SYNTH) $(SYNTH_DIR) $(NUM_TAPS) $(SYNTH_THREADS) $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
@@ -88,6 +93,25 @@ include tb/taps.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/gating.mk
+include scripts/pins.mk
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# The layout is optimized for 160 MHz and judged at both grades. The 160 MHz
+# configuration reads a copy of design.json with its core period, which also
+# sets the bench's period.
+GRADE_PERIOD  := 6.25
+GRADE_DESIGN  := $(BUILD)/grade_160/design.json
+GRADE_CFG     := signoff/$(TOP)_160.toml
+
+.PHONY: design-160
+design-160: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) design.json $@
 
 # ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them
@@ -99,18 +123,20 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function gate-watch place-check place-equivalence placed-timing early floorplan \
+CI_STEPS := model function function-140 gate-watch place-check place-equivalence placed-timing early floorplan \
             floorplan-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
 ci_model         = python3 -m unittest discover -s model -q
-ci_function      = $(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+ci_function      = $(MAKE) --no-print-directory design-160 \
+                   && $(SIGNOFF) run $(GRADE_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+ci_function-140  = $(SIGNOFF) run $(SIGNOFF_CFG) --only design,bench --out $(CI_DIR)/function_140
 ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
 ci_place-check   = $(CI_LAYOUT) place-check
 ci_place-equivalence = $(CI_LAYOUT) place-equivalence
 ci_placed-timing = $(CI_LAYOUT) placed-timing
-ci_early         = $(SIGNOFF) run $(SIGNOFF_CFG) --early $(CI_DIR)/layout/place.def --out $(CI_DIR)/early
+ci_early         = $(SIGNOFF) run $(GRADE_CFG) --early $(CI_DIR)/layout/place.def --out $(CI_DIR)/early
 ci_floorplan     = $(CI_LAYOUT) floorplan-check
 ci_floorplan-bad = $(CI_LAYOUT) floorplan-check-bad
 ci_checks        = $(CI_LAYOUT) checks checks-bad CHECKS_DIR=$(CI_DIR)/checks
@@ -124,6 +150,7 @@ test:
 	    case $$step in \
 	        model)              command='$(ci_model)' ;; \
 	        function)           command='$(ci_function)' ;; \
+	        function-140)       command='$(ci_function-140)' ;; \
 	        gate-watch)         command='$(ci_gate-watch)' ;; \
 	        place-check)        command='$(ci_place-check)' ;; \
 	        place-equivalence)  command='$(ci_place-equivalence)' ;; \
@@ -171,15 +198,19 @@ signoff-sources-check: $(L)/pdn.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The layout is rebuilt as far as the GDS, the sign-off command judges it,
-# and the project's own checks of the routed design follow, each also on its
-# broken input. Every step runs, and the summary gives the counts.
+# The layout is rebuilt as far as the GDS, and the sign-off command judges it
+# under the release bars at both grades: 160 MHz, for which it is built, and
+# 140 MHz. The project's own checks of the routed design follow, each also
+# on its broken input. Every step runs, and the summary gives the counts.
 SIGNOFF_DIR   ?= $(BUILD)/signoff
-SIGNOFF_STEPS := sources command checks checks-bad power-cycle power-cycle-bad clock-report clock-report-bad \
-                 floorplan floorplan-bad path-report handoff handoff-bad abstract-trial abstract-trial-bad
+SIGNOFF_STEPS := sources command-160 command equivalence checks checks-bad power-cycle power-cycle-bad \
+                 clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
+                 handoff handoff-bad abstract-trial abstract-trial-bad
 
 so_sources            = $(MAKE) --no-print-directory signoff-sources-check
-so_command            = $(SIGNOFF) run $(SIGNOFF_CFG)
+so_command-160        = $(SIGNOFF) run $(GRADE_CFG) --release
+so_command            = $(SIGNOFF) run $(SIGNOFF_CFG) --release
+so_equivalence        = $(MAKE) --no-print-directory routed-equivalence
 so_checks             = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
 so_checks-bad         = $(MAKE) --no-print-directory checks-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
 so_clock-report       = $(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=eco
@@ -188,20 +219,25 @@ so_floorplan          = $(MAKE) --no-print-directory floorplan-check
 so_floorplan-bad      = $(MAKE) --no-print-directory floorplan-check-bad
 so_power-cycle        = $(MAKE) --no-print-directory sim-power-cycle CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
 so_power-cycle-bad    = $(MAKE) --no-print-directory sim-power-cycle-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)
+so_path-report-160    = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_160 \
+                            PATH_REPORT_DIR=$(BUILD)/paths/160 CORE_PERIOD=$(GRADE_PERIOD)
+so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP) \
+                            PATH_REPORT_DIR=$(BUILD)/paths/140 CORE_PERIOD=7.142
 so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 
 .PHONY: signoff
-signoff: final eco-timing
+signoff: final eco-timing design-160
 	@mkdir -p $(SIGNOFF_DIR)
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    case $$step in \
 	        sources)            command='$(so_sources)' ;; \
+	        command-160)        command='$(so_command-160)' ;; \
 	        command)            command='$(so_command)' ;; \
+	        equivalence)        command='$(so_equivalence)' ;; \
 	        checks)             command='$(so_checks)' ;; \
 	        checks-bad)         command='$(so_checks-bad)' ;; \
 	        clock-report)       command='$(so_clock-report)' ;; \
@@ -210,6 +246,7 @@ signoff: final eco-timing
 	        floorplan-bad)      command='$(so_floorplan-bad)' ;; \
 	        power-cycle)        command='$(so_power-cycle)' ;; \
 	        power-cycle-bad)    command='$(so_power-cycle-bad)' ;; \
+	        path-report-160)    command='$(so_path-report-160)' ;; \
 	        path-report)        command='$(so_path-report)' ;; \
 	        handoff)            command='$(so_handoff)' ;; \
 	        handoff-bad)        command='$(so_handoff-bad)' ;; \
@@ -225,7 +262,7 @@ signoff: final eco-timing
 	    fi; \
 	    printf '%-4s  %-18s %5d s   %s\n' $$verdict $$step $$(( $$(date +%s) - start )) $(SIGNOFF_DIR)/$$step.log; \
 	done; \
-	for log in command; do \
+	for log in command-160 command; do \
 	    grep -h '^SIGNOFF' $(SIGNOFF_DIR)/$$log.log || echo "no verdict line in $(SIGNOFF_DIR)/$$log.log"; \
 	done; \
 	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \

@@ -2,7 +2,14 @@
 # off.sdc  Switched domain off, always-on logic running
 # ==============================================================================
 
-set core_period   7.142
+# The core period is that of the speed grade: each sign-off configuration's
+# modes set CORE_PERIOD (6.25 ns at 160 MHz, 7.142 ns at 140 MHz), and the
+# layout flow sets it to the grade it optimizes for. A missing value stops
+# the read rather than falling back to either grade.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: the speed grade's core period in ns"
+}
+set core_period   $::env(CORE_PERIOD)
 set sample_period 8.012
 
 # The domain is off only in functional operation, with scan_en and scan_mode low

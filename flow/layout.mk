@@ -11,7 +11,7 @@ LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/sts_top.v)
 LAYOUT_SDC_DIR ?= constraints
 LAYOUT_MODES   := func shift off
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC_DIR
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC_DIR CORE_PERIOD
 
 LAYOUT_COMMON  := flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
 LAYOUT_SDC     := $(wildcard $(LAYOUT_SDC_DIR)/*.sdc)
@@ -25,7 +25,7 @@ L              := $(LAYOUT_DIR)
 # of content and never on a date alone.
 define layout_sum
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(PNR) $(PNR_VERSION)'; } > $(1).new
+@{ sha256sum $(2); echo '$(PNR) $(PNR_VERSION) CORE_PERIOD=$(CORE_PERIOD)'; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -93,15 +93,17 @@ $(L)/placed.png: $(L)/picture.sum
 	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=place LAYOUT_IMAGE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(L)/picture.log 2>&1 || { tail -20 $(L)/picture.log; exit 1; }
 
-$(L)/floorplan_check.pass: $(L)/place.odb scripts/check_floorplan.py flow/settings.tcl
+$(L)/floorplan_check.pass: $(L)/place.odb scripts/check_floorplan.py scripts/pin_table.py flow/settings.tcl \
+                          flow/pins_release_1_2.tsv
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(L)/scan.def --placed $(L)/place.def --chains $(L)/scan_chains.tsv \
+	    --pins flow/pins_release_1_2.tsv --sources $(L)/power_sources.toml \
 	    > $(L)/floorplan_check.txt || { cat $(L)/floorplan_check.txt; exit 1; }
 	cat $(L)/floorplan_check.txt
 	touch $@
 
 # The check must also be seen to fail: a broken copy of the placed DEF.
 floorplan-check-bad: $(L)/place.odb
-	$(PYTHON) tests/floorplan/bad_floorplan.py --layout-dir $(L)
+	$(PYTHON) tests/floorplan/bad_floorplan.py --layout-dir $(L) --pins flow/pins_release_1_2.tsv
 include flow/route.mk
 include flow/handoff.mk

@@ -99,3 +99,20 @@ routed-picture: $(L)/routed.png
 $(L)/routed.png: $(L)/final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=final LAYOUT_WIRES=1 LAYOUT_IMAGE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(L)/routed_picture.log 2>&1 || { tail -20 $(L)/routed_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ----------------------------------------------------------------------------
+# As for the placed netlist, the scan outputs are taken off both sides.
+.PHONY: routed-equivalence
+routed-equivalence: $(L)/equiv_final/$(TOP).pass
+
+$(L)/equiv_final/$(TOP).stamp: $(L)/final.gds FORCE
+	$(call stamp,$@,$(RTL_FILES) $(L)/final.v $(EQUIV_JOB) scripts/drop_ports.py,NUM_TAPS=$(NUM_TAPS) $(EQUIV_HINTS) $(EQUIV_VERSION))
+
+$(L)/equiv_final/$(TOP).pass: EQUIV_NETLIST      = $(L)/final.v
+$(L)/equiv_final/$(TOP).pass: EQUIV_DIR          = $(L)/equiv_final
+$(L)/equiv_final/$(TOP).pass: EQUIV_REMOVE_PORTS = $(SCAN_OUTPUTS)
+$(L)/equiv_final/$(TOP).pass: $(L)/equiv_final/$(TOP).stamp
+	$(EQUIV_RUN)
+	touch $@

@@ -22,6 +22,11 @@ set layout_dir          [setting_from_env LAYOUT_DIR      $project_dir/build/lay
 set hook_dir            $project_dir/tools/hooks
 set threads             8
 
+# Core period that the layout optimizes for: the 160 MHz grade. The
+# constraints read it from CORE_PERIOD; the make rules pass it and count it
+# into each stage's sum, and a check may set it to time the 140 MHz grade.
+set ::env(CORE_PERIOD)  [setting_from_env CORE_PERIOD 6.25]
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------

@@ -14,6 +14,8 @@ import re
 import sys
 import tkinter
 
+import pin_table
+
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SWITCHED = "PD_SW"
 
@@ -410,6 +412,112 @@ def check_pins(layout, settings, report):
     report.check(not wrong_layer, "pins on Metal2 to Metal5, on the layers of their edge", "; ".join(wrong_layer[:4]))
 
 
+def box_text(box, dbu):
+    return "(" + " ".join(pin_table.um(value, dbu) for value in box) + ")"
+
+
+def check_pin_table(placed_path, table_path, sources_path, report):
+    dbu, placed, _digest = pin_table.read_layout(placed_path)
+    table = pin_table.read_table(table_path, dbu)
+
+    def kind(records, name):
+        return [record for record in records if record["record"] == name]
+
+    # die area
+    wanted, actual = kind(table, "die")[0]["box"], kind(placed, "die")[0]["box"]
+    report.check(wanted == actual, "die area as in the pin table",
+                 f"table {box_text(wanted, dbu)}, placed {box_text(actual, dbu)} um")
+
+    # signal pins
+    def shapes(records):
+        pins = {}
+        for record in kind(records, "pin"):
+            pins.setdefault(record["name"], []).append((record["layer"], record["box"], record["direction"]))
+        return {name: sorted(entries) for name, entries in pins.items()}
+
+    wanted, actual = shapes(table), shapes(placed)
+    differences = 0
+    for name, entries in wanted.items():
+        if name not in actual:
+            differences += 1
+            report.check(False, f"pin {name} of the pin table in the placed design")
+        elif actual[name] != entries:
+            differences += 1
+            described = [", ".join(f"{layer} {box_text(box, dbu)} {direction}" for layer, box, direction in pins)
+                         for pins in (entries, actual[name])]
+            report.check(False, f"pin {name} as in the pin table", f"table {described[0]}, placed {described[1]}")
+    for name in sorted(set(actual) - set(wanted)):
+        differences += 1
+        report.check(False, f"pin {name} of the placed design in the pin table")
+    if not differences:
+        report.check(bool(wanted), f"{len(wanted)} pins with the layer, box and direction of the pin table")
+
+    # order along each edge
+    def order(records):
+        edges = {}
+        for record in sorted(kind(records, "pin"), key=lambda record: int(record["position"])):
+            edges.setdefault(record["edge"], []).append(record["name"])
+        return edges
+
+    # A pin that changed edge is named once, and the order is then held over
+    # the pins that an edge holds in both, so that it does not shift the rest.
+    wanted, actual = order(table), order(placed)
+    table_edge = {name: edge for edge, names in wanted.items() for name in names}
+    placed_edge = {name: edge for edge, names in actual.items() for name in names}
+    for name in sorted(set(table_edge) & set(placed_edge)):
+        if table_edge[name] != placed_edge[name]:
+            report.check(False, f"pin {name} on the {table_edge[name]} edge as in the pin table",
+                         f"placed on the {placed_edge[name]} edge")
+    for edge, names in sorted(wanted.items()):
+        kept = set(actual.get(edge, []))
+        shared = [name for name in names if name in kept]
+        seen = [name for name in actual.get(edge, []) if name in set(names)]
+        swapped = [(names.index(first), first, second) for first, second in zip(shared, seen) if first != second]
+        for position, first, second in swapped:
+            report.check(False, f"pin order on the {edge} edge as in the pin table",
+                         f"position {position}: table {first}, placed {second}")
+        if not swapped:
+            report.check(True, f"pin order on the {edge} edge as in the pin table", f"{len(shared)} pins")
+
+    # TopMetal1 supply pins and straps
+    for name, label in (("supply", "TopMetal1 supply pin shapes"), ("strap", "TopMetal1 supply straps")):
+        wanted = {(record["name"], record["box"]) for record in kind(table, name)}
+        actual = {(record["name"], record["box"]) for record in kind(placed, name)}
+        for net, box in sorted(wanted - actual):
+            report.check(False, f"{name} shape of {net} of the pin table in the placed design", box_text(box, dbu))
+        for net, box in sorted(actual - wanted):
+            report.check(False, f"{name} shape of {net} of the placed design in the pin table", box_text(box, dbu))
+        if wanted == actual:
+            report.check(bool(wanted), f"{len(wanted)} {label} as in the pin table")
+
+    # sign-off taps
+    taps = {(record["name"], record["layer"], record["point"]) for record in kind(table, "tap")}
+    report.check(bool(taps), "pin table holds the sign-off taps", f"{len(taps)} taps")
+    straps = kind(placed, "supply")
+    stray = 0
+    for net, layer, (x, y) in sorted(taps):
+        landed = any(record["name"] == net and record["layer"] == layer
+                     and record["box"][0] <= x <= record["box"][2] and record["box"][1] <= y <= record["box"][3]
+                     and (2 * x == record["box"][0] + record["box"][2] or 2 * y == record["box"][1] + record["box"][3])
+                     for record in straps)
+        if not landed:
+            stray += 1
+            report.check(False, f"tap of {net} at ({pin_table.um(x, dbu)}, {pin_table.um(y, dbu)}) "
+                         f"on the centre line of a {layer} pin of {net}")
+    if taps and not stray:
+        report.check(True, "every tap of the pin table on the centre line of a supply pin of its net")
+    if sources_path:
+        flow = {(record["name"], record["layer"], record["point"]) for record in pin_table.read_sources(sources_path, dbu)}
+        for net, layer, (x, y) in sorted(taps - flow):
+            report.check(False, f"tap of {net} at ({pin_table.um(x, dbu)}, {pin_table.um(y, dbu)}) "
+                         f"of the pin table among the flow's sign-off taps")
+        for net, layer, (x, y) in sorted(flow - taps):
+            report.check(False, f"sign-off tap of {net} at ({pin_table.um(x, dbu)}, {pin_table.um(y, dbu)}) "
+                         f"of the flow in the pin table")
+        if taps == flow:
+            report.check(True, "sign-off taps of the flow as in the pin table", f"{len(flow)} taps")
+
+
 def check_domains(layout, settings, lef, macros, report):
     dbu = layout["dbu"]
     prefix = settings["switched_prefix"]
@@ -556,7 +664,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--chains", required=True, help="chain plan written by the scan stage")
+    parser.add_argument("--pins", help="pin table of the frozen outline, pins and supply taps")
+    parser.add_argument("--sources", help="sign-off taps written by the power grid stage, held to --pins")
     args = parser.parse_args()
+    if args.sources and not args.pins:
+        parser.error("--sources needs --pins")
 
     report = Report()
     try:
@@ -575,6 +687,8 @@ def main():
         check_domains(placed, settings, lef, macros, report)
         check_transmit(placed, settings, lef, report)
         check_chains(placed, settings, lef, args.chains, report)
+        if args.pins:
+            check_pin_table(args.placed, args.pins, args.sources, report)
     except Exception as error:  # a check that cannot run fails
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         return 1

@@ -1,22 +1,6 @@
 # ============================================================================
-# sts_top.shared.toml : modes, ports, crossings and goals of every revision
+# sts_top.shared.toml : ports, crossings and goals of both speed grades
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "off"
-sdc  = ["constraints/off.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets in shift
