@@ -42,6 +42,43 @@ proc dbu_to_um {value} {
 }
 
 # ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+# Sign-off extracts with the capacitance scaled by 1.12 at the slow corner
+# and by 0.88 at the fast one, while the platform's layer values are
+# nominal. Every estimate from placement on is scaled the same way, so the
+# repairs see the wires that sign-off will. The values are set for each
+# scene by name, because a corner's values do not reach the scenes of
+# further modes. A session without scenes takes the slow scale.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc rc_scale_of {scene} {
+    return [dict get $::rc_scale [expr {[string match *fast $scene] ? "fast" : "slow"}]]
+}
+
+proc set_scaled_rc {{scenes {}}} {
+    set file [open $::rc_script]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+            continue
+        }
+        if {![regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
+            eval $line
+            continue
+        }
+        foreach scene [expr {[llength $scenes] ? $scenes : {slow}}] {
+            regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * [rc_scale_of $scene]}]" command
+            if {[llength $scenes]} {
+                append command " -corner $scene"
+            }
+            eval $command
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Clocks and domains of registers
 # ----------------------------------------------------------------------------
 # Follows a clock pin back through buffers, inverters and clock gates to the

@@ -30,7 +30,7 @@ set gates_per_root      7
 # ----------------------------------------------------------------------------
 open_stage_corners place
 read_sdc [file join $constraints_dir func.sdc]
-source $rc_script
+set_scaled_rc {slow fast}
 set_dont_use $dont_use
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
 estimate_parasitics -placement

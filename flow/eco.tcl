@@ -19,6 +19,7 @@ source [file join [file dirname [info script]] late_stages.tcl]
 set eco_setup_margin    0.0
 set eco_hold_floor      0.08
 set eco_rounds          3
+set sram_lead_rounds    2
 
 open_stage_corners route
 read_clocked_constraints func $repair_modes
@@ -34,6 +35,65 @@ proc slack_line {label} {
 
 extract_routed eco_before
 slack_line "before the ECO"
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead on extracted wires
+# ----------------------------------------------------------------------------
+# The tree sets each SRAM channel's lead at both corners on estimated wires,
+# and routing takes up to 0.07 ns off the fast lead. A channel under its
+# floor at either corner loses a delay buffer here, so that the SRAM read
+# and the hold of the SRAM inputs rest on the lead rather than on padding.
+proc sram_channels_short {} {
+    set block [ord::get_db_block]
+    foreach corner {slow fast} {
+        set mean($corner) [mean_latency [core_register_pins switched] $corner]
+    }
+    set short {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_core_sram_\d+$} [$inst getName]]} {
+            continue
+        }
+        set chain [$inst getName]
+        chain_find $chain [$inst findITerm A]
+        set pins [lmap iterm [clock_sinks [[$inst findITerm X] getNet]] {sta_pin $iterm}]
+        set under 0
+        foreach corner {slow fast} {
+            set lead($corner) [expr {$mean($corner) - [mean_latency $pins $corner]}]
+            if {$lead($corner) < [dict get $::sram_lead $corner]} {
+                set under 1
+            }
+        }
+        puts [format "  %-18s %2d cells  lead slow %.3f  fast %.3f%s" $chain [llength $::chain_cells($chain)] \
+                  $lead(slow) $lead(fast) [expr {$under ? "  under the floor" : ""}]]
+        if {$under && [llength $::chain_cells($chain)]} {
+            lappend short $chain
+        }
+    }
+    return $short
+}
+
+for {set round 1} {$round <= $sram_lead_rounds} {incr round} {
+    puts "SRAM lead on the free switched registers, round $round"
+    set short [sram_channels_short]
+    if {[llength $short] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach chain $short {
+        set net [chain_shrink_tail $chain]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    route_in_detail eco
+    extract_routed eco_lead_$round
+    slack_line "after SRAM lead round $round"
+}
+if {[llength $short]} {
+    puts "SRAM lead after the last round"
+    sram_channels_short
+}
 
 # ----------------------------------------------------------------------------
 # Repair rounds

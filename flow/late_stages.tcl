@@ -11,6 +11,7 @@ set late_threads        4
 set fast_libs           [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                              {*}[lmap master $sram_masters {file join $sram_dir lib ${master}_fast_1p32V_m55C.lib}]]
 set rcx_rules           $platform_dir/IHP_rcx_patterns.rules
+set openroad            [setting_from_env OPENROAD openroad]
 set clock_trunk_layers  Metal4-Metal5
 
 # The SRAM lead is the advance of their clocks on the mean of the free
@@ -55,6 +56,7 @@ proc open_stage_corners {stage} {
 # own at both corners, so that repairs see them too.
 proc read_clocked_constraints {mode {more_modes {}}} {
     set ::clock_tree_built 1
+    set ::timing_scenes {slow fast}
     if {[llength $more_modes] == 0} {
         read_sdc [file join $::constraints_dir $mode.sdc]
     } else {
@@ -63,10 +65,11 @@ proc read_clocked_constraints {mode {more_modes {}}} {
             read_sdc -mode $other [file join $::constraints_dir $other.sdc]
             define_scene ${other}_slow -mode $other -liberty $::slow_libs
             define_scene ${other}_fast -mode $other -liberty $::fast_libs
+            lappend ::timing_scenes ${other}_slow ${other}_fast
         }
     }
     set_propagated_clock [all_clocks]
-    source $::rc_script
+    set_scaled_rc $::timing_scenes
 }
 
 # The platform's RC script sets each via above the contact to a tenth of its
@@ -84,12 +87,47 @@ proc restore_cut_resistance {} {
     }
 }
 
+# Routed wires are extracted as sign-off extracts them: in a session of
+# their own from the DEF, with the kit's rules and the cut resistances of
+# the technology LEF. Each scene then reads a copy whose capacitance is
+# scaled for its corner, since a scene of a further mode does not see the
+# parasitics that its corner reads.
 proc extract_routed {name} {
+    set def  [file join $::layout_dir $name.def]
     set spef [file join $::layout_dir $name.spef]
-    restore_cut_resistance
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef
-    read_spef $spef
+    write_def $def
+    set script [file join $::layout_dir $name.extract.tcl]
+    set out [open $script w]
+    foreach lef [list $::tech_lef $::cell_lef {*}$::macro_lefs] {
+        puts $out "read_lef $lef"
+    }
+    puts $out "read_def $def"
+    puts $out "source [file join $::flow_dir common.tcl]"
+    puts $out "source [file join $::flow_dir late_stages.tcl]"
+    puts $out "restore_cut_resistance"
+    puts $out "define_process_corner -ext_model_index 0 X"
+    puts $out "extract_parasitics -ext_model_file $::rcx_rules"
+    puts $out "write_spef $spef"
+    close $out
+    exec $::openroad -exit -no_init -threads $::late_threads $script > [file join $::layout_dir $name.extract.log] 2>@1
+    file delete $def
+
+    foreach corner {slow fast} {
+        set in  [open $spef]
+        set out [open [file join $::layout_dir ${name}_$corner.spef] w]
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * [dict get $::rc_scale $corner]}] $unit"
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+    }
+    foreach scene $::timing_scenes {
+        read_spef -corner $scene [file join $::layout_dir ${name}_[expr {[string match *fast $scene] ? "fast" : "slow"}].spef]
+    }
+    file delete [file join $::layout_dir ${name}_slow.spef] [file join $::layout_dir ${name}_fast.spef]
 }
 
 # Worst slack over every path group, mode and corner
@@ -259,6 +297,21 @@ proc chain_shrink {chain} {
     $next connect $::chain_root($chain)
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $net
+}
+
+# Takes out the chain's last cell, the one beside its branch pin, and
+# returns the net that now reaches the pin. On a routed design only that net
+# needs new wires, while the root net and its other branches keep theirs.
+proc chain_shrink_tail {chain} {
+    set cell [lindex $::chain_cells($chain) end]
+    set in   [[$cell findITerm A] getNet]
+    set out  [[$cell findITerm X] getNet]
+    set ::chain_cells($chain) [lrange $::chain_cells($chain) 0 end-1]
+    $::chain_pin($chain) disconnect
+    $::chain_pin($chain) connect $in
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+    return $in
 }
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage pdn
 read_sdc [file join $constraints_dir func.sdc]
-source $rc_script
+set_scaled_rc
 set_dont_use $dont_use
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer}
 

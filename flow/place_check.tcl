@@ -76,7 +76,7 @@ proc max_delay_bound {object} {
     return 0
 }
 
-source $rc_script
+set_scaled_rc
 with_output_to_variable setup_text {check_setup -unconstrained_endpoints -verbose}
 set listed {}
 foreach line [split $setup_text \n] {

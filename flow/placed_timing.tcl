@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 set mode [setting_from_env LAYOUT_MODE func]
 open_stage place
 read_sdc [file join $constraints_dir $mode.sdc]
-source $rc_script
+set_scaled_rc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -8,13 +8,18 @@ source [file join [file dirname [info script]] late_stages.tcl]
 set stage [setting_from_env LAYOUT_STAGE cts]
 set mode  [setting_from_env LAYOUT_MODE func]
 open_stage_corners $stage
-read_clocked_constraints $mode
 
 # Placed stages are timed on estimated wires, routed ones on extracted wires.
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take as they are read, so on a routed stage they are read
+# once the extracted wires are in, as sign-off reads them.
 if {$stage eq "cts"} {
+    read_clocked_constraints $mode
     estimate_parasitics -placement
 } else {
+    set timing_scenes {slow fast}
     extract_routed ${stage}_$mode
+    read_clocked_constraints $mode
 }
 
 # ----------------------------------------------------------------------------
