@@ -309,7 +309,220 @@ are not stated in the interface document, and behave as in revision 0x01.
 Whether an early end stops the transmit fill, which decides whether a
 POWER_DOWN shortly after it is accepted, is not stated either.
 
-5  Corrections and checked items
+5  Speed grade review
+=====================
+
+The timing plan of the 160 MHz speed grade (block specification, section
+11.1) was reviewed against the block specification, the interface document
+and the plan only. The review worked 25 concrete cases through it. It
+recomputed every path of the plan at 6.25 ns, the SRAM read and the hold of
+the SRAM inputs at both corners with the clock lead and OCV, the clock gate
+enables and the port paths that the planned RTL remedies would move, the
+crossings between the clocks, the off and shift modes, and the 140 MHz
+grade and the interface's times on the same layout. Its rows keep the
+numbers of the cases and are not the rows S1 to S4 of section 1.
+
+Release 1.3 changes no RTL for the grade. The layout flow now times every
+step from placement on with the capacitance scaled as sign-off scales it,
+reads the port constraints after extraction on routed stages, and measures
+the SRAM clock lead again after routing at both corners, removing a delay
+buffer from any SRAM clock channel under its floor before the timing ECO.
+With these changes the trial layout so160_b met 6.25 ns at sign-off without
+the plan's RTL remedies (registered address decode, gate enables from
+registers), so the concerns of rows S12 to S16 about those remedies do not
+arise in this release. The remedies stay in the plan as the fall-back. The
+figures of the release run release_1_3 are in the run record Speed grade
+160 MHz.
+
+The findings are listed in the following table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+S1    Low       Every 6.25 ns figure of section 11.1  Document corrected. Section 11.1      Sign-off timing at 6.25 ns in
+                was recomputed as the release slack   calls the column an estimate and      release run release_1_3, path
+                less 0.892 ns and agrees within       leaves every path of the rebuilt      report at 160 MHz
+                1 ps. The column describes the        layout to its own sign-off.           (``make path-report`` in
+                release layouts, not the layout                                             ``make signoff``)
+                rebuilt from RTL, and lists only
+                paths under 1.1 ns at 7.142 ns.
+
+S2    Low       The SRAM read (polarity bank 1        None needed.                          SRAM read group of the path report
+                ``A_DOUT[28]``) was recomputed to                                           at 160 MHz, sign-off timing at
+                +0.08 ns as it stands, which agrees.                                        6.25 ns (release_1_3)
+                It is the tightest boundary.
+
+S3    Medium    The 0.20 ns lead floor gives          Flow change. After routing the flow   Clock report's SRAM lead at both
+                +0.12 ns, which agrees. The plan did  measures each SRAM clock channel's    corners (``make clock-report``),
+                not say how the lead is made.         lead at both corners and removes a    SRAM read and capture register
+                Delaying the capture registers would  delay buffer from a channel under     paths in the path report at
+                cost the paths that they launch       its floor, so the SRAM clock moves    160 MHz
+                (fold, CIR read select), and the      earlier and the capture clocks stay.
+                0.21 ns wire limit was not checked.   The read slack at sign-off includes
+                                                      the wire.
+
+S4    Medium    Section 10 let the SRAM clock pins    Document corrected. An SRAM clock     Clock report of ``make signoff``
+                run up to 0.3 ns early, while         pin must arrive no earlier than the   on release_1_3 (insertion, skew
+                section 10.1 takes some slow leads    latest ``clk_core`` sink less         over every sink, SRAM lead at both
+                to about 0.4 ns, and no maximum was   0.6 ns, the skew target.              corners)
+                set.
+
+S5    Low       The lead works against the hold of    None needed. Sign-off times this      Fast-corner hold of sign-off in
+                the read data from ``A_DOUT`` to the  hold with the macro's fast Liberty,   release_1_3
+                capture registers at the fast         and the flow repairs it like any
+                corner, which the plan did not        other path.
+                mention. The documents give no
+                minimum output delay of the macro.
+
+S6    Medium    The fast-corner input hold need of    Document corrected to 0.51 ns less    Clock report's SRAM lead at both
+                0.46 ns less the lead (0.34 to        the lead (0.39 to 0.46 ns). Flow      corners, fast-corner hold of
+                0.41 ns) agrees, but it leaves out    change. The lead is measured and      sign-off in release_1_3
+                about 0.05 ns of OCV. In release 1.1  restored after routing, before the
+                detailed routing took up to 0.074 ns  timing ECO, whose hold repair runs
+                off the lead, so cells sized before   on extracted wires at 0.88 times the
+                it fall short.                        capacitance.
+
+S7    Medium    Delay cells sized from one lead per   No cells are sized from a lead per    Hold at both corners of every SRAM
+                SRAM miss the arrival of the actual   SRAM. The ECO's hold repair works on  input pin in sign-off of
+                launching register                    each path's own launch and capture    release_1_3
+                (``u_corr_fold.write_word``,          arrivals at both corners. Section
+                ``u_fp_check.cir_en`` on the free     11.1 corrected.
+                tree), and padding ahead of a split
+                to two macros fits only the smaller
+                lead.
+
+S8    Medium    Sections 3.4 and 11 took the          Document corrected (0.34 + 0.20 -     Slow-corner hold of every SRAM
+                slow-corner hold shortfall from a     0.10 = 0.44 ns available). Hold       input in sign-off of release_1_3
+                0.30 ns lead, but the floor is        repair runs at both corners, so the
+                0.20 ns. With about 0.10 ns of OCV    larger need of each pin sets its
+                the shortfall is 0.31 to 0.71 ns,     delay.
+                and slow hold can bind at the pins
+                with 1.1 ns of hold.
+
+S9    Low       Section 3.4 said the SRAM inputs      Document corrected. More than 1 ns    SRAM input group of the path
+                keep more than 1 ns of setup in both  is claimed at 140 MHz only, the       report at 160 MHz, sign-off timing
+                grades. At 6.25 ns they keep          160 MHz figure is an estimate left    at 6.25 ns (release_1_3)
+                +1.130 ns only as they stand, and     to sign-off, and the budget names
+                the raised lead and the hold cells    the macro setup.
+                can take them to about +0.35 ns. The
+                budget left out the macro's input
+                setup.
+
+S10   Low       The plan lists no ``A_REN``. The      Document corrected. Section 3.1       Setup and hold at both corners of
+                wrappers drive it through an          names ``A_REN``, which is timed and   the macro pins in sign-off of
+                inverter from the write enable, so    repaired with the other macro         release_1_3
+                it is an input path of its own.       inputs. The capture tree did not
+                                                      move (S3), so the capture gate
+                                                      enables are as before.
+
+S11   Medium    ``pkt_out_ready`` to                  The enable was not moved to           Clock gating checks at 6.25 ns in
+                ``u_pkt_tx.u_cg_read`` was            registers. The flow changes (scaled   release_1_3, path report at
+                recomputed to +0.04 ns as it stands,  capacitance, port constraints read    160 MHz
+                which agrees. It is the thinnest      after extraction) met it at sign-off
+                gate enable.                          in trial so160_b.
+
+S12   High      The plan gave no remedy for           The RTL remedies were not applied,    Sign-off timing at 6.25 ns in
+                ``pkt_out_ready`` to                  because the layout met the paths      release_1_3, ``pkt_out_ready`` to
+                ``rd_main_word`` (+0.047 ns as it     without them, so the added select     ``u_pkt_tx.rd_*`` in the path
+                stands), and its own data enable      does not arise. It was the worst      report at 160 MHz
+                would add a select to that path and   setup path of trial so160_b and met
+                fail it by about 0.1 to 0.2 ns.       there. The fall-back makes
+                                                      ``pkt_out_ready`` the last select.
+
+S13   Medium    The plan expected the output word's   Not applied, since no RTL changed,    Clock gating check of
+                data enable to give back the 0.89 ns  and ``u_cg_output`` met at sign-off   ``u_cg_output`` at 6.25 ns in
+                of early gate clock. Release 1.0 had  in trial so160_b. The fall-back in    release_1_3
+                that structure and kept +1.061 ns at  section 11.1 now expects about
+                7.142 ns, only about +0.17 ns at      +0.17 ns.
+                6.25 ns.
+
+S14   Medium    A registered address decode takes     Not applied. Built from the RTL, the  Paths to ``rsp_word1``,
+                the decode out of the response path,  layout lost the ECO's copied cones,   ``rsp_held`` and ``u_cg_response``
+                which agrees. The response words'     and the decode paths met 6.25 ns in   in the sign-off timing and path
+                data enable still needs ``req_data``  trial so160_b. The fall-back in       report at 6.25 ns (release_1_3)
+                (ERROR 5), the command acceptance     section 11.1 names these terms and
+                through the clamps (ERROR 3) and the  replicates the KEY selects.
+                parser's errors, and the KEY selects
+                fan out to 128 flops.
+
+S15   Medium    Register-only gate enables keep       Does not arise, since no enable       Locked testbench at
+                every port cycle only if each is a    changed and the port cycles are       ``+period_ns=6.25`` (sts_top_160)
+                superset of its old load condition.   those of revision 0x02 in release     and 7.142 (sts_top), equivalence
+                A slot that frees in the same cycle   1.2. The fall-back names the safe     of the routed netlist with the RTL
+                would delay a READ_RSP and hold       enables. No per-cycle trace
+                ``pkt_in_ready`` low one cycle        comparison with release 1.2 was run,
+                longer.                               since the grade changed no RTL.
+
+S16   Medium    A decode registered from the header   Does not arise. The decode is not     ``test=key_alias``,
+                address sets the KEY3 select for      registered, and the key clear is      ``test=key_refused`` and
+                POWER_DOWN (code 0x03), so the clear  that of revision 0x02 with priority   ``test=key_clear`` at both
+                must keep priority. The               on all 128 bits. The gate enable is   periods, clock gating checks at
+                ``u_cg_config`` enable gains a path   timed as a clock gating check.        6.25 ns (release_1_3)
+                from ``u_sw`` through the clamps
+                that the plan did not name.
+
+S17   Low       The transmit, power handshake and     None needed.                          Port groups of sign-off at
+                sample input rows were recomputed                                           6.25 ns, fast-corner hold on
+                and agree. ``tx_ready`` at +0.345 ns                                        ``tx_ready`` and ``smp_data``
+                as it stands is the thinnest                                                (release_1_3)
+                remaining boundary.
+
+S18   Low       The crossings bounded by one core     Document corrected in section 10.1    Crossing bounds of sign-off at
+                period were checked and agree. The    for both grades.                      6.25 ns, bench at
+                FIFO entry margin is 5.65 ns at                                             ``+period_ns=6.25``
+                6.25 ns and 6.54 ns at 7.142 ns, not                                        (``test=workload`` acceptance,
+                about 7 ns.                                                                 ``test=rx_errors``)
+
+S19   Low       Section 10.1 took 0.1 ns of gate      Document corrected to the 0.25 ns of  Clock gating checks at 6.25 ns in
+                setup and section 11.1 0.25 ns.       ``sg13g2_slgcp_1`` at the slow        release_1_3
+                Every register-driven enable keeps a  corner (timing path record), about
+                positive budget either way.           4.25 ns of budget at 160 MHz and
+                                                      5.1 ns at 140 MHz.
+
+S20   Low       The CIR read select's ``a22oi_1``     Both are right, 111 fF in release     ``cir_select_d2`` to
+                drove 111 fF in a table of section    1.1 and 113 fF in release 1.2, and    ``u_cir_readout.queue`` in the
+                11.1 and 113 fF in its text. The      the text now names the release of     path report at 160 MHz
+                remedy agrees.                        each. The flow's repair on scaled
+                                                      capacitance took the select, and the
+                                                      capture clocks did not move (S3).
+
+S21   Low       The transmit word select, AES round,  None needed. The flow's repair        Sign-off timing at 6.25 ns in
+                first-path checker, accumulate loop   closed them without RTL change, and   release_1_3, path report at
+                and magnitude were recomputed and     the worst internal path of trial      160 MHz
+                are positive as they stand, which     so160_b was the first-path checker's
+                agrees. The accumulate loop and       threshold.
+                magnitude were open for the rebuilt
+                layout.
+
+S22   Medium    The plan gave no fast-corner port     Document corrected. The port budgets  Packet port groups at both corners
+                figure. A port latency fixed at the   count from the mean arrival at the    in sign-off at 6.25 ns
+                slow mean arrival would cost the      corner being timed, with minimum      (release_1_3)
+                packet inputs about 1 ns at the fast  delays of 0 ns, and sign-off times
+                corner, and the documents gave no     setup and hold of every port at both
+                minimum port delays.                  corners.
+
+S23   Medium    Section 5 listed the off mode at      Document corrected. Section 5 gives   Off mode of sign-off at both
+                7.142 ns only, so the off mode of     func and off at both grades.          periods in release_1_3
+                the 160 MHz grade was not defined.    Configuration sts_top_160 times them
+                                                      at 6.25 ns and sts_top at 7.142 ns,
+                                                      with shift at 40 ns in both.
+
+S24   Low       Shift is untouched by the grade, and  None needed. No decode flops were     Shift mode of sign-off at both
+                the chain lengths were checked and    added to chain 0, and the flow        corners, scan shift simulation
+                agree. Free to gated shift hold must  repairs shift hold beside func.       through every chain
+                be repaired again on the new layout.                                        (``make sim-scan``)
+
+S25   Medium    Setup at 6.25 ns implies 7.142 ns on  Documents corrected. Both give every  Bench at ``+period_ns=6.25`` and
+                one layout, which agrees. The         time that follows from the core       7.142 (``test=rx_errors`` takes
+                interface and the specification gave  period at both grades. No cycle of    the least window from the period,
+                their times at 140 MHz only, for      the interface moves.                  power-up, reset and timeout
+                example the bank-0 bound of                                                 tests), sign-off at both periods.
+                5,256.5 ns, which is 4,600 ns at                                            The reset value of TIMEOUT is not
+                160 MHz.                                                                    run, because the tests use
+                                                                                            3,000 cycles.
+====  ========  ====================================  ====================================  ==================================
+
+6  Corrections and checked items
 ================================
 
 The first review also corrected the width argument of the tap accumulators.

@@ -48,7 +48,8 @@ are sampled and driven on the rising edge.
 =================  ===  =====  ==========  ====================================================
 Port               Dir  Width  Clock       Description
 =================  ===  =====  ==========  ====================================================
-``clk_core``       in   1                  Core clock, 140 MHz (7.142 ns)
+``clk_core``       in   1                  Core clock, 160 MHz (6.25 ns) in the speed grade
+                                           of release 1.3, or 140 MHz (7.142 ns)
 ``clk_smp``        in   1                  Sample clock, 124.8 MHz (8.012 ns), asynchronous to
                                            ``clk_core``
 ``rst_n``          in   1      async       Block reset, active low, asynchronous assertion
@@ -77,6 +78,10 @@ Port               Dir  Width  Clock       Description
 
 ``tx_valid`` and ``tx_data`` come from flops in ``PD_SW`` and pass only a
 clamp on their way to the pins. ``pwr_good`` is synchronized inside the block.
+
+One layout serves both core clock grades. Every cycle count of this document
+holds at both, and each time in nanoseconds or microseconds that follows
+from the core period is given for both.
 
 2.2  Handshakes
 ---------------
@@ -110,7 +115,8 @@ bits [12n+5:12n]. Both are 6-bit two's complement, and the complex sample is
 x(m) = I(m) + jQ(m).
 
 The correlator takes one word from the sample FIFO in every ``clk_core``
-cycle in which the FIFO holds one, which is 1.12 times the sample word rate.
+cycle in which the FIFO holds one, which is 1.28 times the sample word rate
+at 160 MHz and 1.12 times at 140 MHz.
 A word that finds the FIFO full is dropped (section 7.4).
 
 3  Packets
@@ -365,7 +371,8 @@ listed below.
 Revision  Source         ID at 48 taps  KEY0 to KEY3 after an accepted POWER_DOWN
 ========  =============  =============  ==============================================
 0x01      Release 1.1    0x53540130     Kept
-0x02      Key clear ECO  0x53540230     Cleared to 0, whatever the domain state
+0x02      Release 1.2    0x53540230     Cleared to 0, whatever the domain state
+          and 1.3
 ========  =============  =============  ==============================================
 
 5  Numbering
@@ -500,34 +507,39 @@ low until a later round has filled bank 4 again.
 With the domain on and no transmit bank held by ``tx_stream``, the bank in
 position j of the fill order (receive bank s at j = s, transmit bank 4+t at
 j = n+t) is filled at most 32 + 704 (j + 1) ``clk_core`` cycles after the
-round start. The bounds are listed below. When the round powers the domain
-up, they count from the end of the on sequence.
+round start. The bounds are listed below, with their times at both core
+clock grades. When the round powers the domain up, they count from the end
+of the on sequence.
 
-========  ======  ==========  ========================================
-Position  Cycles  Time (µs)   Bank
-========  ======  ==========  ========================================
-0         736     5.26        0
-1         1,440   10.28       1 when n >= 2, or 4 when n = 1
-2         2,144   15.31       2 when n >= 3, or 4 when n = 2
-3         2,848   20.34       3 when n = 4, 4 when n = 3, or 5 when n = 2
-4         3,552   25.37       4 when n = 4, or 5 when n = 3
-5         4,256   30.40       5 when n = 4, or 6 when n = 3
-6         4,960   35.42       6 when n = 4
-7         5,664   40.45       7 when n = 4
-========  ======  ==========  ========================================
+========  ======  ==========  ==========  ========================================
+Position  Cycles  160 MHz     140 MHz     Bank
+                  (µs)        (µs)
+========  ======  ==========  ==========  ========================================
+0         736     4.60        5.26        0
+1         1,440   9.00        10.28       1 when n >= 2, or 4 when n = 1
+2         2,144   13.40       15.31       2 when n >= 3, or 4 when n = 2
+3         2,848   17.80       20.34       3 when n = 4, 4 when n = 3, or 5 when n = 2
+4         3,552   22.20       25.37       4 when n = 4, or 5 when n = 3
+5         4,256   26.60       30.40       5 when n = 4, or 6 when n = 3
+6         4,960   31.00       35.42       6 when n = 4
+7         5,664   35.40       40.45       7 when n = 4
+========  ======  ==========  ==========  ========================================
 
 Bank 0 is the only one whose latency can matter, because each later segment
 starts 16,512 sample words (132.3 µs) after the one before. For a burst that
 starts d ``clk_smp`` cycles after the ROUND_START word is accepted, bank 0 is
 in time when
 
-   (d + floor((WINDOW + NUM_TAPS - 1) / 8)) x 8.012 ns >= 5,256.5 ns.
+   (d + floor((WINDOW + NUM_TAPS - 1) / 8)) x 8.012 ns >= 736 x T,
 
-At d = 8, the least delay at which a burst counts (section 7.3), and 64 taps
-the smallest WINDOW that meets this is 5,129 samples. A fill of 64 blocks at
-one block per 11 cycles takes about 700 cycles (5 µs), so a burst that
-starts 8 ``clk_smp`` cycles after the round start with a WINDOW of 4,096 or
-less ends with LATE_BANK.
+where T is the core period, so the bound is 4,600 ns at 160 MHz and
+5,256.5 ns at 140 MHz. At d = 8, the least delay at which a burst counts
+(section 7.3), and 64 taps the smallest WINDOW that meets this is 4,473
+samples at 160 MHz and 5,129 samples at 140 MHz. A WINDOW that is in time at
+140 MHz is therefore in time at both grades. A fill of 64 blocks at one
+block per 11 cycles takes about 700 cycles (4.4 µs at 160 MHz, 5.0 µs at
+140 MHz), so a burst that starts 8 ``clk_smp`` cycles after the round start
+with a WINDOW of 4,096 or less ends with LATE_BANK at either grade.
 
 7.3  Burst start
 ----------------
@@ -554,13 +566,14 @@ A round also ends on an accepted ABORT, on the receive timeout, on a falling
 FIFO overflow. An overflow ends the round only while the receive is in
 progress, that is until the flush of the last segment is complete. Sample
 words and overflows after that point are dropped, and the round goes on to
-the first-path check. The timeout counts TIMEOUT ``clk_core`` cycles from the round
-start. If the receive is not complete by then, the round ends with NO_BURST
-when no burst start was seen and with TIMEOUT otherwise. The block flushes
-what it holds and returns only the two-word verdict packet with the status
-code of the cause. If two causes arise in the same cycle, the status
-is that of either one. After an early end the next ROUND_START starts a
-normal round.
+the first-path check. The timeout counts TIMEOUT ``clk_core`` cycles from
+the round start, so the reset value of 0x200000 cycles is 13.11 ms at
+160 MHz and 14.98 ms at 140 MHz. If the receive is not complete by then,
+the round ends with NO_BURST when no burst start was seen and with TIMEOUT
+otherwise. The block flushes what it holds and returns only the two-word
+verdict packet with the status code of the cause. If two causes arise in
+the same cycle, the status is that of either one. After an early end the
+next ROUND_START starts a normal round.
 
 7.5  DISCARD
 ------------
@@ -597,7 +610,8 @@ off and runs these steps:
 
 Steps 4 to 7 take 32 ``clk_core`` cycles from the cycle in which the
 synchronized ``pwr_good`` is first high. With the two synchronizer flops,
-STATUS bit 0 is set 34 to 36 cycles after ``pwr_good`` rises at the port. A
+STATUS bit 0 is set 34 to 36 cycles after ``pwr_good`` rises at the port,
+which is 212.5 to 225 ns at 160 MHz and 242.8 to 257.1 ns at 140 MHz. A
 READ of STATUS samples the register when its answer is formed, which is a
 few cycles after the READ word is accepted.
 

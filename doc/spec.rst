@@ -13,12 +13,14 @@ Crabapple-STS block specification
 1.1  Function
 -------------
 
-``sts_top`` is the STS generator and correlator of a secure-ranging UWB radio
-in IHP SG13G2 at 140 MHz. An AES-128 counter-mode DRBG expands the session
-key and counter into pulse polarities, which are stored in eight 256x32 SRAM
-banks, one 8,192-pulse segment per bank. Banks 0 to 3 hold the expected
-receive STS of up to four segments and banks 4 to 7 the next transmit STS.
-The transmit STS streams to the pulse shaper on a 16-bit valid/ready port.
+``sts_top`` is the STS generator and correlator of a secure-ranging UWB
+radio in IHP SG13G2. Release 1.3 runs the core clock at 160 MHz, and the
+same layout also serves the 140 MHz grade of releases 1.0 to 1.2. An AES-128
+counter-mode DRBG expands the session key and counter into pulse polarities,
+which are stored in eight 256x32 SRAM banks, one 8,192-pulse segment per
+bank. Banks 0 to 3 hold the expected receive STS of up to four segments and
+banks 4 to 7 the next transmit STS. The transmit STS streams to the pulse
+shaper on a 16-bit valid/ready port.
 
 Received samples arrive as eight complex 6-bit samples per 124.8 MHz cycle
 (998.4 MS/s) through an asynchronous FIFO. The correlator holds a lag window
@@ -86,10 +88,12 @@ expected about 6,300 flops.
 A pulse occupies 16 samples, which is two sample words. The lag window of
 pulse p holds samples S_s + 16p to S_s + 16p + ``NUM_TAPS`` - 1, so it spans
 six words at 48 taps, eight at 64 and nine at 72. The correlator takes one
-word in every core cycle in which the FIFO holds one. Its rate is 140/124.8
-= 1.122 times the line rate, so it never falls behind and the FIFO never
-fills in normal operation. Pulse strobes are therefore at least two core
-cycles apart, and 2.24 cycles apart on average at the line rate.
+word in every core cycle in which the FIFO holds one. Its rate is 160/124.8
+= 1.282 times the line rate at 160 MHz and 140/124.8 = 1.122 times at
+140 MHz, so it never falls behind and the FIFO never fills in normal
+operation. Pulse strobes are therefore at least two core cycles apart, and
+at the line rate 2.56 cycles apart on average at 160 MHz and 2.24 at
+140 MHz.
 
 2.2  Accumulate and fold
 ------------------------
@@ -131,21 +135,23 @@ At the end of a segment every tap holds a partial sum, which is flushed by
 one read-modify-write per CIR word. At 64 words and two cycles a word, the
 flush takes 128 cycles, and with the pipeline about 133 cycles.
 
-The last strobe of segment s comes with the word holding sample
-S_s + 131,056 + ``NUM_TAPS`` - 1 and the first strobe of segment s+1 with the
-word holding S_s + 132,096 + ``NUM_TAPS`` - 1. They are 1,040 samples or 130
-words apart, which is 130 x 8.012 / 7.142 = 145.8 core cycles at the line
-rate. The FIFO can bring two strobes closer only by the words it holds, at
-most 8, which leaves at least about 137 cycles. The flush therefore ends
-with at least 4 cycles to spare. The next segment folds into another bank,
-so only the accumulators must be free by its first strobe.
+The last strobe of segment s comes with the word holding sample S_s +
+131,056 + ``NUM_TAPS`` - 1 and the first strobe of segment s+1 with the word
+holding S_s + 132,096 + ``NUM_TAPS`` - 1. They are 1,040 samples or 130
+words apart. At the line rate that is 130 x 8.012 / 6.25 = 166.6 core cycles
+at 160 MHz and 130 x 8.012 / 7.142 = 145.8 at 140 MHz. The FIFO can bring
+two strobes closer only by the words it holds, at most 8, which leaves at
+least about 158 and 137 cycles. The flush therefore ends with at least 25
+cycles to spare at 160 MHz and 4 at 140 MHz. The next segment folds into
+another bank, so only the accumulators must be free by its first strobe.
 
 2.5  Sample FIFO
 ----------------
 
 The FIFO holds 8 words of 97 bits (96 data bits and the burst start). The
 write pointer reaches the read side through two ``clk_core`` flops, at most
-three core cycles or 21.4 ns, during which at most three words are written.
+three core cycles (18.75 ns at 160 MHz, 21.4 ns at 140 MHz), during which at
+most three words are written.
 The read pointer returns through two ``clk_smp`` flops in at most 24.0 ns.
 Because the reader takes a word in every cycle in which one is visible, the
 occupancy stays below about six words, and 8 entries keep the margin. A word
@@ -164,6 +170,10 @@ synchronizer stage than the pointers.
 
 The twelve macros are the kit's own and need no views of the project's. The
 wrappers tie ``A_BIST_*`` low, ``A_DLY`` high and every ``A_BM`` bit high.
+They drive the read enable ``A_REN`` through an inverter from the write
+enable, so that a write does not toggle the output bus. ``A_REN`` is
+therefore an input path of its own, timed and repaired for hold with
+``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN``.
 
 =====================================  =====  ========================  ============================  ===============
 Macro                                  Count  Instances                 Use                           Size (um)
@@ -202,14 +212,17 @@ bank of 64 blocks then takes 64 x 11 = 704 cycles, and four block writes of
 
 The bank in position j of the fill order is filled at most 32 + 704 (j + 1)
 cycles after the round start, where 32 cycles cover the DRBG start and the
-write of the last block. The bound for bank 0 is 736 cycles (5.26 µs). A
-burst that starts 8 ``clk_smp`` cycles after the round start, the least delay
-at which it counts, reaches its first strobe after 8 + (WINDOW + ``NUM_TAPS``
-- 1) / 8 word periods, so WINDOW must be at least 5,129 samples at 64 taps. The reset value of 8,192 samples leaves about 3 µs. A
+write of the last block. The bound for bank 0 is 736 cycles, 4.60 µs at
+160 MHz and 5.26 µs at 140 MHz. A burst that starts 8 ``clk_smp`` cycles
+after the round start, the least delay at which it counts, reaches its first
+strobe after 8 + (WINDOW + ``NUM_TAPS`` - 1) / 8 word periods, so at 64 taps
+WINDOW must be at least 4,473 samples at 160 MHz and 5,129 samples at
+140 MHz. The reset value of 8,192 samples leaves about 3.7 µs and 3.1 µs. A
 later segment starts 16,512 words or 132.3 µs after the one before it, far
 more than the 704 cycles between bank fills, so only bank 0 can be late.
-Filling all eight banks takes 5,632 cycles (40.2 µs), and the four transmit
-banks alone 2,816 cycles, against 18,523 core cycles of a segment.
+Filling all eight banks takes 5,632 cycles (35.2 µs at 160 MHz, 40.2 µs at
+140 MHz), and the four transmit banks alone 2,816 cycles, against 21,167 and
+18,523 core cycles of a segment.
 
 3.4  SRAM timing
 ----------------
@@ -220,17 +233,34 @@ registered in the wrapper at the end of t+1 and is usable in cycle t+2. The
 capture register is placed along the pin edge of the macro before any logic.
 
 At the slow corner the macros need about 5.2 ns from clock to data. With the
-5% late derate and 0.5 ns for setup and wire the read path needs 5.96 ns,
-against 7.142 - 0.21 = 6.93 ns, which leaves 0.97 ns. The SRAM clock pins
-must not arrive later than their capture registers.
+5% late derate and 0.5 ns for setup and wire the read path needs 5.96 ns.
+In the 140 MHz grade it has 7.142 - 0.21 = 6.93 ns, which leaves 0.97 ns,
+and it is enough that the SRAM clock pins do not arrive later than their
+capture registers. Release 1.1 measured 5.45 ns of access with the derate and
+0.36 ns of capture setup, and its worst read kept +0.973 ns (run
+signoff_release4). In the 160 MHz speed grade the read has 6.25 - 0.21 =
+6.04 ns, which leaves only 0.23 ns for the wire and the clock difference,
+so each SRAM clock pin must lead its own capture registers at the slow
+corner after routing (section 11.1).
 
 The macro inputs need 0.7 to 1.1 ns of hold at the slow corner, far more than
 the 0.34 ns clock-to-Q of a flop. The SRAM clock pins are therefore placed
 early within the skew target, by at least 0.20 ns at the slow corner and
-0.12 ns at the fast one (section 10.1). With the 50 ps hold uncertainty the
-remaining shortfall is 0.75 - 0.64 = 0.11 ns to 1.15 - 0.64 = 0.51 ns per
-pin. One or two delay cells (``sg13g2_dlygate4sd3_1``) beside the macro
-cover it, while setup on the inputs keeps several nanoseconds.
+0.12 ns at the fast one (section 10.1). The 5% OCV on the two unshared clock
+branches, about 1 ns each, takes about 0.10 ns of the slow lead, so a path
+has 0.34 + 0.20 - 0.10 = 0.44 ns. With the 50 ps hold uncertainty the
+remaining shortfall is 0.75 - 0.44 = 0.31 ns to 1.15 - 0.44 = 0.71 ns per
+pin, which delay cells (``sg13g2_dlygate4sd3_1``) and buffers on the input
+path cover. Hold repair works at both corners, so the larger need of the two
+sets the delay of each pin. Hold does not depend on the period, so both
+grades share this plan. After routing the fast-corner lead of release 1.1
+fell under its floor, so the flow of release 1.3 measures the lead again
+after routing and restores it before the timing ECO (section 11.1).
+
+Setup on the SRAM inputs keeps more than 1 ns at 140 MHz. At 160 MHz the
+worst input keeps +1.130 ns on the release layouts, before a raised lead
+and the hold delay cells are counted. Together they can take it to about
++0.35 ns (estimate), so the grade relies on its sign-off figure here.
 
 4  Round
 ========
@@ -253,16 +283,23 @@ can follow.
 5  Clocks
 =========
 
-The block has two clocks, which are asynchronous to each other. The modes
-and their clocks are listed below.
+The block has two clocks, which are asynchronous to each other. One layout
+serves the 160 MHz speed grade and the 140 MHz grade, and the functional and
+off modes are timed at the core period of each. The modes and their clocks
+are listed below.
 
 ==========  ====================  ====================  ==============================
 Mode        ``clk_core``          ``clk_smp``           Use
 ==========  ====================  ====================  ==============================
-``func``    140 MHz, 7.142 ns     124.8 MHz, 8.012 ns   Operation
+``func``    160 MHz, 6.25 ns      124.8 MHz, 8.012 ns   Operation
+            140 MHz, 7.142 ns
 ``shift``   25 MHz, 40 ns         25 MHz, 40 ns         Scan shift
-``off``     140 MHz, 7.142 ns     124.8 MHz, 8.012 ns   ``PD_SW`` off, AON logic only
+``off``     160 MHz, 6.25 ns      124.8 MHz, 8.012 ns   ``PD_SW`` off, AON logic only
+            140 MHz, 7.142 ns
 ==========  ====================  ====================  ==============================
+
+Sign-off judges the 160 MHz grade in the configuration ``sts_top_160`` and
+the 140 MHz grade in ``sts_top``, each with all three modes.
 
 ``clk_smp`` clocks only the FIFO write side, near the west edge.
 ``clk_core`` clocks everything else. The switched part of each clock starts
@@ -331,17 +368,20 @@ synchronizers have settled. The AON logic keeps its registers and serves
 packets throughout.
 
 At power-up the on sequence starts both clocks with the reset asserted and
-holds it for 16 ``clk_core`` cycles (114.3 ns). The ``clk_smp`` gate starts
-up to about three ``clk_smp`` cycles (24 ns) after the ``clk_core`` gate,
-because of its enable synchronizer, which leaves at least 90 ns or eleven
-``clk_smp`` edges with both clocks running and the reset asserted. Every
+holds it for 16 ``clk_core`` cycles, 100 ns at 160 MHz and 114.3 ns at
+140 MHz. The ``clk_smp`` gate starts up to about three ``clk_smp`` cycles
+(24 ns) after the ``clk_core`` gate, because of its enable synchronizer,
+which leaves at least 76 ns or nine ``clk_smp`` edges at 160 MHz, and 90 ns
+or eleven edges at 140 MHz, with both clocks running and the reset
+asserted. Every
 free-running pipeline register without reset thus takes a defined value
 from the reset control flops ahead of it, and the macros see idle cycles
 before their first access. A register without reset that loads only under
 an enable keeps its unknown value until its first load (section 10.1), and
-no output reads it before then. After release, 8 ``clk_core`` cycles (57.1 ns, seven
-``clk_smp`` cycles) cover the two-edge release of both switched reset
-synchronizers before the clamps open.
+no output reads it before then. After release, 8 ``clk_core`` cycles cover
+the two-edge release of both switched reset synchronizers before the clamps
+open. They last 50 ns or six ``clk_smp`` cycles at 160 MHz, and 57.1 ns or
+seven cycles at 140 MHz.
 
 The sample-side reset also defines the burst start. A burst start is
 recognized only after ``smp_valid`` has been sampled low since that reset,
@@ -562,8 +602,10 @@ Leaf clusters hold at most eight sinks, which takes about 800 leaf buffers
 for 6,300 flops and 12 macros.
 
 The targets are 3.0 ns insertion and 0.6 ns skew over every ``clk_core``
-sink, macros included. The plan budgets 2.6 ns of insertion, and the SRAM
-clock pins may run up to 0.3 ns early within the skew (section 3.4).
+sink, macros included. The plan budgets 2.6 ns of insertion. The SRAM clock
+pins run early on purpose (section 3.4), and each must arrive no earlier
+than the latest ``clk_core`` sink less 0.6 ns, so that the skew target
+holds with them.
 ``clk_smp`` drives only the FIFO write side near the west edge and gets a
 short tree of its own.
 
@@ -678,19 +720,22 @@ and of the free ``clk_smp`` tree brings its registers to that arrival. The
 project's clock report traces through every gate and judges every sink
 behind it against the 3.0 ns insertion and 0.6 ns skew targets. A gate is
 then clocked about 0.6 to 0.9 ns before the registers that launch its
-enable. Its enable path has the period less that
-lead, the gate's setup and the uncertainty, 7.142 - 0.9 - 0.1 - 0.21 =
-5.93 ns, and after the launch clock-to-Q (0.34 ns), the spread of the
-launching registers (0.15 ns) and 5% OCV on the unshared clock paths
-(0.15 ns) about 5.3 ns. That covers a few levels of logic and up to
-1.7 mm of buffered wire, the distance from ``tx_stream`` at the west edge
-to the tap point.
+enable. Its enable path has the period less that lead, the gate's setup and
+the uncertainty. The gate cell is ``sg13g2_slgcp_1``, whose library setup
+is about 0.25 ns at the slow corner (timing path record), so the path has
+6.25 - 0.9 - 0.25 - 0.21 = 4.89 ns at 160 MHz and 7.142 - 0.9 - 0.25 - 0.21
+= 5.78 ns at 140 MHz. After the launch clock-to-Q (0.34 ns), the spread of
+the launching registers (0.15 ns) and 5% OCV on the unshared clock paths
+(0.15 ns), about 4.25 ns and 5.1 ns remain. That covers a few levels of
+logic and up to 1.7 mm of buffered wire, the distance from ``tx_stream`` at
+the west edge to the tap point.
 
 The FIFO entries are the data of the sample crossing, and their gated
 clock may arrive up to the skew target after the free write pointer. Every
 ``clk_smp`` to ``clk_core`` path is bounded by one core period without
 clock latency, and an entry is read at least two core periods after the
-pointer that covers it has changed, so about 7 ns of margin remain.
+pointer that covers it has changed. The margin is 2 x 6.25 - 6.25 - 0.6 =
+5.65 ns at 160 MHz and 2 x 7.142 - 7.142 - 0.6 = 6.54 ns at 140 MHz.
 
 The chains ahead of the gates are balanced at the slow corner. Free to
 gated paths without logic between them (the FIFO input register to the
@@ -703,8 +748,9 @@ The SRAM clock lead on the registers was balanced at the slow corner only
 in release 1.0, and at the fast corner it was too small for the hold of the
 polarity bank write data (+0.027 ns). The chains of the SRAM channels are
 now balanced at both corners, with a floor of 0.20 ns at the slow corner
-and 0.12 ns at the fast one. Meeting the fast floor takes the slow lead of
-some channels to about 0.4 ns, which stays within the skew target. The
+and 0.12 ns at the fast one. Meeting the fast floor can take the slow lead
+of some channels to about 0.4 ns, which is allowed while the SRAM clock pin
+arrives no earlier than the latest sink less 0.6 ns (section 10). The
 lead does not set the final hold alone, because hold repair settles at its
 own margin, so the ECO repairs every hold end under 0.08 ns, the 0.05 ns
 goal plus the 0.026 ns by which sign-off reads the SRAM write data worse
@@ -717,7 +763,8 @@ tree reaches all 6,573 ``clk_core`` sinks with 2.193 ns of insertion and
 0.56 to 0.97 ns, and the worst enable keeps 0.946 ns at sign-off. The
 balance holds the slow floor after routing, but the fast lead falls to
 0.046 to 0.118 ns, under its floor at every SRAM, and fast-corner hold is
-+0.0759 ns through the ECO's repair.
++0.0759 ns through the ECO's repair. The flow of release 1.3 restores the
+lead after routing (section 11.1).
 
 10.2  Revision 0x02: session key cleared by POWER_DOWN
 ------------------------------------------------------
@@ -752,9 +799,12 @@ the cells and nets changed and the timing, power and drop before and after.
 11  Boundary timing budgets
 ===========================
 
-The boundary paths below are sized at the slow corner. Each budget counts
-from the mean clock arrival at the port registers and leaves the margin for
-clock skew.
+The boundary paths below are sized at the slow corner for the 140 MHz grade
+(7.142 ns), the grade of releases 1.0 to 1.2. Each budget counts from the
+mean clock arrival at the port registers at the corner being timed and
+leaves the margin for clock skew. The minimum input and output delays are
+0 ns, so hold at the ports is timed from the same reference at the fast
+corner. Section 11.1 derives the budgets of the 160 MHz speed grade.
 
 =======================================  ===================  ===========================  ==============
 Path                                     Available (ns)       Needs (ns)                   Margin (ns)
@@ -769,12 +819,271 @@ SRAM clock to capture register           7.142 - 0.21 = 6.93  5.2 x 1.05 + 0.5 f
                                                               and wire
 Gray pointer crossing                    7.142 as maximum     synchronizer placed at the
                                          delay                receiver
-Hold into SRAM inputs                    0.34 + 0.30 = 0.64   0.70 to 1.10 + 0.05          -0.11 to -0.51,
-                                                                                           delay cells
+Hold into SRAM inputs                    0.34 + 0.20 - 0.10   0.70 to 1.10 + 0.05          -0.31 to -0.71,
+                                         = 0.44                                            delay cells
 =======================================  ===================  ===========================  ==============
 
 ``tx_ready`` has no budget of its own in the block specification and takes
 the 2.9 ns of the transmit port.
+
+11.1  Speed grade 160 MHz
+-------------------------
+
+The 160 MHz speed grade runs ``clk_core`` at 6.25 ns. Its port budgets,
+uncertainties and sample clock are those of the 140 MHz grade in absolute
+nanoseconds, and the same GDS also signs off at 7.142 ns. Every
+``clk_core`` setup path loses 7.142 - 6.25 = 0.892 ns against the 140 MHz
+grade, and hold does not change.
+
+The budgets are derived again from the worst paths of release 1.1 (run
+signoff_release4, commit eb65c97) and release 1.2 (run release_1_2, commit
+2d234ac), at the slow corner with the parasitics of sign-off. The slack of a
+path at 6.25 ns as it stands is its release slack less 0.892 ns, which is
+what the release layout would give at the faster clock. It is an estimate
+only, because release 1.3 is laid out again from the RTL, and the internal
+paths are listed only where they kept less than 1.1 ns at 7.142 ns. The
+sign-off of release 1.3 judges every path afresh.
+
+Sign-off extracts the layout with the capacitance scaled by 1.12 at the
+slow corner and by 0.88 at the fast one, while the flow of releases 1.0 and
+1.1 timed at the nominal capacitance. On release 1.1 the flow read a worst
+setup slack of +1.000 ns where sign-off read +0.724 ns, so repair never took
+the CIR read select for the worst path. The flow of release 1.3 times every
+step from placement on with the capacitance scaled as sign-off scales it.
+On routed stages it reads the port constraints after extraction, because
+the port budgets count from the mean clock arrival that the constraints
+take when they are read. On the trial layout so160_b the flow's routed
+slack agreed with sign-off's within 3 ps.
+
+The boundary paths of the grade are listed below, with the worst path of
+each, its slack at 7.142 ns in releases 1.1 and 1.2, and its slack at
+6.25 ns as it stands.
+
+==========================  ====================  ========================================  ===========  ===========
+Path                        Available (ns)        Worst path, needs (ns)                    7.142 ns,    6.25 ns as
+                                                                                            1.1 and 1.2  it stands
+==========================  ====================  ========================================  ===========  ===========
+Packet input to clock gate  6.25 - 3.6 - 0.21     ``pkt_out_ready`` to                      +0.946,      +0.054,
+                            = 2.44                ``u_pkt_tx.u_cg_read``: logic 1.26, gate  +0.931       +0.039
+                                                  setup 0.25, early gate clock 0.89
+Packet input to register    2.44                  ``pkt_out_ready`` to ``rd_main_word``     +0.960,      +0.068,
+                                                                                            +0.939       +0.047
+Packet output register to   2.44                  ``pkt_out_data[4]``: register and port    +2.303,      +1.411,
+pin                                               buffer                                    +2.293       +1.401
+Transmit input              6.25 - 2.9 - 0.21     ``tx_ready`` to ``tx_stream.queued[2]``:  +1.237,      +0.345,
+                            = 3.14                logic 2.27, setup 0.34, capture clock     +1.236       +0.344
+                                                  0.18 early
+Transmit flop, clamp, west  3.14                  ``tx_valid``: clock-to-Q 0.76 on 171 fF,  +2.726,      +1.834,
+pin                                               clamp 0.31, port buffer 0.21              +2.685       +1.793
+Power handshake output      6.25 - 3.6 - 0.21     ``off_req_q`` to ``pwr_off_req``          +2.331,      +1.439,
+                            = 2.44                                                          +2.314       +1.422
+Power handshake input       6.25 as maximum       ``pwr_good`` to its synchronizer          +6.302,      +5.410,
+                            delay                                                           +6.221       +5.329
+Sample input pin to FIFO    8.012 - 3.2 - 0.24    ``smp_data[3]``, on ``clk_smp``           +3.581,      +3.581,
+write register              = 4.57                                                          +3.581       +3.581
+SRAM read                   6.25 - 0.21 = 6.04    Polarity bank 1 ``A_DOUT[28]``: access    +0.973,      +0.081,
+                                                  5.45, setup 0.36, wire 0.21, clock gain   +0.973       +0.081
+                                                  0.06
+SRAM inputs                 6.04 less the SRAM    ``fp_check.cir_en`` to CIR bank 1         +2.022,      +1.130,
+                            clock lead and the    ``A_MEN``                                 +2.022       +1.130
+                            macro's input setup
+Gray pointer crossing       6.25 as maximum       synchronizer placed at the receiver
+                            delay
+==========================  ====================  ========================================  ===========  ===========
+
+The SRAM read is the tightest boundary. The macro needs 5.45 ns from clock
+to data at the slow corner with the 5% late derate, and the capture
+register 0.36 ns of setup, so 6.25 - 5.45 - 0.36 - 0.21 = 0.23 ns remain for
+the wire from the macro output and for the clock difference between the
+SRAM clock pin and its capture register. In release 1.1 the wire and one
+buffer took 0.21 ns. The capture register sits behind the wrapper's capture
+gate and was clocked 0.04 ns before the SRAM (2.026 ns early against
+2.065 ns late), so the read lost the lead of the SRAM clock, and only the
+0.10 ns of common clock path that sign-off returns left it a gain of
+0.06 ns. At midway latency the pin led the capture register by about
+0.17 ns, and the 5% derates on the two unshared branches, about 1 ns each,
+took 0.10 ns of that.
+
+Each SRAM clock pin must therefore lead its own capture registers at the
+slow corner after routing, at midway latency and with the scaled
+capacitance. With the wire of release 1.1 the read closes at a lead of
+0.08 ns. The grade requires at least 0.20 ns, which nets about 0.10 ns after
+the derates and leaves the read 0.23 - 0.21 + 0.10 = 0.12 ns. In release 1.1
+the leads on the capture registers were 0.10 to 0.34 ns (clock report with
+the flow's extraction, run signoff_release4), under 0.20 ns at CIR bank 3
+and at polarity banks 1, 2, 3, 6 and 7. The wire from a macro output to its
+capture register must not exceed the 0.21 ns of release 1.1. The SRAM clock
+pin must arrive no earlier than the latest sink less 0.6 ns (section 10),
+and the SRAM inputs pay for the lead in setup (section 3.4).
+
+The lead is made on the SRAM side. The tree balances the delay chain of
+each SRAM clock channel to the floors at both corners. After routing, ahead
+of the timing ECO, the flow measures the lead of every channel again on the
+extracted wires and removes a delay buffer from any channel under its floor
+at either corner. The SRAM clock pin then moves earlier while the capture
+registers keep their clock, so the paths that they launch (the
+read-modify-write of ``corr_fold``, the CIR read select) lose nothing. The
+flow measures the lead on the mean of the free switched registers, so the
+read of each macro, with its own wire, is judged by the SRAM read group at
+sign-off.
+
+Hold at the SRAM inputs must be met by the plan and not by padding alone.
+The macros need 0.36 ns of hold at the fast corner. With the 50 ps
+uncertainty, the 0.05 ns goal and about 0.05 ns of OCV on the unshared
+clock branches, each input path needs 0.51 ns of clock-to-Q, wire and delay
+cells, less the fast-corner lead of its SRAM clock pin on the register that
+launches it. For the leads of release 1.1 after routing, 0.118 to 0.046 ns
+(clock gating record, run signoff_release4), that is 0.39 to 0.46 ns. The
+tree aimed at a fast lead of at least 0.12 ns, but detailed routing took up
+to 0.074 ns off it, and hold repair filled the rest with buffers. The
+launching registers (``u_corr_fold.write_word``, ``u_fp_check.cir_en``) are
+on the free tree of the logic area, so one lead per SRAM does not give the
+need of each path. The release 1.3 flow restores the lead after routing as
+above, and the hold repair of its timing ECO then works on each path's own
+launch and capture arrivals at both corners, on the extracted wires with
+the scaled capacitance.
+
+The packet port keeps 6.25 - 3.6 - 0.21 = 2.44 ns each way. The output side
+is a register and the port buffer. On the input side ``pkt_out_ready``
+reaches the gate of the read words with 1.26 ns of input buffer and logic,
+and the gate needs 0.25 ns of setup. The packet gates hang at the root of
+the always-on branch (section 10.1) and are clocked about 0.89 ns before the
+mean register arrival from which the port budget counts, so the early clock
+costs 0.89 ns of the 2.44 ns. The read gate keeps +0.039 ns as it stands,
+and the read words behind it +0.047 ns. In release 1.0 (run
+signoff_release3) ``pkt_out_ready`` reached the output word
+(``pkt_out_data[20]``) with +1.061 ns. Since release 1.1 the output word is
+gated, and the port term reaches the gate ``u_pkt_tx.u_cg_output`` instead.
+
+The clock gates whose enables come from the packet port or from its request
+decode are listed below, with their enable slack at 7.142 ns in releases
+1.1 and 1.2 and at 6.25 ns as it stands, what release 1.3 changed and the
+fall-back.
+
+==========================  ==================================  ===========  ===========  ==============================
+Gate                        Enable from                         7.142 ns,    6.25 ns as   Release 1.3 and fall-back
+                                                                1.1 and 1.2  it stands
+==========================  ==================================  ===========  ===========  ==============================
+``u_pkt_tx.u_cg_response``  ``u_pkt_rx.req_addr`` through the   +1.449,      +0.557,      No RTL change. Fall-back is an
+                            address decode                      +0.546       -0.346       enable from registers
+``u_pkt_tx.u_cg_read``      ``pkt_out_ready``                   +0.946,      +0.054,      No RTL change. Fall-back is an
+                                                                +0.931       +0.039       enable from registers
+``u_pkt_tx.u_cg_output``    ``pkt_out_ready``                   +1.200,      +0.308,      No RTL change. Fall-back is an
+                                                                +1.173       +0.281       enable from registers
+``u_cfg_regs.u_cg_config``  ``u_pkt_rx.req_addr`` and           +2.141,      +1.249,      No RTL change
+                            ``req_data``                        +1.371       +0.479
+``u_pkt_rx.u_cg_word``      ``pkt_in_valid``                    +1.398,      +0.506,      No RTL change
+                                                                +1.389       +0.497
+Every other gate            Registers                           +1.883,      +0.991,      No RTL change
+                                                                +1.883       +0.991
+==========================  ==================================  ===========  ===========  ==============================
+
+Release 1.3 takes none of the planned RTL remedies. With the flow changes
+above, the trial layout so160_b met 6.25 ns at sign-off without them, and
+the figures of the release run release_1_3 are given in the run record
+Speed grade 160 MHz. The remedies stay as the fall-back if a later layout
+misses one of the paths of these tables.
+
+In the fall-back the response, read and output gates take their enables
+from registers, without the port or the decode. Each new enable must be
+true in every cycle in which its registers load, including a cycle in which
+a response slot or a read word frees under ``pkt_out_ready``. The safe
+forms are ``req_valid`` alone for the response words and a non-empty
+readout queue or skid buffer for the read and output words. The port or
+decode term (``pkt_out_ready``, or whether the request sends a response)
+moves into the data enable of the gated registers, which keep their value
+in the added cycles. The registers then load in exactly the cycles in which
+they load now, and no cycle of the port moves. ``pkt_out_ready`` must be
+the last select of each data input, with both of its inputs from
+registers, because the read words already take it to their data input with
++0.047 ns as they stand, and one more select in series would fail them. The
+output word gains less than the 0.89 ns of the early gate clock. Release 1.0
+had the ungated output word and kept +1.061 ns at 7.142 ns, which is about
++0.17 ns at 6.25 ns.
+
+The transmit port keeps 6.25 - 2.9 - 0.21 = 3.14 ns each way. ``tx_ready``
+reaches the queue count of ``tx_stream`` through its input buffer and
+2.27 ns of logic, and the count register is clocked 0.18 ns before the
+reference, which leaves +0.345 ns as it stands. ``tx_valid`` and
+``tx_data`` leave their switched flops and pass the clamps to the west pins
+with no register after the clamp, and keep +1.834 ns. In release 1.2 the
+clamp enable (``u_pwr_seq.iso_n_q``) to ``tx_valid`` comes first, with
+1.793 ns to spare. The transmit port needs no change.
+
+The internal paths that kept less than 1.1 ns at 7.142 ns in release 1.1 or
+1.2 are listed below, with their slack at 6.25 ns as it stands, what release
+1.3 did and the fall-back.
+
+======================  ===================================  ===========  ===========  ====================================
+Path                    From, to                             7.142 ns,    6.25 ns as   Release 1.3 and fall-back
+                                                             1.1 and 1.2  it stands
+======================  ===================================  ===========  ===========  ====================================
+Address decode to       ``u_pkt_rx.req_addr`` to             +1.118,      +0.226,      No RTL change. Fall-back is the
+response word           ``u_pkt_tx.rsp_word1``               +0.380       -0.512       address decode registered with
+                                                                                       ``req_addr``
+Address decode to key   ``u_pkt_rx.req_addr`` to             +1.671,      +0.779,      As above
+and response slot       ``cfg_key``, ``rsp_two_words``,      +0.694       -0.198
+                        ``rsp_held``
+CIR read select,        ``cir_select_d2`` to                 +0.724,      -0.168,      Flow repair on scaled capacitance
+bit 13                  ``u_cir_readout.queue``              +1.374       +0.482
+CIR read select, bit 9  the same                             +1.078,      +0.186,      Flow repair on scaled capacitance
+                                                             +1.078       +0.186
+Transmit word select    ``u_tx_stream.head`` to ``tx_data``  +1.089,      +0.197,      Flow repair on scaled capacitance
+                                                             +1.085       +0.193
+AES round               ``u_drbg_aes.phase`` to ``state``    +1.084,      +0.192,      Flow repair on scaled capacitance
+                        and ``out_blocks``                   +1.084       +0.192
+First-path checker      ``u_fp_check.product`` to            +1.113,      +0.221,      Flow repair on scaled capacitance
+                        ``threshold``                        +1.113       +0.221
+======================  ===================================  ===========  ===========  ====================================
+
+The address decode of release 1.2 runs from ``req_addr`` through sixteen
+cells, seven of them repair buffers, 6.05 ns in all, and an ``a21oi_2`` and
+a ``nand2_1`` each drive 130 fF on decode nets that gained the loads of the
+128 key registers. It is the worst path of release 1.2. Release 1.3 is
+built from the RTL, so the copied cones of the ECO go away (release 1.1
+kept +1.118 ns here). In the fall-back the data enable of the response
+words adds a select to this path, so ``pkt_rx`` registers the address
+decode beside ``req_addr``. It is a one-hot select of the register
+addresses and the address class flags, decoded from the header address as
+``req_addr`` loads, with the KEY selects replicated for their 128 loads.
+The read multiplexer, the register loads and the response then start from
+flops, and every response leaves in the same cycle as now. The data enable
+of the response words still depends on ``req_data`` (the SEGMENTS range
+check), on the command acceptance, which reads the switched domain through
+the clamps, and on the parser's length and opcode errors, and these terms
+stay in the cycle. POWER_DOWN's code equals ``ADDR_KEY3`` (section 10.2),
+so the key clear keeps its priority over a decoded KEY3 select.
+
+The CIR read select spends 2.5 ns in an ``a22oi_1`` and a ``nand2_1`` that
+drive long wires, 111 and 92 fF in release 1.1 (timing path record), so it
+is a sizing fault. Release 1.2 repaired bit 13 in place, but its
+``a22oi_1`` then drove 113 fF, because the new buffer was legalized 105 um
+away, and bit 9 from ``cir_select_d2[0]`` limited the select. With the
+scaled capacitance the repair of the release 1.3 flow sees the select among
+the worst paths.
+
+The transmit word select and the AES round are selects of wide registers by
+a few control flops (``head``, ``phase``), and the first-path checker is an
+arithmetic step of ``fp_check``. They keep about 0.2 ns as they stand and
+need buffering and sizing only, which the flow's repair provides. The
+first-path magnitude, second in release 1.0 (+1.013 ns, run
+signoff_release3), keeps +1.313 ns since release 1.1, and the accumulate
+loop of ``corr_taps`` +1.203 ns (+0.311 ns as it stands). Neither needed a
+change in the trial layout so160_b, whose worst internal path was the
+threshold of the first-path checker.
+
+Hold keeps 50 ps of uncertainty at both corners and the goal of at least
+0.05 ns at the fast corner. Release 1.1 kept +0.0759 ns and release 1.2
+kept +0.0755 ns, both at the write data of CIR bank 0
+(``u_corr_fold.write_word[21]`` to ``A_DIN[21]``), which reaches both banks
+of its pair through two inverters on 220 fF. The release 1.3 flow repairs
+hold at the fast corner on 0.88 times the capacitance, as the ECO stage of
+release 1.2 did, whose last reading agreed with sign-off within 1 ps.
+
+The off mode is timed at the core period of each grade (section 5). Its
+worst paths are those of the packet port and the address decode (release
+1.1 +1.005 ns at ``u_pkt_tx.u_cg_read``, release 1.2 +0.380 ns at
+``rsp_word1``).
 
 12  Targets
 ===========
@@ -785,7 +1094,9 @@ slow corner (1.08 V, 125 C) unless stated.
 ==============================================  ===================================
 Target                                          Value
 ==============================================  ===================================
-``clk_core`` frequency                          140 MHz
+``clk_core`` frequency                          160 MHz speed grade (6.25 ns) and
+                                                140 MHz grade (7.142 ns), one GDS
+                                                for both
 ``clk_smp`` frequency                           124.8 MHz, asynchronous
 Setup uncertainty                               0.21 ns core, 0.24 ns sample
 Hold uncertainty, slow and fast corners         50 ps
