@@ -203,7 +203,7 @@ signoff-sources-check: $(L)/pdn.odb
 # 140 MHz. The project's own checks of the routed design follow, each also
 # on its broken input. Every step runs, and the summary gives the counts.
 SIGNOFF_DIR   ?= $(BUILD)/signoff
-SIGNOFF_STEPS := sources command-160 command equivalence checks checks-bad power-cycle power-cycle-bad \
+SIGNOFF_STEPS := sources command-160 command equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
                  clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
                  handoff handoff-bad abstract-trial abstract-trial-bad
 
@@ -211,6 +211,7 @@ so_sources            = $(MAKE) --no-print-directory signoff-sources-check
 so_command-160        = $(SIGNOFF) run $(GRADE_CFG) --release
 so_command            = $(SIGNOFF) run $(SIGNOFF_CFG) --release
 so_equivalence        = $(MAKE) --no-print-directory routed-equivalence
+so_cell-report        = $(MAKE) --no-print-directory cell-report
 so_checks             = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
 so_checks-bad         = $(MAKE) --no-print-directory checks-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
 so_clock-report       = $(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=eco
@@ -238,6 +239,7 @@ signoff: final eco-timing design-160
 	        command-160)        command='$(so_command-160)' ;; \
 	        command)            command='$(so_command)' ;; \
 	        equivalence)        command='$(so_equivalence)' ;; \
+	        cell-report)        command='$(so_cell-report)' ;; \
 	        checks)             command='$(so_checks)' ;; \
 	        checks-bad)         command='$(so_checks-bad)' ;; \
 	        clock-report)       command='$(so_clock-report)' ;; \

@@ -116,3 +116,14 @@ $(L)/equiv_final/$(TOP).pass: EQUIV_REMOVE_PORTS = $(SCAN_OUTPUTS)
 $(L)/equiv_final/$(TOP).pass: $(L)/equiv_final/$(TOP).stamp
 	$(EQUIV_RUN)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Cells of the routed netlist
+# ----------------------------------------------------------------------------
+# Kept, resized, swapped to scan, removed and added by kind, against the
+# synthesized netlist, with their area at the slow corner.
+.PHONY: cell-report
+cell-report: $(L)/final.gds scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py --synth $(LAYOUT_NETLIST) --routed $(L)/final.v \
+	    --lib $(word 1,$(KIT_SLOW_LIB)) > $(L)/cell_report.txt
+	cat $(L)/cell_report.txt
