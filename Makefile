@@ -205,7 +205,7 @@ signoff-sources-check: $(L)/pdn.odb
 SIGNOFF_DIR   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := sources command-160 command equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
                  clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
-                 handoff handoff-bad abstract-trial abstract-trial-bad
+                 handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad
 
 so_sources            = $(MAKE) --no-print-directory signoff-sources-check
 so_command-160        = $(SIGNOFF) run $(GRADE_CFG) --release
@@ -227,6 +227,8 @@ so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIG
 so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_DIR)/$(TOP)
+so_gate-watch         = $(MAKE) --no-print-directory gate-watch
+so_gate-watch-bad     = $(MAKE) --no-print-directory gate-watch-bad
 so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
 
 .PHONY: signoff
@@ -254,6 +256,8 @@ signoff: final eco-timing design-160
 	        handoff-bad)        command='$(so_handoff-bad)' ;; \
 	        abstract-trial)     command='$(so_abstract-trial)' ;; \
 	        abstract-trial-bad) command='$(so_abstract-trial-bad)' ;; \
+	        gate-watch)         command='$(so_gate-watch)' ;; \
+	        gate-watch-bad)     command='$(so_gate-watch-bad)' ;; \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(SIGNOFF_DIR)/$$step.log 2>&1; then \

@@ -1,5 +1,5 @@
 // ============================================================================
-// gate_watch.sv   Clock gate activity check of release 1.1
+// gate_watch.sv   Clock gate activity check
 // ============================================================================
 //
 // Bound into the design beside the locked testbench. Each clock gate of the
@@ -44,7 +44,7 @@ bind sts_top cg_watch u_watch_core_sw (.gclk(clk_core_sw), .enable(clk_core_en),
 bind sts_top cg_watch u_watch_smp_sw  (.gclk(clk_smp_sw),  .enable(clk_smp_en),  .test_enable(scan_en));
 
 // Always-on units
-bind cfg_regs cg_watch u_watch_config   (.gclk(config_clk),   .enable(do_write),      .test_enable(scan_en));
+bind cfg_regs cg_watch u_watch_config   (.gclk(config_clk),   .enable(do_write | key_clear), .test_enable(scan_en));
 bind pkt_rx   cg_watch u_watch_word     (.gclk(word_clk),     .enable(word_load),     .test_enable(scan_en));
 bind pkt_rx   cg_watch u_watch_request  (.gclk(request_clk),  .enable(request_load),  .test_enable(scan_en));
 bind pkt_tx   cg_watch u_watch_read     (.gclk(read_clk),     .enable(read_load),     .test_enable(scan_en));
