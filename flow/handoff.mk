@@ -2,23 +2,30 @@
 # handoff.mk    Make rules of the hand-off views
 # ============================================================================
 
-H                   := $(L)/handoff
-HANDOFF_CORNERS     := slow fast
-HANDOFF_VIEW_MODES  := func shift
-HANDOFF_THREADS     := 2
-HANDOFF_SCRIPTS     := flow/handoff.tcl flow/handoff_timing.tcl flow/handoff_model.tcl
-HANDOFF_UPF         := upf/$(TOP).upf
-IR_NETS             := VDD_AON VDD_SW VSS
+H                    := $(L)/handoff
+HANDOFF_CORNERS      := slow fast
+HANDOFF_VIEW_MODES   := func shift
+HANDOFF_THREADS      := 2
+HANDOFF_SCRIPTS      := flow/handoff.tcl flow/handoff_timing.tcl flow/handoff_model.tcl
+HANDOFF_UPF          := upf/$(TOP).upf
+IR_NETS              := VDD_AON VDD_SW VSS
 
-export HANDOFF_THREADS HANDOFF_VIEW_MODES
+# Speed grades by name and core period in ns. The first is the grade that
+# the layout is built for.
+HANDOFF_GRADES       := 160:6.25 140:7.142
+HANDOFF_GRADE_NAMES  := $(foreach grade,$(HANDOFF_GRADES),$(firstword $(subst :, ,$(grade))))
+HANDOFF_MAIN_GRADE   := $(firstword $(HANDOFF_GRADE_NAMES))
+HANDOFF_OTHER_GRADES := $(filter-out $(HANDOFF_MAIN_GRADE),$(HANDOFF_GRADE_NAMES))
+
+export HANDOFF_THREADS HANDOFF_VIEW_MODES HANDOFF_GRADES
 
 HANDOFF_VIEWS := $(H)/$(TOP).gds $(H)/$(TOP).v $(H)/$(TOP).pg.v $(H)/$(TOP).lef $(H)/$(TOP).upf \
                  $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(mode)_$(corner).lib)) \
-                 $(foreach mode,$(LAYOUT_MODES),$(H)/sdc/$(mode).sdc) \
-                 $(foreach mode,$(HANDOFF_VIEW_MODES),$(H)/sdc/$(mode)_view.sdc) \
+                 $(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach mode,$(LAYOUT_MODES),$(H)/sdc/$(grade)/$(mode).sdc)) \
+                 $(foreach mode,$(HANDOFF_VIEW_MODES),$(H)/sdc/$(HANDOFF_MAIN_GRADE)/$(mode)_view.sdc) \
                  $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/timing/$(mode)_$(corner).rpt)) \
-                 $(H)/timing/summary.tsv
+                 $(H)/timing/summary.tsv $(foreach grade,$(HANDOFF_OTHER_GRADES),$(H)/timing/$(grade)/summary.tsv)
 IR_VIEWS      := $(foreach net,$(IR_NETS),$(H)/ir/$(net).log $(H)/ir/$(net).voltage.csv $(H)/ir/$(net).current.csv) \
                  $(H)/ir/summary.rst
 
@@ -38,19 +45,23 @@ handoff: $(H)/check.pass $(H)/ir/summary.rst
 $(H)/handoff.sum: $(L)/final.gds FORCE
 	$(call layout_sum,$@,$(L)/final.def $(L)/final.v $(L)/final.gds $(ROUTE_COMMON) $(LAYOUT_SDC) $(HANDOFF_SCRIPTS) $(HANDOFF_UPF))
 
-# Each corner runs in sessions of its own, one after the other to keep within
-# the thread budget. The func session of a corner comes first, since it
-# writes the SPEF that the other modes and the timing views read.
+# Each grade, mode and corner is timed in a session of its own, one after
+# the other to keep within the thread budget. The session that writes the
+# netlist and abstract also extracts the wires and writes both corners'
+# SPEF, which every later session reads.
 $(HANDOFF_VIEWS) &: $(H)/handoff.sum
 	mkdir -p $(H)/logs
 	cp $(L)/final.gds $(H)/$(TOP).gds
 	cp $(L)/final.v $(H)/$(TOP).v
 	cp $(HANDOFF_UPF) $(H)/$(TOP).upf
 	$(PNR) flow/handoff.tcl > $(H)/logs/handoff.log 2>&1 || { tail -20 $(H)/logs/handoff.log; exit 1; }
-	for corner in $(HANDOFF_CORNERS); do \
-	    for mode in $(LAYOUT_MODES); do \
-	        LAYOUT_MODE=$$mode HANDOFF_CORNER=$$corner $(PNR) flow/handoff_timing.tcl \
-	            > $(H)/logs/timing_$${mode}_$$corner.log 2>&1 || { tail -20 $(H)/logs/timing_$${mode}_$$corner.log; exit 1; }; \
+	for grade in $(HANDOFF_GRADE_NAMES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        for mode in $(LAYOUT_MODES); do \
+	            log=$(H)/logs/timing_$${grade}_$${mode}_$$corner.log; \
+	            HANDOFF_GRADE=$$grade LAYOUT_MODE=$$mode HANDOFF_CORNER=$$corner $(PNR) flow/handoff_timing.tcl \
+	                > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        done; \
 	    done; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
@@ -59,9 +70,12 @@ $(HANDOFF_VIEWS) &: $(H)/handoff.sum
 	            > $(H)/logs/model_$${mode}_$$corner.log 2>&1 || { tail -20 $(H)/logs/model_$${mode}_$$corner.log; exit 1; }; \
 	    done; \
 	done
-	awk 'FNR > 1 || NR == 1' $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/timing/$(mode)_$(corner).tsv)) \
-	    > $(H)/timing/summary.tsv
-	cat $(H)/timing/summary.tsv
+	for folder in $(H)/timing $(foreach grade,$(HANDOFF_OTHER_GRADES),$(H)/timing/$(grade)); do \
+	    awk 'FNR > 1 || NR == 1' $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$$folder/$(mode)_$(corner).tsv)) \
+	        > $$folder/summary.tsv; \
+	    echo "$$folder/summary.tsv"; \
+	    cat $$folder/summary.tsv; \
+	done
 
 # ----------------------------------------------------------------------------
 # IR reports
@@ -99,7 +113,11 @@ $(H)/ir/summary.rst: $(IR_RUN)/report.json scripts/ir_taps.py signoff/$(TOP).sou
 # Read-back checks
 # ----------------------------------------------------------------------------
 # The open layout tool reads the views back, apart from the router that
-# wrote them.
+# wrote them: the func session with the abstract, parasitics and reports,
+# a session for each further view mode, and one for each grade's SDC of
+# each mode.
+HANDOFF_CHECK_SDC := $(foreach grade,$(HANDOFF_GRADE_NAMES),$(foreach mode,$(LAYOUT_MODES),$(grade)/$(mode)))
+
 $(H)/check.pass: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	$(OPENROAD) -exit -no_init flow/handoff_check.tcl > $(H)/logs/check.log 2>&1 || { cat $(H)/check.txt; exit 1; }
 	cat $(H)/check.txt
@@ -108,21 +126,44 @@ $(H)/check.pass: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	        || { cat $(H)/check_$$mode.txt; exit 1; }; \
 	    cat $(H)/check_$$mode.txt; \
 	done
+	for sdc in $(HANDOFF_CHECK_SDC); do \
+	    report=$(H)/check/sdc_$${sdc/\//_}.txt; \
+	    HANDOFF_CHECK_MODE=constraints HANDOFF_CHECK_SDC=$$sdc $(OPENROAD) -exit -no_init flow/handoff_check.tcl \
+	        > $(H)/logs/check_sdc_$${sdc/\//_}.log 2>&1 || { cat $$report; exit 1; }; \
+	    cat $$report; \
+	done
 	touch $@
 
-# The check must also be seen to fail: a copy with the two func views
-# exchanged, so that the fast view is the slower one.
+# The check must also be seen to fail, on a copy with three faults: the two
+# func views exchanged, so that the fast view is the slower one, the slow
+# SPEF given as the fast one, and the first grade's func SDC given as that
+# of the second.
+HANDOFF_BAD       := $(H)_bad/handoff
+HANDOFF_BAD_GRADE := $(firstword $(HANDOFF_OTHER_GRADES))
+
 handoff-check-bad: $(H)/check.pass
 	rm -rf $(H)_bad
-	mkdir -p $(H)_bad/handoff/timing
-	cp $(H)/$(TOP).lef $(H)/$(TOP)_shift_*.lib $(H)_bad/handoff/
-	cp $(H)/timing/*.rpt $(H)/timing/summary.tsv $(H)_bad/handoff/timing/
-	sed 's/^library ($(TOP)_func_slow)/library ($(TOP)_func_fast)/' $(H)/$(TOP)_func_slow.lib > $(H)_bad/handoff/$(TOP)_func_fast.lib
-	sed 's/^library ($(TOP)_func_fast)/library ($(TOP)_func_slow)/' $(H)/$(TOP)_func_fast.lib > $(H)_bad/handoff/$(TOP)_func_slow.lib
+	mkdir -p $(HANDOFF_BAD)/timing $(HANDOFF_BAD)/sdc
+	cp $(H)/$(TOP).lef $(H)/$(TOP).v $(H)/$(TOP)_shift_*.lib $(HANDOFF_BAD)/
+	cp -r $(H)/timing/. $(HANDOFF_BAD)/timing/
+	cp -r $(H)/sdc/. $(HANDOFF_BAD)/sdc/
+	sed 's/^library ($(TOP)_func_slow)/library ($(TOP)_func_fast)/' $(H)/$(TOP)_func_slow.lib > $(HANDOFF_BAD)/$(TOP)_func_fast.lib
+	sed 's/^library ($(TOP)_func_fast)/library ($(TOP)_func_slow)/' $(H)/$(TOP)_func_fast.lib > $(HANDOFF_BAD)/$(TOP)_func_slow.lib
+	ln -s $(abspath $(H))/$(TOP)_slow.spef $(HANDOFF_BAD)/$(TOP)_slow.spef
+	ln -s $(abspath $(H))/$(TOP)_slow.spef $(HANDOFF_BAD)/$(TOP)_fast.spef
+	cp $(H)/sdc/$(HANDOFF_MAIN_GRADE)/func.sdc $(HANDOFF_BAD)/sdc/$(HANDOFF_BAD_GRADE)/func.sdc
 	if LAYOUT_DIR=$(H)_bad $(OPENROAD) -exit -no_init flow/handoff_check.tcl > $(H)_bad/check.log 2>&1; then \
-	    echo "hand-off check passed exchanged timing views"; exit 1; \
+	    echo "hand-off check passed exchanged timing views and parasitics"; exit 1; \
 	fi
-	grep -h 'FAIL' $(H)_bad/handoff/check.txt
+	grep -h 'FAIL' $(HANDOFF_BAD)/check.txt
+	grep -q 'FAIL func fast view faster than slow' $(HANDOFF_BAD)/check.txt
+	grep -q 'FAIL SPEF units' $(HANDOFF_BAD)/check.txt
+	if LAYOUT_DIR=$(H)_bad HANDOFF_CHECK_MODE=constraints HANDOFF_CHECK_SDC=$(HANDOFF_BAD_GRADE)/func \
+	        $(OPENROAD) -exit -no_init flow/handoff_check.tcl > $(H)_bad/check_sdc.log 2>&1; then \
+	    echo "hand-off check passed the func SDC of grade $(HANDOFF_MAIN_GRADE) as that of $(HANDOFF_BAD_GRADE)"; exit 1; \
+	fi
+	grep -h 'FAIL' $(HANDOFF_BAD)/check/sdc_$(HANDOFF_BAD_GRADE)_func.txt
+	grep -q 'FAIL clk_core period' $(HANDOFF_BAD)/check/sdc_$(HANDOFF_BAD_GRADE)_func.txt
 
 # ----------------------------------------------------------------------------
 # Abstract trial

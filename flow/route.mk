@@ -88,7 +88,7 @@ clock-report-bad: $(L)/$(CLOCK_REPORT_STAGE).odb
 	        $(PNR) scripts/clock_tree_report.tcl > $(L)/clock_tree_bad.log 2>&1; then \
 	    echo "clock tree report passed a skew bound of 0.05 ns"; exit 1; \
 	fi
-	grep -h 'FAIL' $(L)/clock_tree_bad.txt
+	grep -h 'FAIL skew' $(L)/clock_tree_bad.txt
 
 # ----------------------------------------------------------------------------
 # Picture of the routed design

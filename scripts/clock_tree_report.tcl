@@ -10,15 +10,18 @@ set stage         [setting_from_env LAYOUT_STAGE cts]
 set insertion_max [setting_from_env CLOCK_INSERTION_MAX 3.0]
 set skew_max      [setting_from_env CLOCK_SKEW_MAX 0.6]
 set report_name   [setting_from_env CLOCK_REPORT_NAME clock_tree_$stage]
+set lead_floors   [setting_from_env CLOCK_SRAM_LEAD $sram_lead]
 
 # Both corners are loaded for the SRAM lead. Every other figure is taken at
 # the slow corner.
 open_stage_corners $stage
-read_clocked_constraints func
 if {$stage eq "cts"} {
+    read_clocked_constraints func
     estimate_parasitics -placement
 } else {
+    set timing_scenes {slow fast}
     extract_routed ${stage}_clock
+    read_clocked_constraints func
 }
 
 set block  [ord::get_db_block]
@@ -278,25 +281,57 @@ if {[llength $register_times]} {
              [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
 }
 
+# ----------------------------------------------------------------------------
+# SRAM lead
+# ----------------------------------------------------------------------------
+# Each SRAM clock leads the mean of the free switched registers, by at least
+# the floor of each corner once the design is routed. Its lead on the
+# registers that capture its A_DOUT, behind its wrapper's own capture gate,
+# is given beside it.
 if {[dict exists $groups "switched free"] && [dict exists $groups "SRAM clock pins"]} {
     set free [core_register_pins switched]
     foreach corner {slow fast} {
         set free_mean($corner) [mean_latency $free $corner]
     }
-    say [format "SRAM lead on the free switched registers (mean %.3f ns slow, %.3f ns fast), floors %.2f and %.2f" \
-             $free_mean(slow) $free_mean(fast) [dict get $sram_lead slow] [dict get $sram_lead fast]]
+    say [format "SRAM lead (ns) on the free switched registers (mean %.3f slow, %.3f fast) and on its own capture registers" \
+             $free_mean(slow) $free_mean(fast)]
+    say [format "  %-40s %10s %10s %13s %13s %10s" SRAM "free slow" "free fast" "capture slow" "capture fast" registers]
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             lappend macros [$inst getName]
         }
     }
+    set lead_lines {}
     foreach name [lsort $macros] {
-        set pin [get_pins $name/A_CLK]
-        set slow_lead [expr {$free_mean(slow) - [lindex [latency $pin clk_core slow] 0]}]
-        set fast_lead [expr {$free_mean(fast) - [lindex [latency $pin clk_core fast] 0]}]
-        say [format "  %-40s slow %6.3f  fast %6.3f" $name $slow_lead $fast_lead]
+        set pin  [get_pins $name/A_CLK]
+        set gate [$block findInst [regsub {\.u_macro$} $name ""].u_cg_capture.u_cell]
+        set captures [expr {$gate eq "NULL" ? {} : [gate_register_pins $gate]}]
+        foreach corner {slow fast} {
+            set clock_at [lindex [latency $pin clk_core $corner] 0]
+            set lead($corner) [expr {$free_mean($corner) - $clock_at}]
+            set capture_lead($corner) -
+            if {[llength $captures]} {
+                set capture_lead($corner) [format %.3f [expr {[mean_latency $captures $corner] - $clock_at}]]
+            }
+        }
+        say [format "  %-40s %10.3f %10.3f %13s %13s %10d" $name $lead(slow) $lead(fast) \
+                 $capture_lead(slow) $capture_lead(fast) [llength $captures]]
+        lappend lead_lines [list $name $lead(slow) $lead(fast) [llength $captures]]
     }
+
+    if {$stage ne "cts"} {
+        say [format "SRAM lead floors %.2f ns slow, %.2f ns fast" [dict get $lead_floors slow] [dict get $lead_floors fast]]
+        foreach entry $lead_lines {
+            lassign $entry name slow_lead fast_lead capture_count
+            verdict [expr {$slow_lead >= [dict get $lead_floors slow] && $fast_lead >= [dict get $lead_floors fast] \
+                               && $capture_count > 0}] \
+                [format "SRAM lead of %s: %.3f slow, %.3f fast, %d capture registers" \
+                     $name $slow_lead $fast_lead $capture_count]
+        }
+    }
+} elseif {$stage ne "cts"} {
+    verdict 0 "SRAM lead: no SRAM clock pins or no free switched registers"
 }
 
 close $report

@@ -1,5 +1,5 @@
 # ============================================================================
-# path_report.tcl    Worst paths and clock sink groups, one corner
+# path_report.tcl    Worst paths, gating checks and clock sinks, one corner
 # ============================================================================
 
 set flow_scripts [file join [file dirname [file dirname [file normalize [info script]]]] flow]
@@ -58,7 +58,10 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 set_cmd_units -time ns -capacitance fF
 
-say "mode $mode, corner $corner"
+# The core period is that of the grade the report is asked for (CORE_PERIOD),
+# which the constraints read.
+set core_period [get_property [get_clocks clk_core] period]
+say [format "mode %s, corner %s, clk_core period %.3f ns" $mode $corner $core_period]
 say "  layout     $layout_def"
 say "  parasitics $spef"
 say [format "  worst setup %.4f ns, worst hold %.4f ns" [worst_slack max] [worst_slack min]]
@@ -98,6 +101,28 @@ proc title {text} {
     say [string repeat - 78]
 }
 
+# One line a path group for setup and hold, whatever the corner
+title "Worst slack by path group (clk_core period [format %.3f $core_period] ns)"
+say [format "  %-14s %10s %10s  %s" group setup hold "worst setup path"]
+foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+        continue
+    }
+    set worst [dict create max - min -]
+    set where "no timed path"
+    foreach delay {max min} {
+        set facts [lindex [worst_ends $delay 1 -path_group [list $group]] 0]
+        if {[llength $facts]} {
+            dict set worst $delay [format %.4f [lindex $facts 0]]
+            if {$delay eq "max"} {
+                set where "[lindex $facts 2] to [lindex $facts 3]"
+            }
+        }
+    }
+    say [format "  %-14s %10s %10s  %s" $group [dict get $worst max] [dict get $worst min] $where]
+}
+say ""
+
 if {$corner eq "slow"} {
     title "Worst $path_count setup paths"
     set rank 0
@@ -124,46 +149,6 @@ if {$corner eq "slow"} {
     set rank 0
     foreach facts [lrange $inside 0 [expr {$path_count - 1}]] {
         show_path "internal [incr rank]" $facts max
-    }
-
-    # The gates are clocked ahead of the registers that launch their enables,
-    # so an enable has less than a period. One line a gate, then the worst.
-    title "Worst clock gate enable paths"
-    set gate_enables {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $clock_gate_master
-                && [$inst getName] ni [list $core_gate_name $smp_gate_name]} {
-            lappend gate_enables [get_pins [$inst getName]/GATE]
-        }
-    }
-    if {[llength $gate_enables]} {
-        set found [worst_ends max [llength $gate_enables] -to $gate_enables]
-        foreach facts $found {
-            lassign $facts slack role start end
-            say [format "  %.4f  %s to %s" $slack $start $end]
-        }
-        say ""
-        set rank 0
-        foreach facts [lrange $found 0 [expr {$path_count - 1}]] {
-            show_path "gate enable [incr rank]" $facts max
-        }
-    } else {
-        say "no clock gates of register groups"
-        say ""
-    }
-
-    title "Worst SRAM read path"
-    set sram_clock_pins {}
-    foreach pin [all_registers -clock_pins] {
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            lappend sram_clock_pins $pin
-        }
-    }
-    set found [worst_ends max 1 -from $sram_clock_pins]
-    if {[llength $found]} {
-        show_path "SRAM read" [lindex $found 0] max
-    } else {
-        say "SRAM read: no timed path"
     }
 
     # Inputs and outputs of each interface, as the constraints name them
@@ -216,6 +201,94 @@ if {$corner eq "fast"} {
     foreach facts [worst_ends min $path_count] {
         show_path "hold [incr rank]" $facts min
     }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gating checks
+# ----------------------------------------------------------------------------
+# Each integrated gate checks its enable at GATE against its own clock, the
+# domain gates included. The register gates are clocked ahead of the
+# registers that launch their enables, so an enable has less than a period.
+# Setup is listed at the slow corner and hold at the fast one, a line a
+# gate, then the worst paths. Gating checks that the timer infers on plain
+# cells are counted apart.
+set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set gate_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        lappend gate_enables [get_pins [$inst getName]/GATE]
+    }
+}
+set inferred 0
+foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    incr inferred [$path_end is_gated_clock]
+}
+title "Clock gating checks, $check"
+if {[llength $gate_enables]} {
+    set found [worst_ends $delay [llength $gate_enables] -to $gate_enables]
+    foreach facts $found {
+        lassign $facts slack role start end
+        say [format "  %.4f  %s to %s" $slack $start $end]
+    }
+    set worst "none"
+    if {[llength $found]} {
+        set worst "[format %.4f [lindex $found 0 0]] ns"
+    }
+    say [format "gating %s: worst %s, %d of %d gate enables timed, %d inferred gating checks" $check \
+             $worst [llength $found] [llength $gate_enables] $inferred]
+    say ""
+    set rank 0
+    foreach facts [lrange $found 0 [expr {$path_count - 1}]] {
+        show_path "gate enable $check [incr rank]" $facts $delay
+    }
+} else {
+    say "gating $check: no integrated clock gates, $inferred inferred gating checks"
+    say ""
+}
+
+# ----------------------------------------------------------------------------
+# SRAM reads
+# ----------------------------------------------------------------------------
+# Each SRAM wrapper captures A_DOUT in registers behind its own capture gate
+# (u_cg_capture). One line an SRAM for the read into them, setup at the slow
+# corner and hold at the fast one, then the worst read in full.
+title "SRAM reads, A_DOUT to the capture registers, $check"
+set block  [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getName]
+    }
+}
+set reads {}
+foreach name [lsort $macros] {
+    set gate    [$block findInst [regsub {\.u_macro$} $name ""].u_cg_capture.u_cell]
+    set capture {}
+    if {$gate ne "NULL"} {
+        set capture [lsort -unique [lmap pin [gate_register_pins $gate] {$pin instance}]]
+    }
+    set found {}
+    if {[llength $capture]} {
+        set found [worst_ends $delay 1 -through [get_pins $name/A_DOUT*] -to $capture]
+    }
+    if {[llength $found]} {
+        lassign [lindex $found 0] slack role start end
+        say [format "  %-40s %.4f  %3d capture registers, to %s" $name $slack [llength $capture] $end]
+        lappend reads [lindex $found 0]
+    } else {
+        say [format "  %-40s no timed read, %d capture registers" $name [llength $capture]]
+    }
+}
+set reads [lsort -real -index 0 $reads]
+set worst "none"
+if {[llength $reads]} {
+    set worst "[format %.4f [lindex $reads 0 0]] ns"
+}
+say [format "SRAM read %s: worst %s, %d of %d SRAMs timed" $check $worst [llength $reads] [llength $macros]]
+say ""
+if {[llength $reads]} {
+    show_path "SRAM read $check" [lindex $reads 0] $delay
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# reports.mk  Worst paths and clock sink groups of the routed design
+# reports.mk  Worst paths, clock sink groups and SRAM lead failure case
 # ==============================================================================
 
 PATH_REPORT_DIR     ?= $(BUILD)/paths
@@ -16,8 +16,9 @@ PATH_REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 # Report
 # ------------------------------------------------------------------------------
 
-# One session a corner, as sign-off times them. The parasitics are those of
-# the last sign-off run, so that run must have read the same DEF.
+# One session a corner, as sign-off times them, at the grade that
+# CORE_PERIOD sets. The parasitics are those of the last sign-off run, so
+# that run must have read the same DEF.
 .PHONY: path-report
 path-report:
 	@mkdir -p $(PATH_REPORT_DIR)
@@ -26,10 +27,37 @@ path-report:
 	    corner=$${entry%%:*}; spef=$(PATH_REPORT_SIGNOFF)/parasitics/$${entry#*:}.spef; \
 	    log=$(PATH_REPORT_DIR)/$(PATH_REPORT_MODE)_$$corner.log; \
 	    test -s $$spef || { echo "path report: no parasitics $$spef"; exit 1; }; \
-	    PATH_REPORT_MODE=$(PATH_REPORT_MODE) PATH_REPORT_CORNER=$$corner PATH_REPORT_SPEF=$$spef \
+	    CORE_PERIOD=$(CORE_PERIOD) PATH_REPORT_MODE=$(PATH_REPORT_MODE) PATH_REPORT_CORNER=$$corner PATH_REPORT_SPEF=$$spef \
 	    PATH_REPORT_DEF=$(PATH_REPORT_DEF) PATH_REPORT_DIR=$(PATH_REPORT_DIR) PATH_REPORT_THREADS=$(PATH_REPORT_THREADS) \
 	        $(PATH_REPORT_STA) -exit -no_init -threads $(PATH_REPORT_THREADS) scripts/path_report.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; echo "path report: $$corner session failed, see $$log"; exit 1; }; \
-	    grep -h -e '^mode ' -e ': slack ' -e 'clock_skew_ns counts' $(PATH_REPORT_DIR)/$(PATH_REPORT_MODE)_$$corner.txt; \
+	    text=$(PATH_REPORT_DIR)/$(PATH_REPORT_MODE)_$$corner.txt; \
+	    grep -h -e '^mode ' $$text; \
+	    sed -n '/^Worst slack by path group/,/^$$/p' $$text; \
+	    grep -h -e ': slack ' -e '^gating ' -e '^SRAM read ' -e 'clock_skew_ns counts' $$text; \
 	done; \
 	echo "path report: $$(( $$(date +%s) - start )) s, $(PATH_REPORT_DIR)"
+
+# ------------------------------------------------------------------------------
+# SRAM lead, failure case
+# ------------------------------------------------------------------------------
+
+# The clock tree report holds each SRAM's lead to the floors of each corner
+# once the design is routed. That check must also be seen to fail: floors of
+# 1 ns, far above any lead of the tree, so that every SRAM fails. It runs
+# with clock-report-bad at a routed stage.
+CLOCK_LEAD_BAD := $(L)/clock_tree_bad_lead
+
+.PHONY: clock-report-lead-bad
+clock-report-lead-bad: $(L)/$(CLOCK_REPORT_STAGE).odb
+	if LAYOUT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_SRAM_LEAD="slow 1.0 fast 1.0" CLOCK_REPORT_NAME=clock_tree_bad_lead \
+	        $(PNR) scripts/clock_tree_report.tcl > $(CLOCK_LEAD_BAD).log 2>&1; then \
+	    echo "clock tree report passed SRAM lead floors of 1 ns"; exit 1; \
+	fi
+	grep -h 'FAIL' $(CLOCK_LEAD_BAD).txt
+	test $$(grep -c 'FAIL SRAM lead of' $(CLOCK_LEAD_BAD).txt) -gt 0
+	! grep -q 'pass SRAM lead of' $(CLOCK_LEAD_BAD).txt
+
+ifneq ($(CLOCK_REPORT_STAGE),cts)
+clock-report-bad: clock-report-lead-bad
+endif
