@@ -199,17 +199,20 @@ signoff-sources-check: $(L)/pdn.odb
 # ------------------------------------------------------------------------------
 
 # The layout is rebuilt as far as the GDS, and the sign-off command judges it
-# under the release bars at both grades: 160 MHz, for which it is built, and
-# 140 MHz. The project's own checks of the routed design follow, each also
-# on its broken input. Every step runs, and the summary gives the counts.
+# under the release bars at both grades side by side: 160 MHz, for which it
+# is built, and 140 MHz. The project's own checks of the routed design
+# follow, each also on its broken input. Every step runs, and the summary
+# gives the counts.
 SIGNOFF_DIR   ?= $(BUILD)/signoff
-SIGNOFF_STEPS := sources command-160 command equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
+SIGNOFF_STEPS := sources commands equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
                  clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
                  handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad
 
 so_sources            = $(MAKE) --no-print-directory signoff-sources-check
-so_command-160        = $(SIGNOFF) run $(GRADE_CFG) --release
-so_command            = $(SIGNOFF) run $(SIGNOFF_CFG) --release
+so_commands           = $(SIGNOFF) run $(GRADE_CFG) --release > $(SIGNOFF_DIR)/command-160.log 2>&1 & grade=$$!; \
+                        $(SIGNOFF) run $(SIGNOFF_CFG) --release > $(SIGNOFF_DIR)/command.log 2>&1; base=$$?; \
+                        wait $$grade; grade=$$?; tail -n 3 $(SIGNOFF_DIR)/command-160.log $(SIGNOFF_DIR)/command.log; \
+                        test $$grade -eq 0 -a $$base -eq 0
 so_equivalence        = $(MAKE) --no-print-directory routed-equivalence
 so_cell-report        = $(MAKE) --no-print-directory cell-report
 so_checks             = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
@@ -224,12 +227,12 @@ so_path-report-160    = $(MAKE) --no-print-directory path-report PATH_REPORT_SIG
                             PATH_REPORT_DIR=$(BUILD)/paths/160 CORE_PERIOD=$(GRADE_PERIOD)
 so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP) \
                             PATH_REPORT_DIR=$(BUILD)/paths/140 CORE_PERIOD=7.142
-so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_DIR)/$(TOP)
-so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
-so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_DIR)/$(TOP)
+so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
+so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
+so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
 so_gate-watch         = $(MAKE) --no-print-directory gate-watch
 so_gate-watch-bad     = $(MAKE) --no-print-directory gate-watch-bad
-so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)
+so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
 
 .PHONY: signoff
 signoff: final eco-timing design-160
@@ -238,8 +241,7 @@ signoff: final eco-timing design-160
 	for step in $(SIGNOFF_STEPS); do \
 	    case $$step in \
 	        sources)            command='$(so_sources)' ;; \
-	        command-160)        command='$(so_command-160)' ;; \
-	        command)            command='$(so_command)' ;; \
+	        commands)           command='$(so_commands)' ;; \
 	        equivalence)        command='$(so_equivalence)' ;; \
 	        cell-report)        command='$(so_cell-report)' ;; \
 	        checks)             command='$(so_checks)' ;; \
