@@ -907,12 +907,13 @@ took 0.10 ns of that.
 Each SRAM clock pin must therefore lead its own capture registers at the
 slow corner after routing, at midway latency and with the scaled
 capacitance. With the wire of release 1.1 the read closes at a lead of
-0.08 ns. The grade requires at least 0.20 ns, which nets about 0.10 ns after
-the derates and leaves the read 0.23 - 0.21 + 0.10 = 0.12 ns. In release 1.1
-the leads on the capture registers were 0.10 to 0.34 ns (clock report with
-the flow's extraction, run signoff_release4), under 0.20 ns at CIR bank 3
-and at polarity banks 1, 2, 3, 6 and 7. The wire from a macro output to its
-capture register must not exceed the 0.21 ns of release 1.1. The SRAM clock
+0.08 ns. A lead of 0.20 ns would net about 0.10 ns after the derates and
+leave the read 0.23 - 0.21 + 0.10 = 0.12 ns. In release 1.1 the leads on
+the capture registers were 0.10 to 0.34 ns (clock report with the flow's
+extraction, run signoff_release4), under 0.20 ns at CIR bank 3 and at
+polarity banks 1, 2, 3, 6 and 7. The requirement is the read's own slack
+at sign-off, with each macro's wire and lead, and not the lead alone. The
+SRAM clock
 pin must arrive no earlier than the latest sink less 0.6 ns (section 10),
 and the SRAM inputs pay for the lead in setup (section 3.4).
 
