@@ -3,26 +3,39 @@
 # ==============================================================================
 #
 # gate-watch runs every test of the testbench on the RTL with a watch on each
-# clock gate (tests/gating/gate_watch.sv). gate-watch-bad widens each gate's
-# enable in turn, and each run must fail on the watch. gate-widen-bench gives
-# the same runs without the watch, for the record of what the locked
-# testbench alone catches; it judges nothing.
+# clock gate and on the sample clock stop (tests/gating/gate_watch.sv), at
+# the core period of design.json and at that of the speed grade.
+# gate-watch-bad widens each gate's enable in turn, and each run must fail on
+# the watch. gate-watch-faults applies each fault patch of tests/gating/faults
+# to a copy of the RTL, and the off sequence test must fail on the stop watch
+# at both periods. gate-widen-bench gives the widened runs without the watch,
+# for the record of what the locked testbench alone catches; it judges
+# nothing.
 
-GATING_DIR   ?= $(BUILD)/gating
-GATING_GATES ?= 44
-GATING_JOBS  ?= 4
-GATING_SIM    = $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) 1 $(GATE_SIM_TOP) sts_tb
-GATING_RUN    = $(CHECK_PYTHON) scripts/gate_watch.py --sim '$(GATING_SIM)' --models $(CHECK_MODELS) \
-                    --gates $(GATING_GATES) --jobs $(GATING_JOBS) --out $(GATING_DIR)
+GATING_DIR     ?= $(BUILD)/gating
+GATING_GATES   ?= 44
+GATING_JOBS    ?= 4
+GATING_PERIODS ?= $(GRADE_PERIOD)
+GATING_FAULTS  := $(wildcard tests/gating/faults/*.patch)
+GATING_SIM      = $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) 1 $(GATE_SIM_TOP) sts_tb
+GATING_RUN      = $(CHECK_PYTHON) scripts/gate_watch.py --sim '$(GATING_SIM)' --models $(CHECK_MODELS) \
+                      --gates $(GATING_GATES) --jobs $(GATING_JOBS) --out $(GATING_DIR) \
+                      $(foreach period,$(GATING_PERIODS),--period $(period))
+GATING_FAULT_RUN = $(GATING_RUN) faults --faults $(GATING_FAULTS) --fault-test +test=off_sequence,scan_entry
 
-.PHONY: gate-watch gate-watch-bad gate-widen-bench
+.PHONY: gate-watch gate-watch-bad gate-watch-faults gate-widen-bench
 gate-watch: CHECK_THREADS = 1
 gate-watch:
 	$(GATING_RUN) check
 
 gate-watch-bad: CHECK_THREADS = 1
 gate-watch-bad: gate-watch
+	$(GATING_FAULT_RUN)
 	$(GATING_RUN) widen
+
+gate-watch-faults: CHECK_THREADS = 1
+gate-watch-faults:
+	$(GATING_FAULT_RUN)
 
 gate-widen-bench: CHECK_THREADS = 1
 gate-widen-bench: gate-watch

@@ -11,7 +11,9 @@
 // hold their value and the locked testbench sees no change.
 //
 // Every clock gate wrapper also reports itself, so that the run can count
-// that each gate has exactly one watch.
+// that each gate has exactly one watch. The switched sample clock has a
+// second watch against the sequencer state, which still holds when the
+// enable itself is wrong.
 
 `timescale 1ns/1ps
 
@@ -33,6 +35,47 @@ module cg_watch (
 
 endmodule
 
+// The sequencer stops the sample clock at the start of CLOCK_STOP and starts
+// it again in CLOCK_START. Its enable crosses two clk_smp flops and the gate
+// latch on the way, so the watch allows three clk_smp edges after the stop
+// before it fails a rise. The stop is taken from the sequencer state alone,
+// because a fault in the enable path would also blind a watch on the enable.
+module smp_stop_watch (
+  input logic clk_smp,
+  input logic gclk,
+  input logic stopped,
+  input logic scan_mode
+);
+
+  logic       quiet;
+  logic [2:0] history  = '0;
+  logic       reported = 1'b0;
+
+  initial $display("STOP WATCH %m");
+
+  assign quiet = (stopped === 1'b1) && (scan_mode === 1'b0);
+
+  // A short scan_mode pulse can open the gate latch between two clk_smp
+  // edges, so the history is cleared at once when the stop ends.
+  always @(posedge clk_smp or negedge quiet) begin
+    if (!quiet) begin
+      history  <= '0;
+      reported <= 1'b0;
+    end else begin
+      history <= {history[1:0], 1'b1};
+    end
+  end
+
+  // One report for each stretch with the clock stopped
+  always @(posedge gclk) begin
+    if (quiet && (&history) && !reported) begin
+      $error("gate watch: %m: switched sample clock rose with the sequencer stopped");
+      reported <= 1'b1;
+    end
+  end
+
+endmodule
+
 module cg_census;
   initial $display("GATE CELL %m");
 endmodule
@@ -42,6 +85,14 @@ bind cg_icg cg_census u_census ();
 // Domain gates
 bind sts_top cg_watch u_watch_core_sw (.gclk(clk_core_sw), .enable(clk_core_en), .test_enable(scan_en));
 bind sts_top cg_watch u_watch_smp_sw  (.gclk(clk_smp_sw),  .enable(clk_smp_en),  .test_enable(scan_en));
+
+// Sample clock against the sequencer state
+bind pwr_seq smp_stop_watch u_watch_smp_stop (
+  .clk_smp   (clk_smp),
+  .gclk      (sts_top.clk_smp_sw),
+  .stopped   (state inside {CLOCK_STOP, RESET_ASSERT, OFF_WAIT, OFF, POWER_WAIT}),
+  .scan_mode (sts_top.scan_mode)
+);
 
 // Always-on units
 bind cfg_regs cg_watch u_watch_config   (.gclk(config_clk),   .enable(do_write | key_clear), .test_enable(scan_en));
