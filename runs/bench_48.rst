@@ -289,7 +289,7 @@ elaborated design and fails unless each has exactly one watch.
   commit c7f7dad).
 
 The watch runs on the RTL only, in the project's simulator and not in
-Verilator, and is not part of ``make test``. It judges the gate against
+Verilator. Since release 1.2 it is part of ``make test``. It judges the gate against
 its unit's enable net, so a mutant of the enable expression itself is left
 to the gate's own assertion, which the mutant check does not run. None of
 the mutants drawn in signoff_gated1 widens a gate enable except mutant 15,
@@ -302,3 +302,67 @@ an aborted round then survive into the next one. A first version of the
 a stop. Those loads are never read, since the next check reloads every
 stage before use, and a mutant that removed the term survived, so the gate
 was reduced to the plan's enable (check running or starting).
+
+8  Release 1.3
+==============
+
+Release 1.3 runs the locked testbench of revision 0x02 at both grades. The
+160 MHz configuration reads a copy of ``design.json`` with the core clock
+at 6.25 ns, so the sign-off command runs its bench at ``+period_ns=6.25``,
+and ``sts_top`` keeps 7.142 ns. All 12 runs passed at both periods in the
+recorded runs record_160 and record_140, with sample acceptance of 1,000
+per thousand at both. The workload run took 22,463 cycles at 6.25 ns and
+19,712 at 7.142 ns, since the sample rate sets the round and the core
+waits longer in cycles. The figures are listed below.
+
+=======================  ==============  ==============
+Figure                   ``record_160``  ``record_140``
+=======================  ==============  ==============
+Lines                    100%            100%
+Branches                 99.84%          99.84%
+All modules (bar 85%)    27 of 30        29 of 30
+Control logic (bar 70%)  17 of 20        17 of 20
+=======================  ==============  ==============
+
+The draw is that of release 1.2, and the survivors of the control draw
+(91, 97 and 111) and mutant 15 stay as argued above. Two mutants of the
+draw survive at 6.25 ns and are caught at 7.142 ns:
+
+======  ========================  ==============================================  =================================
+Number  Place                     Mutation                                        At 7.142 ns
+======  ========================  ==============================================  =================================
+0       rtl/pwr_seq.sv:241        ``scan_mode`` stuck at 1 in ``smp_en_sync |     ``scan_entry``: register 0x12
+                                  scan_mode``, the logic of ``clk_smp_en``        reads 0x3E9, expected 0x3E8
+21      rtl/sync_2ff.sv:18        ``u_pwr_seq.u_sync_smp_en.stage2`` stuck at 1   As above
+======  ========================  ==============================================  =================================
+
+They are mutants 2 and 21 of release 1.0 (section 4). Both keep the
+switched sample clock running when the sequencer has stopped it. At
+7.142 ns the scan_entry test sends its last sample after the clock should
+have stopped, and the extra sample is counted. At 6.25 ns the clock stop of
+the off sequence is shorter in time, and with the phase of the two clocks
+that sample lands where it is not counted even with the fault. The
+domain-gate watch compares the switched sample clock with ``clk_smp_en``,
+so it sees no fault where the enable itself is wrong.
+
+The better test is a watch of its own in tests/gating/gate_watch.sv. It
+takes the stop from the sequencer's state (CLOCK_STOP, RESET_ASSERT,
+OFF_WAIT, OFF and POWER_WAIT) and the top-level ``scan_mode``, and fails a
+rise of the switched sample clock once the stop has lasted three sample
+clock edges, the time the enable needs to cross its synchronizer and the
+gate's latch. On the RTL the last rise after a stop came at the second
+edge. ``make gate-watch`` now runs every test at 7.142 and 6.25 ns, 24 of
+24 passing with 44 gate watches and the stop watch in each run.
+``make gate-watch-bad`` applies each fault as a patch to a copy of the RTL
+(tests/gating/faults) and runs ``off_sequence,scan_entry`` at both
+periods: all four runs failed on the new watch with ``switched sample
+clock rose with the sequencer stopped``, while the locked testbench itself
+passed at 6.25 ns. The widening of the 44 gates follows and caught 44 of
+44. The sign-off command's mutant check runs its bench without the
+project's bound checks, so it still lists mutants 0 and 21 for
+``sts_top_160``; the check passes its bar at 27 of 30.
+
+The watch of the configuration gate of ``cfg_regs`` took the write alone as
+the gate's enable until revision 0x02 became main's design. Every accepted
+POWER_DOWN then failed it in six runs (run gate_watch_rev2 before the
+change). It now takes the unit's enable, write or key clear.
