@@ -12,11 +12,11 @@ Crabapple-STS integration notes
 
 ``make handoff`` writes the views of the routed block into the ``handoff``
 folder of the layout (``build/layout/handoff``) and reads each of them back.
-The views of release 1.2 (revision 0x02) come from its ECO layout, in
-``build/eco/key_clear/layout/handoff``, which ``make signoff`` writes with
-the same rules. The chip must take release 1.2's views together, because
-its netlist, timing and ID differ from release 1.1's while its abstract,
-pins and grid do not.
+The views of release 1.3 serve both grades: the layout is built for
+160 MHz, and its constraints are given at 160 MHz and at 140 MHz. The chip
+must take the views of one release together, because netlist, timing and
+ID differ between releases while the abstract, pins and grid of releases
+1.2 and 1.3 do not.
 Every timing view is written in a session that loads one corner only,
 because with both corners loaded the fast view takes the slow
 clock-to-output and hides hold misses at the chip. The read-back check
@@ -47,13 +47,17 @@ View                            Use                                 Corner, mode
                                                                     shift            ``scan_in`` setup and hold         held at 1, so they have no arcs
 ``sts_top_shift_fast.lib``      Chip scan shift timing, hold        1.32 V, -40 C,   As above                           As above
                                                                     shift
-``sts_top_slow.spef``,          Flat chip timing                    both             Read by every timing session       Same wires at both corners (one
-``sts_top_fast.spef``                                                                                                   process model in the rules)
-``sdc/MODE.sdc``                Block constraints as timed          func, shift,     Read by the timing sessions        -
-                                                                    off
+``sts_top_slow.spef``,          Flat chip timing                    both             Read by every timing session; the  One extraction, with the
+``sts_top_fast.spef``                                                                capacitance is 1.12 and 0.88 of    capacitance scaled as sign-off
+                                                                                     one nominal, every other line      scales it (one process model in
+                                                                                     equal                              the rules)
+``sdc/160/MODE.sdc``,           Block constraints as timed, at      func, shift,     Read by the timing sessions, the   -
+``sdc/140/MODE.sdc``            160 MHz and at 140 MHz              off              period of each checked
 ``sts_top.upf``                 Chip power intent                   -                Copy of the block's UPF            Not merged into a chip UPF
-``timing/MODE_CORNER.rpt``      Block timing record                 every mode and   Totals and worst slacks against    -
-                                                                    corner           ``summary.tsv``, paths present
+``timing/MODE_CORNER.rpt``      Block timing record at 160 MHz,     every mode and   Totals and worst slacks against    -
+                                and ``timing/140/summary.tsv``      corner           ``summary.tsv``, paths present;
+                                                                                     140 MHz no worse in setup, equal
+                                                                                     in hold
 ``ir/NET.*``, ``summary.rst``   Static drop and tap currents        typical, func    Copied from the sign-off ir        Current density is not judged
                                                                                      check, read back (section 2.2)
 ==============================  ==================================  ===============  =================================  ==================================
@@ -61,19 +65,20 @@ View                            Use                                 Corner, mode
 1.2  Read-back figures
 ----------------------
 
-The arrivals that the read-back check found in hand-off run handoff_trial (the
-layout and constraints of commit 9629f93) are listed below, in ns.
+The arrivals that the read-back check found in the hand-off of the release
+run release_1_3 (commit d4e9969) are listed below, in ns.
 
 ======  ===============  =============  ==============  ==============
 Mode    Output           Arrival        Slow view       Fast view
 ======  ===============  =============  ==============  ==============
-func    ``tx_valid``     late / early   3.340 / 2.729   1.432 / 1.261
-shift   ``scan_out[2]``  late / early   2.933 / 2.853   1.357 / 1.321
+func    ``tx_valid``     late / early   3.594 / 3.038   1.496 / 1.295
+shift   ``scan_out[2]``  late / early   3.195 / 3.114   1.363 / 1.332
 ======  ===============  =============  ==============  ==============
 
 In the shift views the setup of ``scan_in[2]`` against ``clk_core`` is
--1.043 ns (slow) and -0.570 ns (fast), and its hold 1.383 ns and 0.716 ns,
-since the clock reaches the first flop through the tree.
+-1.303 ns (slow) and -0.631 ns (fast), and its hold 1.657 ns and 0.777 ns,
+since the clock reaches the first flop through the tree. The slow SPEF
+carries 447.2 pF of wire and the fast one 351.4 pF.
 
 1.3  Scan shift view
 --------------------
@@ -125,8 +130,9 @@ It applies no factor of 1.25. The drop is linear in current, so a figure at
 
 Note that the locked sign-off limit of 1.6% at the workload is 2% at 1.25
 times, which is the whole budget. The split below holds the block to less.
-Its share is 0.75% at 1.25 times, about 1.4 times its worst measured drop
-(``VDD_SW``), and the chip keeps the rest for its TopMetal2 feed from its
+Its share is 0.75% at 1.25 times, about 1.8 times its worst measured drop
+in release 1.3 (``VDD_SW``, 0.416% at 1.25 times the 160 MHz workload), and
+the chip keeps the rest for its TopMetal2 feed from its
 supply to the taps. The block's sign-off configuration holds it
 to its share with a goal of 0.60% on the drop figure, because the locked
 limit can't be tightened in a file that includes it.
@@ -155,16 +161,16 @@ resistance given, from the chip's supply to the tap, at the chip's share.
 
 .. begin generated by scripts/ir_taps.py
 
-.. generated by scripts/ir_taps.py from signoff_release3 (commit 7ee2535), do not edit
+.. generated by scripts/ir_taps.py from release_1_3 (commit d4e9969), do not edit
 
-The static drop of each rail in signoff_release3 (commit 7ee2535) is given below, at the workload's power and at 1.25 times it.
+The static drop of each rail in release_1_3 (commit d4e9969) is given below, at the workload's power and at 1.25 times it.
 
 ===========  ====  ==========  ============  =========  ========  ============
 Rail         Taps  Power (mW)  Current (mA)  Drop (mV)  Drop (%)  At 1.25x (%)
 ===========  ====  ==========  ============  =========  ========  ============
-``VDD_AON``  4     6.26        5.22          2.18       0.182     0.227
-``VDD_SW``   5     72.80       60.67         4.98       0.415     0.519
-``VSS``      6     79.10       65.92         3.70       0.308     0.385
+``VDD_AON``  4     1.95        1.62          0.79       0.066     0.083
+``VDD_SW``   5     50.40       42.00         3.99       0.332     0.416
+``VSS``      6     52.30       43.58         2.27       0.189     0.236
 ===========  ====  ==========  ============  =========  ========  ============
 
 The current of each TopMetal1 tap is listed below. The feed resistance is the chip's share of 1.25% (15.0 mV) over the tap's current at 1.25 times, and the cut count follows from 10 mA for each TopVia2 cut in the technology LEF.
@@ -172,21 +178,21 @@ The current of each TopMetal1 tap is listed below. The feed resistance is the ch
 ===========  ===  =======  =======  ============  =============  ==========  ====
 Rail         Tap  x (um)   y (um)   Current (mA)  At 1.25x (mA)  Feed (ohm)  Cuts
 ===========  ===  =======  =======  ============  =============  ==========  ====
-``VDD_AON``  1    72.60    86.34    0.46          0.57           26.09       1
-``VDD_AON``  2    72.60    236.34   2.06          2.58           5.82        1
-``VDD_AON``  3    108.60   86.34    0.52          0.64           23.26       1
-``VDD_AON``  4    108.60   236.34   2.18          2.73           5.50        1
-``VDD_SW``   1    1086.84  672.84   9.42          11.77          1.27        2
-``VDD_SW``   2    618.84   342.09   16.30         20.38          0.74        3
-``VDD_SW``   3    1518.84  342.09   8.24          10.30          1.46        2
-``VDD_SW``   4    618.84   1003.59  16.62         20.77          0.72        3
-``VDD_SW``   5    1518.84  1003.59  10.08         12.60          1.19        2
-``VSS``      1    348.84   342.09   14.87         18.58          0.81        2
-``VSS``      2    996.84   342.09   9.38          11.72          1.28        2
-``VSS``      3    1644.84  342.09   6.03          7.53           1.99        1
-``VSS``      4    348.84   1003.59  14.84         18.55          0.81        2
-``VSS``      5    996.84   1003.59  11.42         14.28          1.05        2
-``VSS``      6    1644.84  1003.59  9.34          11.68          1.28        2
+``VDD_AON``  1    72.60    86.34    0.20          0.25           59.09       1
+``VDD_AON``  2    72.60    236.34   0.64          0.80           18.86       1
+``VDD_AON``  3    108.60   86.34    0.17          0.22           69.34       1
+``VDD_AON``  4    108.60   236.34   0.62          0.77           19.46       1
+``VDD_SW``   1    1086.84  672.84   6.14          7.67           1.95        1
+``VDD_SW``   2    618.84   342.09   11.91         14.89          1.01        2
+``VDD_SW``   3    1518.84  342.09   5.36          6.70           2.24        1
+``VDD_SW``   4    618.84   1003.59  11.76         14.70          1.02        2
+``VDD_SW``   5    1518.84  1003.59  6.80          8.50           1.76        1
+``VSS``      1    348.84   342.09   10.08         12.59          1.19        2
+``VSS``      2    996.84   342.09   5.75          7.19           2.09        1
+``VSS``      3    1644.84  342.09   3.98          4.97           3.02        1
+``VSS``      4    348.84   1003.59  10.08         12.60          1.19        2
+``VSS``      5    996.84   1003.59  7.53          9.41           1.59        1
+``VSS``      6    1644.84  1003.59  6.19          7.74           1.94        1
 ===========  ===  =======  =======  ============  =============  ==========  ====
 
 .. end generated by scripts/ir_taps.py

@@ -101,12 +101,41 @@ eco_record           sign-off      0.380     0         0.075     -         -    
                                                                                              (recorded, 352 added)
 release_1_2          sign-off      0.380     0         0.075     -         0      -          Whole sign-off, section 7
                                                                                              (make signoff at 2d234ac)
+pin_table_rel12      floorplan     -         -         -         -         -      -          Speed grade, section 3
+                                                                                             (release 1.2's pins, table)
+so160_a              sign-off      0.148     0         0.061     -         -      -          Speed grade, section 2.2
+                                                                                             (flow at nominal capacitance)
+so160_b              sign-off      0.193     0         0.081     -         -      -          Speed grade, sections 2.3
+                                                                                             and 2.4 (scaled capacitance)
+flow_order           routed        0.195     0         0.080     -         -      -          Speed grade, section 2.3
+                                                                                             (flow within 3 ps)
+so140_b              sign-off      1.085     0         0.081     -         0      -          Speed grade, section 6
+                                                                                             (140 MHz, layout rewritten
+                                                                                             during the run)
+lead_head            ECO           0.177     -         -0.072    -         -      -          Speed grade, section 2.4
+                                                                                             (other SRAM leads moved)
+lead_tail            ECO           0.177     -         -0.002    -         -      -          Speed grade, section 2.4
+                                                                                             (one channel, others kept)
+gate_watch_rev2      RTL           -         -         -         -         -      -          Testbench, section 8
+                                                                                             (6 runs fail the old watch)
+gate_watch_both      RTL           -         -         -         -         -      -          Testbench, section 8 (24
+                                                                                             runs, 4 of 4 faults caught)
+record_160           sign-off      0.193     0         0.081     0 (5)     0      1,442,886  Speed grade, section 4
+                                                                                             (6.25 ns, recorded, PASS)
+record_140           sign-off      1.085     0         0.081     0 (5)     0      1,442,886  Speed grade, section 4
+                                                                                             (7.142 ns, recorded, PASS)
+retry_rtl            sign-off      -         -         -         -         -      -          README, tool rows (register
+                                                                                             check without retiming)
+release_1_3          sign-off      0.193     0         0.081     0 (5)     0      1,442,886  Speed grade, section 4
+                                                                                             (make signoff at d4e9969,
+                                                                                             PASS at both grades)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
 (2) No edge over its capacity, 22 edges over the detailed-routing reserve by one track.
 (3) No edge over its capacity, 21 edges over the detailed-routing reserve by one or two tracks.
 (4) No edge over its capacity, 20 edges over the detailed-routing reserve by 21 tracks in all.
+(5) No edge over its capacity, 9 edges over the detailed-routing reserve by 9 tracks in all.
 
 Routed hold is the worse of the slow and fast corners. DRC counts the
 router's markers in the flow and the kit deck's in sign-off.
@@ -146,4 +175,9 @@ Record                                             Content
                                                    the ECO stage, the frozen check, timing on
                                                    sign-off's parasitics, and the figures before
                                                    and after
+`Speed grade 160 MHz <speed_160_48.rst>`_          The plan at 6.25 ns, the flow's parasitics and
+                                                   constraints as sign-off reads them, the SRAM
+                                                   lead after routing, the pins of release 1.2,
+                                                   and release 1.2 beside release 1.3 at both
+                                                   grades
 =================================================  ===================================================

@@ -146,13 +146,38 @@ sections 1 and 4). In ``make signoff`` at commit 7ee2535 (signoff_release3)
 the views, their read-back check, the check's broken input and the abstract
 trial with its broken abstract all passed.
 
-5  Not done
+5  Release 1.3
+==============
+
+The hand-off of release 1.3 comes from the 160 MHz layout and serves both
+grades. Its timing sessions extract once, as sign-off does, and write the
+slow SPEF with the capacitance scaled by 1.12 and the fast one by 0.88. Each
+corner's Liberty view is written in a session of its own from its own SPEF,
+and each reads the constraints after the parasitics, so that the port
+budgets count from the mean clock arrival on the extracted wires. The SDC of
+every mode is written for both grades with the period set
+(``sdc/160``, ``sdc/140``), the timing reports are at 160 MHz, and
+``timing/140/summary.tsv`` gives the six mode and corner figures at
+140 MHz. The IR reports are those of the 160 MHz run, whose workload draws
+the most current.
+
+In the release run release_1_3 (commit d4e9969) the check passed every
+line. Among them, the two SPEF files agree in every line but ``*C_UNIT``
+(1.12 and 0.88 of one nominal unit; 447.2 and 351.4 pF of wire), the
+summaries match sign-off's worst slacks to the last digit given (func slow
+setup +0.194 ns at 160 MHz and +1.086 ns at 140 MHz, fast hold +0.081 ns
+at both), and the probe period is read from the 160 MHz SDC. Its broken
+copy now also holds the slow SPEF given as the fast one and the 160 MHz
+SDC given as the 140 MHz one, and failed on each, as on the exchanged
+views.
+
+6  Not done
 ===========
 
 - IR drop is not analysed by the flow. The reports of the three rails are
   those of the sign-off run, collected by ``make handoff``.
-- Both SPEF files carry the same wires, because the platform's rules hold
-  one process model.
+- The two SPEF files come from one extraction, scaled as sign-off scales
+  it, because the platform's rules hold one process model.
 - The fast view uses the SRAMs' fast views at -55 C, the only fast corner
   that the kit gives them, beside the cells at -40 C.
 - The netlist with supplies was not simulated or compared by LVS. The

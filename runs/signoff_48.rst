@@ -339,7 +339,48 @@ and the whole runs compared it within 2%. The release run itself ran
 without ``--release``, so the release bars were applied by those two runs
 and not inside ``make signoff``.
 
-8  Not checked
+8  Release 1.3
+==============
+
+Release 1.3 is one layout judged at two grades. ``make signoff`` in a clean
+worktree of commit d4e9969 (run release_1_3, 67 minutes) rebuilt it from
+the RTL, ran the sign-off command under the release bars on
+``sts_top_160`` and ``sts_top`` side by side (23 minutes together), and
+then the project's steps. Every step passed:
+
+.. code-block:: text
+
+   PASS  sources                1 s   build/signoff/sources.log
+   PASS  commands            1379 s   build/signoff/commands.log
+   PASS  equivalence           17 s   build/signoff/equivalence.log
+   PASS  cell-report            2 s   build/signoff/cell-report.log
+   PASS  checks                75 s   build/signoff/checks.log
+   PASS  checks-bad            78 s   build/signoff/checks-bad.log
+   PASS  power-cycle          463 s   build/signoff/power-cycle.log
+   PASS  power-cycle-bad      445 s   build/signoff/power-cycle-bad.log
+   PASS  clock-report          62 s   build/signoff/clock-report.log
+   PASS  clock-report-bad      94 s   build/signoff/clock-report-bad.log
+   PASS  floorplan              7 s   build/signoff/floorplan.log
+   PASS  floorplan-bad         37 s   build/signoff/floorplan-bad.log
+   PASS  path-report-160      161 s   build/signoff/path-report-160.log
+   PASS  path-report          196 s   build/signoff/path-report.log
+   PASS  handoff              228 s   build/signoff/handoff.log
+   PASS  handoff-bad           32 s   build/signoff/handoff-bad.log
+   PASS  abstract-trial         2 s   build/signoff/abstract-trial.log
+   PASS  abstract-trial-bad     2 s   build/signoff/abstract-trial-bad.log
+   PASS  gate-watch            47 s   build/signoff/gate-watch.log
+   PASS  gate-watch-bad        89 s   build/signoff/gate-watch-bad.log
+   SIGNOFF PASS sts_top_160: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS sts_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   20 passed, 0 failed
+
+The record check compared both configurations with runs record_160 and
+record_140, the recorded runs on the byte-identical DEF in the project's
+own build folder, and passed. The lock check needs the locked files beside
+the project; it passed in those two runs and had nothing to compare in the
+release worktree. The figures are in the speed grade record, section 4.
+
+9  Not checked
 ==============
 
 The DRC run checks no metal density, and the SRAMs are black boxes in DRC
