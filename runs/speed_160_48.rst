@@ -178,7 +178,8 @@ The cell counts are sign-off's. Synthesis at 6.25 ns gave 36,558 cells by
 its own count, and 36,546 as sign-off counts them. The ECO figures of
 release 1.2 (352 cells added, 318 removed) are not repeated, since release
 1.3 is laid out again from the RTL. The power at 6.25 ns rose by 1.3 mW,
-not by the period ratio, because the bench's fill window is bound by the
+not by the period ratio. The likely reason, which was reasoned and not
+measured unit by unit, is that the bench's fill window is bound by the
 sample rate and most registers stay gated between their loads. The clock
 tree grew the most (+1.36 mW at 6.25 ns against release 1.2), and the
 macros use less, since the same reads fall in a shorter window.
