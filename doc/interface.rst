@@ -24,9 +24,9 @@ always on. Everything else is in the switched domain ``PD_SW``, which the
 chip's load switch turns off between rounds. Every signal leaving ``PD_SW``
 is clamped to 0 while the domain is off.
 
-This document describes revision 0x02 of the block. Release 1.1 is revision
-0x01, which differs only in the ID register and in keeping the session key
-over POWER_DOWN (section 4.4).
+This document describes revision 0x03 of the block. Revisions 0x01 and 0x02
+differ from it only as section 4.4 lists: the ID register, the session key
+over POWER_DOWN and test mode.
 
 The design has one parameter, which is listed below.
 
@@ -308,8 +308,8 @@ Address    Name        Access  Reset       Description
 0x0B       TIMEOUT     RW      0x00200000  [23:0] receive timeout in ``clk_core`` cycles
                                            from the round start
 0x10       STATUS      R       0x00000000  Domain and round state (section 4.3)
-0x11       ID          R       0x535402nn  {0x53, 0x54, revision, NUM_TAPS}, so 0x53540230
-                                           at 48 taps in revision 0x02 (section 4.4)
+0x11       ID          R       0x535403nn  {0x53, 0x54, revision, NUM_TAPS}, so 0x53540330
+                                           at 48 taps in revision 0x03 (section 4.4)
 0x12       RX_WORDS    R       0x00000000  [23:0] words the correlator took from the
                                            FIFO since the last round start, saturating.
                                            The words of an ignored burst count.
@@ -364,7 +364,7 @@ Bits       Field
 4.4  Revisions
 --------------
 
-The revision is read from ID bits [15:8]. The two revisions differ only as
+The revision is read from ID bits [15:8]. The revisions differ only as
 listed below.
 
 ========  =============  =============  ==============================================
@@ -373,7 +373,12 @@ Revision  Source         ID at 48 taps  KEY0 to KEY3 after an accepted POWER_DOW
 0x01      Release 1.1    0x53540130     Kept
 0x02      Release 1.2    0x53540230     Cleared to 0, whatever the domain state
           and 1.3
+0x03      Release 1.4    0x53540330     Cleared to 0, whatever the domain state
 ========  =============  =============  ==============================================
+
+Revision 0x03 differs from 0x02 only in test mode (section 9): a scan shift
+clears the secure registers and blocks the SRAMs, and leaving test mode
+after a shift resets the block.
 
 5  Numbering
 ============
@@ -633,9 +638,10 @@ low.
 
 With ``scan_mode`` high the sequencer holds ``pwr_off_req`` low, takes the
 switched reset from ``rst_n`` alone and holds the clamps open, and the reset
-synchronizers are bypassed. ``scan_en`` selects shift and enables the
-switched clock gates. Shift runs at 25 MHz on both clocks. The chains are
-listed below, and each holds at most 1,000 flops.
+synchronizers are bypassed. ``scan_en`` selects shift only while
+``scan_mode`` is high and after test entry, and it then also enables every
+clock gate. Shift runs at 25 MHz on both clocks. The chains are listed
+below, and each holds at most 1,000 flops.
 
 =====  ======  ==========  ========================
 Chain  Domain  Clock       Ports
@@ -645,14 +651,46 @@ Chain  Domain  Clock       Ports
 2-7    PD_SW   clk_core    scan_in[7:2], scan_out[7:2]
 =====  ======  ==========  ========================
 
-The chains are stitched after placement, so the RTL ties ``scan_out`` low.
-In functional operation ``scan_mode`` and ``scan_en`` must be low.
+In functional operation ``scan_mode`` and ``scan_en`` must be low. The
+behaviour of revision 0x03 in test mode is given below, in the order of a
+test.
 
-Chain 0 holds the KEY registers, so a scan shift reads and loads the
-session key, and entering ``scan_mode`` does not clear it in either
-revision. The chip must therefore allow scan access only where the key may
-be exposed, or the MAC must clear the key by an accepted POWER_DOWN
-(revision 0x02) before test.
+=====================================  ==========================================================
+Condition                              Behaviour
+=====================================  ==========================================================
+``scan_mode`` low                      ``scan_en`` has no effect, and ``scan_out`` reads 0.
+                                       A round runs as in revision 0x02.
+``scan_mode`` high, ``scan_en`` low    Functional operation as in revision 0x02, including KEY
+since ``rst_n`` or the last exit       writes, fills, transmit and CIR readout. ``scan_out``
+                                       reads 0.
+``scan_en`` rises while ``scan_mode``  Test entry. The secure set is cleared at once (KEY0 to
+is high                                KEY3, the packet words, the key copies, the cipher, the
+                                       bank write and read data and every polarity word), and
+                                       no SRAM is read or written from then on. The next two
+                                       ``clk_core`` edges are functional edges and set the test
+                                       flag, which no chain holds. A ``scan_en`` pulse that ends
+                                       earlier leaves the key cleared and sets no flag.
+Flag set, ``scan_en`` high             The chains shift. ``scan_out`` shows the last flop of
+                                       each chain. No unloaded bit is a key bit or a polarity
+                                       word.
+Flag set, ``scan_en`` low (capture)    The secure set stays at zero. A KEY write has no effect.
+                                       No SRAM is read or written.
+``scan_mode`` falls with the flag set  The block returns to its reset state, as after ``rst_n``:
+                                       registers at their reset values, ``PD_SW`` requested off,
+                                       clamps closed. The AON domain leaves reset two
+                                       ``clk_core`` edges after the fall, and ``PD_SW`` at its
+                                       next power-up.
+``rst_n`` low                          Clears the flag and resets the block.
+=====================================  ==========================================================
+
+A tester that shifts must hold ``scan_en`` high for two ``clk_core`` edges
+before the first shift edge of either clock. A MAC that wants its key kept
+must not let ``scan_en`` rise in test mode, and a tester that raises it
+always finds a cleared key, so the MAC must write the key again after such
+a test. The reset values after the exit are those of section 4.1, and the
+first packet is accepted as after ``rst_n`` (section 10). The correlation
+results of a round that ran before the entry (accumulators, CIR words and
+first-path statistics) are not cleared and can be unloaded.
 
 10  Resets
 ==========

@@ -305,7 +305,8 @@ the 140 MHz grade in ``sts_top``, each with all three modes.
 ``clk_core`` clocks everything else. The switched part of each clock starts
 at an AON clock gate (``u_cg_core_sw``, ``u_cg_smp_sw``), which
 ``pwr_seq`` enables. ``scan_mode`` holds both enables high after the
-synchronizer, and ``scan_en``, the gates' test enable, forces them on. The ``clk_smp`` gate enable
+synchronizer, and the shift enable ``scan_shift`` (section 8.2), the gates'
+test enable, forces them on. The ``clk_smp`` gate enable
 is synchronized into ``clk_smp`` by a ``sync_2ff`` before its gate. The only
 paths between the clocks are the FIFO's Gray pointers, its burst and
 overflow events and the ``clk_smp`` gate enable. Each passes a two-flop
@@ -344,8 +345,9 @@ following on sequence waits until ``pwr_good`` has been sampled low. A reset
 during power-off therefore cannot open the clamps on a domain that is losing
 power. ``pkt_in_ready`` stays low until the AON reset synchronizer releases.
 
-Every flop takes ``rst_n`` asynchronously, so clearing a register needs no
-clock edge. The minimum length is set by what needs the clocks. The switched
+Every flop takes ``rst_n`` asynchronously, through the AON reset
+synchronizer and its assertion path, so clearing a register needs no clock
+edge. The minimum length is set by what needs the clocks. The switched
 clock gates take their cleared enables at the next low phase of their clock,
 which takes up to one cycle, and the packet source must see
 ``pkt_in_ready`` low at a ``clk_core`` edge. The synchronizers on the free
@@ -453,23 +455,209 @@ reception, marked by the FIGURE lines ``tx_fill_start_ns`` and
 8  Test
 =======
 
+8.1  Chains
+-----------
+
 Scan uses eight chains, each within one domain and one clock, with at most
-1,000 flops each. At 48 taps chain 0 holds the 731 AON ``clk_core`` flops,
-chain 1 the 896 ``clk_smp`` flops of the FIFO write side (8 x 97 storage
-flops, the registered sample port and the pointers), and chains 2 to 7 the
-5,818 switched ``clk_core`` flops, 970 a chain at most. The two flops of
-the sample clock enable synchronizer in ``pwr_seq`` are the only AON flops
-on ``clk_smp`` and stay without scan. Their only load is the enable of the
-sample clock gate, which ``scan_mode`` forces high, so no test observes
-them. ``scan_mode`` bypasses the reset synchronizers and holds the clamps
-open. The chains are stitched by location after global
-placement, and none ends on the first stage of a synchronizer. Shift runs at
-25 MHz with 16 ns input and output budgets, 40% of the period each way.
-``scan_en`` has the same input budget, since it changes around every
-capture edge, and the shift mode holds only ``scan_mode`` constant. Its
-distribution is a buffer tree by region, the always-on column, the
-switched rows west of the macros and the channels between them, with at
-most eight pins on a net.
+1,000 flops each. Chain 0 holds the AON ``clk_core`` flops, chain 1 the
+``clk_smp`` flops of the FIFO write side (8 x 97 storage flops, the
+registered sample port and the pointers), and chains 2 to 7 the switched
+``clk_core`` flops, split evenly. The scan chain record gives the lengths of
+each release. The chains are stitched by location after global placement,
+and none ends on the first stage of a synchronizer.
+
+The flops listed below stay out of the chains.
+
+==========================================  =====  ==========================================
+Flops                                       Count  Reason
+==========================================  =====  ==========================================
+``u_pwr_seq.u_sync_smp_en`` stages          2      AON on ``clk_smp``. Their only load is the
+                                                   sample gate enable, which ``scan_mode``
+                                                   forces high.
+``u_rst_sync``, ``u_sw.u_rst_sync_core``,   6      Held in reset by the test flag (section
+``u_sw.u_rst_sync_smp`` stages                     8.2), so that no loaded value decides the
+                                                   release after test mode.
+``u_test.armed``, ``u_test.test_flag``      2      Test entry (section 8.2)
+==========================================  =====  ==========================================
+
+Shift runs at 25 MHz with 16 ns input and output budgets, 40% of the period
+each way. ``scan_en`` has the same input budget, since it changes around
+every capture edge, and the shift mode holds only ``scan_mode`` constant.
+The shift enable is distributed as a buffer tree by region, the always-on
+column, the switched rows west of the macros and the channels between them,
+with at most eight pins on a net.
+
+8.2  Secure test mode
+---------------------
+
+The chains reach the session key, its copies in ``PD_SW``, the cipher state
+and the polarity words. Revision 0x03 lets no scan shift unload any of them.
+The test controller ``u_test`` (``test_ctrl``) sits in the AON domain on
+``clk_core``. Its signals are listed below. None of them comes from a flop
+in a chain, and the gates that form them are kept cells, so that synthesis
+cannot restructure them.
+
+===================  ============================================  ==========================================
+Signal               Function                                      Drives
+===================  ============================================  ==========================================
+``armed``            ``scan_en`` registered on ``clk_core``        ``test_flag``
+``test_flag``        Set by the second ``clk_core`` edge with      Reset synchronizer stages and the sample
+                     ``scan_en`` high. Reset by ``rst_n`` low or   enable synchronizer (held in reset),
+                     ``scan_mode`` low.                            ``scan_out`` gate, and the three below
+``scan_shift``       ``scan_en`` AND ``scan_mode`` AND             SE of every scan flop, test enable of
+                     ``test_flag`` (``u_shift_gate``)              every clock gate
+``secure_clear_n``   Low while ``scan_mode`` is high and           Asynchronous reset of every flop of the
+                     ``scan_en`` differs from ``test_flag``        secure set (section 8.3)
+``macro_hold``       (``scan_en`` AND ``scan_mode``) OR            Enable of all 12 SRAM macros, forced off
+                     ``test_flag``
+===================  ============================================  ==========================================
+
+With ``scan_mode`` low, ``scan_shift`` is low, so ``scan_en`` changes
+nothing, and every scan output reads 0. With ``scan_mode`` high and
+``scan_en`` low, as in the functional rounds of the scan entry test, the
+block behaves as revision 0x02, except that the scan outputs read 0 until
+test entry. They pass a kept AND gate with ``test_flag`` (``u_scan_gate``),
+so no chain end shows a register of a running round.
+
+Test entry starts when ``scan_en`` rises while ``scan_mode`` is high. The
+rise pulls ``secure_clear_n`` low and raises ``macro_hold`` at once. The
+first ``clk_core`` edge registers ``armed``, and the second sets
+``test_flag``. The two entry edges are functional edges, because
+``scan_shift`` is still low, so no flop shifts while the clear reaches the
+secure set. The clear therefore has a whole core period before any flop
+shifts, against a clear tree of a few nanoseconds. Once the flag is set,
+the clear is released while ``scan_en`` stays high, and the chains shift
+through the secure flops. Each capture cycle lowers ``scan_en`` with the
+flag set, which pulls the clear low again for the whole cycle, so the
+secure set loads zero in every capture cycle. A KEY write in a capture
+cycle therefore lands in a held register and has no effect. While
+``macro_hold`` is high no macro is read or written, so neither the banks
+nor their capture registers can bring a polarity word back. A shift in test
+mode thus unloads no key bit and no polarity word, whatever the state at
+entry.
+
+A rise of ``scan_en`` that ends before the second edge clears the secure
+set but sets no flag. No flop shifts, and the round that runs goes on with
+a cleared key. The tester must keep ``scan_en`` high for two ``clk_core``
+edges before it shifts either clock, and a MAC that wants its key kept must
+not raise ``scan_en`` in test mode.
+
+With ``PD_SW`` off at entry, the clear reaches no powered flop in the
+switched domain. Its flops come up with random values when it powers up in
+test mode, which carry nothing of the key. The first capture cycle clears
+the secure set there, and its key copies can only load the cleared KEY
+registers.
+
+Leaving test mode with the flag set returns the block to its reset state.
+The flag holds the two stages of every reset synchronizer in reset, and the
+stages of the sample enable synchronizer in the sequencer. The fall of
+``scan_mode`` clears the flag and, in the same instant, switches each reset
+synchronizer from the ``scan_mode`` bypass to its second stage, which is
+low. Every domain is therefore in reset at the fall. The AON synchronizer
+releases two ``clk_core`` edges later, and the sequencer restarts with
+``PD_SW`` requested off and the clamps closed, as after ``rst_n``. The
+switched synchronizers stay in reset until the next power-up. The macro
+enable is gated by the second stage of the switched core synchronizer
+itself, not by the bypass, which is low whenever the flag is set and at
+every point of the exit, so no request loaded by the chains reaches a macro.
+Without the flag, the synchronizers were never held, and the fall of
+``scan_mode`` has the effect that it has in revision 0x02.
+
+``rst_n`` low clears the flag and resets the block in test mode as in
+functional mode. With ``scan_en`` already high when ``scan_mode`` rises,
+the rise itself starts the entry.
+
+8.3  Secure set
+---------------
+
+The secure set is every flop that can hold key material or a polarity word.
+Its flops keep their own reset, if they have one, and take
+``secure_clear_n`` as a second asynchronous reset. The set at 48 taps is
+listed below.
+
+==============================  ====================================  =====  ==========================
+Unit                            Registers                             Flops  Holds
+==============================  ====================================  =====  ==========================
+``u_cfg_regs``                  ``cfg_key``                           128    KEY0 to KEY3
+``u_pkt_rx``                    ``main_word``, ``skid_word``,         98     Every write word, KEY
+                                ``req_data``                                 writes included
+``u_sw.u_round_ctrl``           ``key``                               128    Round key copy
+``u_sw.u_drbg_aes``             ``tx_key``                            128    Transmit key copy
+``u_sw.u_drbg_aes``             ``round_key``, ``key_sub_word``       160    Key schedule
+``u_sw.u_drbg_aes``             ``state``, ``sub_bytes``              256    Cipher state and pipeline
+``u_sw.u_drbg_aes``             ``out_blocks``, ``wr_data``           288    Cipher output, bank write
+                                                                             data of all eight banks
+``u_sw.u_pol_banks``            ``u_pol_bank0`` to ``u_pol_bank7``    256    Read capture of the
+                                ``dout``                                     polarity banks
+``u_sw.u_tx_stream``            ``queue``, ``tx_data``                144    Transmit polarity words
+``u_sw.u_corr_window``          ``pol_word``, ``pol_next``            64     Receive polarity words
+``u_sw.u_corr_taps``            ``tap_pol``, ``extra_pol``            48     Polarity of each tap
+==============================  ====================================  =====  ==========================
+
+These are 1,698 flops in the RTL. Synthesis removes ``pol_word[0]``, which
+the pulse strobe never selects, so the netlist holds 1,697. ``wr_data`` is
+the only data register in front of the polarity macros, and every bank's
+``A_DIN`` takes it without a further register. The counter copies are not
+secret and stay outside the set.
+
+The correlation results stay outside the set: the tap accumulators, the
+fold partials, the CIR capture registers, the first-path statistics and
+the readout words. They are sums of samples signed by polarity, and a
+receive round with chosen samples before test entry makes them reveal
+polarity in part, as the CIR packets of that round do on the packet port.
+After entry the taps' polarity is held at zero in every capture cycle, so
+no receive in test mode adds to them. Clearing them at entry as well would
+take about 2,900 more flops on the clear. This is an open weakness of
+revision 0x03 and is listed as such.
+
+8.4  Timing and construction
+----------------------------
+
+``scan_mode`` and ``scan_en`` are case constants in the functional and off
+modes, where every signal of ``u_test`` is constant. In the shift mode
+``scan_mode`` is the only constant, so the following are timed at 25 MHz
+with their recovery and removal checks.
+
+===============================================  ==========================================
+Path                                             Check
+===============================================  ==========================================
+``scan_en`` to ``armed`` and ``test_flag``       Setup and hold
+``scan_en`` and ``test_flag`` to the reset pins  Recovery and removal. The clear is released
+of the secure set                                by the flag's edge at entry and by the rise
+                                                 of ``scan_en`` after each capture.
+``test_flag`` to SE and gate test enables        Setup and hold, through ``u_shift_gate``
+``scan_en`` and ``test_flag`` to the macro       Setup and hold, through ``macro_hold``
+enables
+``test_flag`` to the scan outputs                Output budget
+===============================================  ==========================================
+
+The following are safe by construction and shown by a test rather than
+timed.
+
+* The assertion of the clear needs a core period at most, because no flop
+  shifts before the second entry edge. The clear tree's latency is reported
+  in the shift timing and must stay under 6.25 ns.
+* The flag only asserts the reset of the synchronizer stages, and the
+  release comes from the fall of ``scan_mode``, which the second stages
+  absorb.
+* The fall of ``scan_mode`` is asynchronous. It finds the macro enables
+  already held by the second stage of the core synchronizer.
+* ``secure_clear_n`` and ``scan_shift`` come from kept cells and change
+  with one input at a time (``scan_en`` is timed against the clock and the
+  flag changes only at its edge), so they cannot glitch.
+
+8.5  Test coverage cost
+-----------------------
+
+The secure set is held at zero in every capture cycle after entry. Its
+loaded values never reach the logic that it drives, and what that logic
+computes into the set is never observed. That logic is the AES round and
+key schedule, the KEY write path, the bank write and read data, the
+transmit word queue and the polarity selection of the correlator. Those
+faults are covered only by the functional tests. The two entry edges are
+functional edges, and the flag, its arming flop and the synchronizer
+stages are outside the chains, so they are covered by the secure test mode
+tests of the testbench rather than by scan.
 
 9  Floorplan
 ============
@@ -550,8 +738,9 @@ CIR          100 um   15    44,500         2 macros, 272 flops,      44 to 49%
 ===========  =======  ====  =============  ========================  ===========
 
 Rows are counted inside the halos (80 - 40 = 40 um and 100 - 40 = 60 um at
-3.78 um a row). A polarity macro has 74 port flops (32 capture, 8 address,
-32 data, enable and write) and a CIR macro 136. The polarity channels are
+3.78 um a row). A polarity macro has 74 port flops near it (32 capture, 8
+address, 32 data, enable and write), of which the 32 data flops are the
+DRBG's ``wr_data`` that all eight banks share, and a CIR macro 136. The polarity channels are
 the tightest, and the placement run measures their density.
 
 9.4  Pins
@@ -635,7 +824,8 @@ configuration fields, the accumulators of one tap group), the gate opens on
 the union and the remaining selection stays in the logic.
 
 Every gate is a ``cg_icg`` wrapper, a latch-based gate whose test enable is
-``scan_en``, as for the two domain gates. Scan shift therefore clocks every
+the shift enable ``scan_shift`` (section 8.2), as for the two domain gates.
+Scan shift therefore clocks every
 flop, and in a capture cycle each gate follows its functional enable, so the
 enable logic is tested too. Each group keeps the load condition that it had before gating, so every
 register holds the same value in every cycle as in release 1.0, power-up
