@@ -33,6 +33,7 @@ PNR_VERSION  = $(shell laypnr --version)
 # ------------------------------------------------------------------------------
 
 SIM         ?= poppy sim
+VERILATE    ?= poppy verilate
 SIM_VERSION  = $(shell poppy --version)
 
 # Options of the gate-level benches of scripts/checks.mk
