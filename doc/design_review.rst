@@ -522,7 +522,122 @@ S25   Medium    Setup at 6.25 ns implies 7.142 ns on  Documents corrected. Both 
                                                                                             3,000 cycles.
 ====  ========  ====================================  ====================================  ==================================
 
-6  Corrections and checked items
+6  Secure test mode review
+==========================
+
+The plan of revision 0x03 (block specification, sections 8.2 to 8.5, and
+the interface document, section 9) was reviewed from those two documents
+only. The review worked the test entry in each state, the capture cycles,
+the exit, the macro enables and the power handshake at both edges of
+``scan_mode``, and the timing of each new signal. Rows T1 to T5 are the five
+faults of the plan's first form, which the reviewed plan already corrected,
+and rows T6 onwards are the cases of this review. Every fix is in the
+documents and the RTL of revision 0x03.
+
+The findings are listed in the following table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+T1    High      With ``scan_mode`` low, ``scan_en``   Every SE pin and clock gate test      Bench ``test=scan_en_alone`` and
+                shifted every chain, so the KEY       enable takes ``scan_shift``           the ``scan_out`` check of every
+                registers, the key copies and the     (``scan_en`` AND ``scan_mode`` AND    run at both periods, clock report
+                cipher state could be unloaded and    the flag), and ``scan_out`` is held   (shift enable at every gate)
+                loaded between functional edges.      low until test entry. Sections 5
+                The specification still named         and 10.1 corrected.
+                ``scan_en`` as the gates' test
+                enable in two places.
+
+T2    High      The scan entry test runs whole        Test entry is the rise of             Bench ``test=scan_entry`` at both
+                rounds with ``scan_mode`` high. A     ``scan_en`` in test mode. With        periods, unchanged from release
+                clear, macro block or exit reset      ``scan_mode`` alone the block         1.3
+                keyed on ``scan_mode`` fails it.      behaves as revision 0x02.
+
+T3    High      A clear once at entry leaves a KEY    The secure set is held at zero in     Bench ``test=secure_entry`` (KEY
+                written after it, and key copies      every capture cycle. Flops that       write in capture, entry with the
+                loaded by a later round, open to      power up in test mode hold nothing    domain off), secure watch, secure
+                the next shift.                       of the key, and the first capture     scan case
+                                                      clears them.
+
+T4    High      The set missed the packet words,      The set is every flop that can hold   ``make secure-clear`` (1,697
+                the cipher output, the bank write     key material or a polarity word,      flops, all and only those on the
+                data and the polarity capture. The    named by register in section 8.3.     clear), secure scan case (two
+                review read 74 port flops per         ``wr_data`` is the only data          keys, no position differs)
+                polarity macro (section 9.3) as       register before the banks, shared
+                eight private data registers,         by all eight. Section 9.3 corrected.
+                which do not exist.
+
+T5    High      A shift could load ones into the      The flag holds the synchronizer       Bench ``test=secure_entry`` and
+                reset synchronizers, so the fall of   stages in reset and they lie in no    ``test=secure_exit`` (reset values
+                ``scan_mode`` released every reset    chain, so every domain is in reset    after the exit), secure scan case
+                at once.                              at the fall and each releases         exit
+                                                      through its own stages.
+
+T6    Medium    Correlation results (accumulators,    None in revision 0x03. After entry    Listed as an open weakness in
+                fold partials, CIR words) of a        the taps' polarity is held at zero,   section 8.3 and in the README
+                receive with chosen samples before    so no receive in test mode adds to
+                entry reveal polarity in part.        them. Clearing them would take about
+                                                      2,900 more flops.
+
+T7    High      ``scan_out`` showed the last flop of  ``u_scan_gate`` takes ``test_flag``   Secure watch (``scan_out`` without
+                each chain with ``scan_mode`` high    instead of ``scan_mode``.             the flag, fault
+                and no shift. A chain ending on a                                           ``scan_out_open``), bench
+                state or key bit leaks it in every                                          ``scan_out`` check
+                cycle of a round.
+
+T8    Low       The sample enable synchronizer        The flag holds its stages in reset.   Not tested on its own. The gate
+                kept a loaded enable after the exit                                         watch runs every test with its
+                and passed up to two ``clk_smp``                                            sample stop watch
+                edges into a domain switching off.
+
+T9    Medium    At the fall of ``scan_mode`` the      Each macro enable is gated by the     Secure watch (every macro enable
+                macro hold fell before the bypassed   second stage of the core              at every edge while held, fault
+                reset reached the macro enables, so   synchronizer, which is low while the  ``macro_hold_removed``)
+                a loaded request could write or read  flag is set and through the exit.
+                a bank in that window.
+
+T10   High      ``scan_en`` rising 0.3 ns before a    The flag sets on the second           Secure watch faults
+                160 MHz edge shifts some flops        ``clk_core`` edge with ``scan_en``    ``flag_on_first_edge`` and
+                before the clear reaches far secure   high, and ``scan_shift`` waits for    ``shift_before_flag``, ``make
+                flops, so their bits move down the    it, so the clear has a whole core     secure-clear`` (clear latency)
+                chain.                                period. The clear and shift gates
+                                                      are kept cells.
+
+T11   Low       A ``scan_en`` pulse between two       Documented. Any rise of ``scan_en``   Bench ``test=secure_exit`` (one-
+                edges clears the key mid-round        in test mode clears the key. No       edge pulse, then a zero-key round)
+                without a flag. A shift on            chain shifts without the flag, so a
+                ``clk_smp`` alone is no entry.        ``clk_smp`` shift needs the entry
+                                                      first.
+
+T12   None      Entry in each state: idle, mid-fill,  None needed.                          Bench ``test=secure_entry`` (five
+                mid-transmit, domain off, off                                               states), ``test=secure_reset``,
+                sequence, ``rst_n`` low and                                                 ``test=secure_exit``
+                ``scan_en`` high before
+                ``scan_mode``.
+
+T13   Low       Raising ``scan_mode`` with            None in revision 0x03. It is the      Listed as an open item in the
+                ``PD_SW`` off opens the clamps on an  behaviour of revision 0x02, exposes   README
+                unpowered domain, so outputs are      no key, and the scan entry test
+                unknown until it powers up.           relies on it.
+
+T14   None      A KEY write after entry, leaving      None needed.                          Bench ``test=secure_entry`` (exit
+                mid-shift, a capture after a load                                           in shift and in capture), secure
+                that would start a fill or a                                                watch
+                transmit.
+
+T15   Medium    The assertion of the clear, the       Section 8.4 lists what is timed in    Shift mode of sign-off at both
+                macro hold at the exit and ``rst_n``  shift and what is safe by             corners, clear tree latency in
+                in test mode were neither timed nor   construction. The entry edges bound   the run record
+                stated as safe.                       the clear's assertion to a period.
+====  ========  ====================================  ====================================  ==================================
+
+The review also corrected the documents in these points: the interface
+document now describes revision 0x03, the switched synchronizers release at
+the next power-up rather than two edges after the exit, the macro enable
+names the synchronizer stage that gates it, and the coverage cost names
+the entry edges.
+
+7  Corrections and checked items
 ================================
 
 The first review also corrected the width argument of the tap accumulators.
