@@ -22,6 +22,7 @@
     "rtl/pkt_rx.sv",
     "rtl/pkt_tx.sv",
     "rtl/cfg_regs.sv",
+    "rtl/test_ctrl.sv",
     "rtl/pwr_seq.sv",
     "rtl/sts_top.sv"
   ],
@@ -59,14 +60,14 @@
       "+test=four_seg",
       "+test=back_to_back,key_alias",
       "+test=power_cycle,key_clear",
-      "+test=reset_core",
-      "+test=reset_sw",
-      "+test=reset_cross",
+      "+test=reset_core,secure_reset",
+      "+test=reset_sw,secure_entry",
+      "+test=reset_cross,scan_en_alone",
       "+test=rx_errors",
       "+test=abort_overflow",
       "+test=tx_rules,key_refused",
-      "+test=off_sequence,scan_entry",
-      "+test=attack"
+      "+test=off_sequence,scan_entry,smp_stop",
+      "+test=attack,secure_exit"
     ]
   },
   "spec": "doc/spec.rst",

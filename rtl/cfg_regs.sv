@@ -8,6 +8,7 @@ module cfg_regs #(
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
+  input  logic         secure_clear_n,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -192,7 +193,6 @@ module cfg_regs #(
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_key        <= '0;
       cfg_counter    <= '0;
       cfg_segments   <= RESET_SEGMENTS;
       cfg_window     <= RESET_WINDOW;
@@ -200,10 +200,6 @@ module cfg_regs #(
       cfg_timeout    <= RESET_TIMEOUT;
     end else begin
       unique case (req_addr)
-        ADDR_KEY0:       cfg_key[127:96]     <= req_data;
-        ADDR_KEY1:       cfg_key[95:64]      <= req_data;
-        ADDR_KEY2:       cfg_key[63:32]      <= req_data;
-        ADDR_KEY3:       cfg_key[31:0]       <= req_data;
         ADDR_CTR0:       cfg_counter[127:96] <= req_data;
         ADDR_CTR1:       cfg_counter[95:64]  <= req_data;
         ADDR_CTR2:       cfg_counter[63:32]  <= req_data;
@@ -213,6 +209,25 @@ module cfg_regs #(
         ADDR_THRESHOLDS: cfg_thresholds      <= req_data;
         ADDR_TIMEOUT:    cfg_timeout         <= req_data[23:0];
         default:         ;
+      endcase
+    end
+  end
+
+  // The key takes the secure clear of test mode beside its reset.
+  logic key_rst_n;
+
+  assign key_rst_n = rst_n & secure_clear_n;
+
+  always_ff @(posedge config_clk or negedge key_rst_n) begin
+    if (!key_rst_n) begin
+      cfg_key <= '0;
+    end else begin
+      unique case (req_addr)
+        ADDR_KEY0: cfg_key[127:96] <= req_data;
+        ADDR_KEY1: cfg_key[95:64]  <= req_data;
+        ADDR_KEY2: cfg_key[63:32]  <= req_data;
+        ADDR_KEY3: cfg_key[31:0]   <= req_data;
+        default:   ;
       endcase
 
       // POWER_DOWN's code arrives on the address as 0x03, which is KEY3, so
@@ -312,7 +327,7 @@ module cfg_regs #(
       ADDR_THRESHOLDS: read_data = cfg_thresholds;
       ADDR_TIMEOUT:    read_data = {8'h00, cfg_timeout};
       ADDR_STATUS:     read_data = status_word;
-      ADDR_ID:         read_data = {8'h53, 8'h54, 8'h02, ID_TAPS};
+      ADDR_ID:         read_data = {8'h53, 8'h54, 8'h03, ID_TAPS};
       ADDR_RX_WORDS:   read_data = {8'h00, rx_words};
       ADDR_RX_STALLS:  read_data = {8'h00, rx_stalls};
       default:         read_data = '0;

@@ -8,6 +8,7 @@ module corr_taps #(
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_n,
+  input  logic                    secure_clear_n,
   input  logic                    rx_active,
 
   // from corr_window
@@ -141,9 +142,13 @@ module corr_taps #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < BASE_TAPS; tap++) begin
-      tap_pol[tap] <= strobe_pol;
+  always_ff @(posedge clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      tap_pol <= '{default: 1'b0};
+    end else begin
+      for (int tap = 0; tap < BASE_TAPS; tap++) begin
+        tap_pol[tap] <= strobe_pol;
+      end
     end
   end
 
@@ -250,9 +255,13 @@ module corr_taps #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int tap = 0; tap < EXTRA_TAPS; tap++) begin
-        extra_pol[tap] <= strobe_pol;
+    always_ff @(posedge clk or negedge secure_clear_n) begin
+      if (!secure_clear_n) begin
+        extra_pol <= '{default: 1'b0};
+      end else begin
+        for (int tap = 0; tap < EXTRA_TAPS; tap++) begin
+          extra_pol[tap] <= strobe_pol;
+        end
       end
     end
 

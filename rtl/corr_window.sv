@@ -8,6 +8,7 @@ module corr_window #(
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_n,
+  input  logic                    secure_clear_n,
   input  logic                    rx_arm,
   input  logic [2:0]              cfg_segments,    // 1 to 4, stable while rx_arm is high
 
@@ -186,12 +187,17 @@ module corr_window #(
     (aligned_valid && state == RUN && position[5:0] == '0));
   /* verilator lint_on SYNCASYNCNET */
 
-  always_ff @(posedge pol_clk) begin
-    if (read_stage2) begin
-      pol_next <= pol_rd_data;
-    end
-    if (strobe && group_start) begin
-      pol_word <= pol_next;
+  always_ff @(posedge pol_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      pol_next <= '0;
+      pol_word <= '0;
+    end else begin
+      if (read_stage2) begin
+        pol_next <= pol_rd_data;
+      end
+      if (strobe && group_start) begin
+        pol_word <= pol_next;
+      end
     end
   end
 

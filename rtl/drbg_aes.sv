@@ -6,6 +6,7 @@ module drbg_aes (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
+  input  logic         secure_clear_n,
 
   input  logic         round_start,
   input  logic         tx_discard,
@@ -296,8 +297,15 @@ module drbg_aes (
   assert property (@(posedge clk) !rst_n || !((mode == MODE_TX || tx_paused) && tx_copy_load));
   /* verilator lint_on SYNCASYNCNET */
 
+  always_ff @(posedge tx_copy_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      tx_key <= '0;
+    end else begin
+      tx_key <= key;
+    end
+  end
+
   always_ff @(posedge tx_copy_clk) begin
-    tx_key     <= key;
     tx_counter <= counter;
   end
 
@@ -392,10 +400,15 @@ module drbg_aes (
   assert property (@(posedge clk) !rst_n || !((mode == MODE_IDLE || mode == MODE_TX_WAIT) && cipher_load));
   /* verilator lint_on SYNCASYNCNET */
 
-  always_ff @(posedge cipher_clk) begin
-    state <= round_out;
-    for (int b = 0; b < 16; b++) begin
-      sub_bytes[8 * b +: 8] <= tower_inverse(state[8 * b +: 8]);
+  always_ff @(posedge cipher_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      state     <= '0;
+      sub_bytes <= '0;
+    end else begin
+      state <= round_out;
+      for (int b = 0; b < 16; b++) begin
+        sub_bytes[8 * b +: 8] <= tower_inverse(state[8 * b +: 8]);
+      end
     end
   end
 
@@ -425,8 +438,10 @@ module drbg_aes (
   assert property (@(posedge clk) !rst_n || !(running && !phase[0] && round_key_load));
   /* verilator lint_on SYNCASYNCNET */
 
-  always_ff @(posedge round_key_clk) begin
-    if (!running || phase == 5'd21 || phase == PHASE_SPARE) begin
+  always_ff @(posedge round_key_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      round_key <= '0;
+    end else if (!running || phase == 5'd21 || phase == PHASE_SPARE) begin
       round_key <= fill_key;
     end else begin
       round_key <= {next_w0, next_w1, next_w2, next_w3};
@@ -435,9 +450,13 @@ module drbg_aes (
 
   // The S-box word stays on the free clock. It must load in the even phase
   // after each round key load, in which the round key gate is closed.
-  always_ff @(posedge clk) begin
-    key_sub_word <= {tower_inverse(round_key[23:16]), tower_inverse(round_key[15:8]),
-                     tower_inverse(round_key[7:0]),   tower_inverse(round_key[31:24])};
+  always_ff @(posedge clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      key_sub_word <= '0;
+    end else begin
+      key_sub_word <= {tower_inverse(round_key[23:16]), tower_inverse(round_key[15:8]),
+                       tower_inverse(round_key[7:0]),   tower_inverse(round_key[31:24])};
+    end
   end
 
   // ==========================================================================
@@ -472,8 +491,12 @@ module drbg_aes (
   assert property (@(posedge clk) !rst_n || !(out_active && out_blocks_load));
   /* verilator lint_on SYNCASYNCNET */
 
-  always_ff @(posedge out_blocks_clk) begin
-    out_blocks <= {round_out, state};
+  always_ff @(posedge out_blocks_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      out_blocks <= '0;
+    end else begin
+      out_blocks <= {round_out, state};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -513,6 +536,13 @@ module drbg_aes (
     if (out_active) begin
       wr_bank <= {out_pair[7], out_pair[6:5]};
       wr_addr <= {out_pair[4:0], out_word};
+    end
+  end
+
+  always_ff @(posedge clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      wr_data <= '0;
+    end else if (out_active) begin
       wr_data <= out_blocks[32 * out_word +: 32];
     end
   end

@@ -6,6 +6,7 @@ module pkt_rx (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        rst_n,
+  input  logic        secure_clear_n,
 
   input  logic        pkt_in_valid,
   output logic        pkt_in_ready,
@@ -93,9 +94,14 @@ module pkt_rx (
   /* verilator lint_on SYNCASYNCNET */
 
   // The skid word loads only when main is full, which leaves an accepted
-  // word as the only cause of an open gate.
-  always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // word as the only cause of an open gate. Both words can carry a KEY
+  // write, so they take the secure clear.
+  logic data_rst_n;
+
+  assign data_rst_n = rst_n & secure_clear_n;
+
+  always_ff @(posedge word_clk or negedge data_rst_n) begin
+    if (!data_rst_n) begin
       main_word <= '0;
       skid_word <= '0;
     end else if (main_free) begin
@@ -248,7 +254,6 @@ module pkt_rx (
       hold_error  <= '0;
       req_opcode  <= '0;
       req_addr    <= '0;
-      req_data    <= '0;
       req_error   <= '0;
     end else begin
       unique case (state)
@@ -282,7 +287,6 @@ module pkt_rx (
           if (word_last) begin
             req_opcode <= hold_opcode;
             req_addr   <= hold_addr;
-            req_data   <= main_word[31:0];
           end else begin
             hold_error <= ERR_LENGTH;
           end
@@ -293,6 +297,14 @@ module pkt_rx (
           req_error  <= hold_error;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge data_rst_n) begin
+    if (!data_rst_n) begin
+      req_data <= '0;
+    end else if (state == PAYLOAD && word_last) begin
+      req_data <= main_word[31:0];
     end
   end
 

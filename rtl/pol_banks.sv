@@ -10,6 +10,9 @@ module pol_banks (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        macro_hold,
+  input  logic        macro_release,
+  input  logic        secure_clear_n,
 
   input  logic        round_start,
   input  logic        tx_clear,
@@ -71,91 +74,115 @@ module pol_banks (
   end
 
   sram_256x32 u_pol_bank0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[0]),
-    .wen     (bank_wen[0]),
-    .addr    (bank_addr[0]),
-    .din     (wr_data),
-    .dout    (bank_dout[0])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[0]),
+    .wen      (bank_wen[0]),
+    .addr     (bank_addr[0]),
+    .din      (wr_data),
+    .dout     (bank_dout[0])
   );
 
   sram_256x32 u_pol_bank1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[1]),
-    .wen     (bank_wen[1]),
-    .addr    (bank_addr[1]),
-    .din     (wr_data),
-    .dout    (bank_dout[1])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[1]),
+    .wen      (bank_wen[1]),
+    .addr     (bank_addr[1]),
+    .din      (wr_data),
+    .dout     (bank_dout[1])
   );
 
   sram_256x32 u_pol_bank2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[2]),
-    .wen     (bank_wen[2]),
-    .addr    (bank_addr[2]),
-    .din     (wr_data),
-    .dout    (bank_dout[2])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[2]),
+    .wen      (bank_wen[2]),
+    .addr     (bank_addr[2]),
+    .din      (wr_data),
+    .dout     (bank_dout[2])
   );
 
   sram_256x32 u_pol_bank3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[3]),
-    .wen     (bank_wen[3]),
-    .addr    (bank_addr[3]),
-    .din     (wr_data),
-    .dout    (bank_dout[3])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[3]),
+    .wen      (bank_wen[3]),
+    .addr     (bank_addr[3]),
+    .din      (wr_data),
+    .dout     (bank_dout[3])
   );
 
   sram_256x32 u_pol_bank4 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[4]),
-    .wen     (bank_wen[4]),
-    .addr    (bank_addr[4]),
-    .din     (wr_data),
-    .dout    (bank_dout[4])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[4]),
+    .wen      (bank_wen[4]),
+    .addr     (bank_addr[4]),
+    .din      (wr_data),
+    .dout     (bank_dout[4])
   );
 
   sram_256x32 u_pol_bank5 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[5]),
-    .wen     (bank_wen[5]),
-    .addr    (bank_addr[5]),
-    .din     (wr_data),
-    .dout    (bank_dout[5])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[5]),
+    .wen      (bank_wen[5]),
+    .addr     (bank_addr[5]),
+    .din      (wr_data),
+    .dout     (bank_dout[5])
   );
 
   sram_256x32 u_pol_bank6 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[6]),
-    .wen     (bank_wen[6]),
-    .addr    (bank_addr[6]),
-    .din     (wr_data),
-    .dout    (bank_dout[6])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[6]),
+    .wen      (bank_wen[6]),
+    .addr     (bank_addr[6]),
+    .din      (wr_data),
+    .dout     (bank_dout[6])
   );
 
   sram_256x32 u_pol_bank7 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .rst_n   (rst_n),
-    .men     (bank_men[7]),
-    .wen     (bank_wen[7]),
-    .addr    (bank_addr[7]),
-    .din     (wr_data),
-    .dout    (bank_dout[7])
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .rst_n    (rst_n),
+    .hold     (macro_hold),
+    .released (macro_release),
+    .clear_n  (secure_clear_n),
+    .men      (bank_men[7]),
+    .wen      (bank_wen[7]),
+    .addr     (bank_addr[7]),
+    .din      (wr_data),
+    .dout     (bank_dout[7])
   );
 
   // ==========================================================================

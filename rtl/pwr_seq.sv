@@ -57,8 +57,9 @@ module pwr_seq (
 
   assign power_good = scan_mode ? pwr_good : pwr_good_sync;
 
-  // The clk_smp enable synchronizer takes the port reset directly. Its input
-  // is low throughout reset, so the unsynchronized release is safe.
+  // The clk_smp enable synchronizer takes the port reset, which the test flag
+  // also holds, without a synchronizer. Its input is low throughout reset,
+  // so the unsynchronized release is safe.
   logic smp_en_q;
   logic smp_en_sync;
 

@@ -6,6 +6,7 @@ module round_ctrl (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
+  input  logic         secure_clear_n,
 
   input  logic         cmd_round_start,
   input  logic         cmd_abort,
@@ -92,9 +93,17 @@ module round_ctrl (
   assert property (@(posedge clk) !rst_n || !round_start || (cmd_round_start && !st_round_busy && !armed));
   /* verilator lint_on SYNCASYNCNET */
 
-  // Key and counter are datapath only and go without reset.
+  // Key and counter are datapath only and go without reset. The key copy
+  // belongs to the secure set.
+  always_ff @(posedge config_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      key <= '0;
+    end else begin
+      key <= cfg_key;
+    end
+  end
+
   always_ff @(posedge config_clk) begin
-    key     <= cfg_key;
     counter <= cfg_counter;
   end
 

@@ -10,6 +10,9 @@ module sram_256x32 (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        hold,
+  input  logic        released,
+  input  logic        clear_n,
   input  logic        men,
   input  logic        wen,
   input  logic [7:0]  addr,
@@ -19,11 +22,18 @@ module sram_256x32 (
 
   logic [31:0] macro_dout;
 
+  // Test hold
+  // In test mode and until the core synchronizer releases, the macro is
+  // never enabled, whatever the scan chains hold.
+  logic macro_men;
+
+  assign macro_men = men & ~hold & released;
+
   // Macro enables are active high. A_REN is held low on writes to avoid a
   // write-through toggling the output bus.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (macro_men),
     .A_WEN       (wen),
     .A_REN       (~wen),
     .A_ADDR      (addr),
@@ -48,7 +58,7 @@ module sram_256x32 (
     if (!rst_n) begin
       read_issued <= 1'b0;
     end else begin
-      read_issued <= men & ~wen;
+      read_issued <= macro_men & ~wen;
     end
   end
 
@@ -67,8 +77,13 @@ module sram_256x32 (
 
   // The macro output changes only on a read, so dout takes it in the cycle
   // after each read and holds it otherwise, as when it was loaded every cycle.
-  always_ff @(posedge capture_clk) begin
-    dout <= macro_dout;
+  // The capture holds polarity, so it belongs to the secure set.
+  always_ff @(posedge capture_clk or negedge clear_n) begin
+    if (!clear_n) begin
+      dout <= '0;
+    end else begin
+      dout <= macro_dout;
+    end
   end
 
 endmodule

@@ -10,6 +10,8 @@ module sram_64x64 (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        hold,
+  input  logic        released,
   input  logic        men,
   input  logic        wen,
   input  logic [5:0]  addr,
@@ -19,11 +21,18 @@ module sram_64x64 (
 
   logic [63:0] macro_dout;
 
+  // Test hold
+  // In test mode and until the core synchronizer releases, the macro is
+  // never enabled, whatever the scan chains hold.
+  logic macro_men;
+
+  assign macro_men = men & ~hold & released;
+
   // Macro enables are active high. A_REN is held low on writes to avoid a
   // write-through toggling the output bus.
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (macro_men),
     .A_WEN       (wen),
     .A_REN       (~wen),
     .A_ADDR      (addr),
@@ -48,7 +57,7 @@ module sram_64x64 (
     if (!rst_n) begin
       read_issued <= 1'b0;
     end else begin
-      read_issued <= men & ~wen;
+      read_issued <= macro_men & ~wen;
     end
   end
 

@@ -10,6 +10,9 @@ module sts_sw #(
   input  logic         sw_rst_n,
   input  logic         scan_en,
   input  logic         scan_mode,
+  input  logic         test_flag,
+  input  logic         secure_clear_n,
+  input  logic         macro_hold,
   // Chains are stitched after placement, so scan_in has no load in RTL.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:1]   scan_in,
@@ -57,18 +60,27 @@ module sts_sw #(
   /* verilator lint_on SYNCASYNCNET */
   logic rst_smp_n;
 
+  // The macros run only once the core synchronizer itself has released, so
+  // neither the bypass nor a loaded request reaches them at the end of test
+  // mode.
+  logic core_release_n;
+
   rst_sync u_rst_sync_core (
-    .clk       (clk_core_sw),
-    .rst_n_in  (sw_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_core_n)
+    .clk        (clk_core_sw),
+    .rst_n_in   (sw_rst_n),
+    .scan_mode  (scan_mode),
+    .hold       (test_flag),
+    .rst_n_out  (rst_core_n),
+    .sync_rst_n (core_release_n)
   );
 
   rst_sync u_rst_sync_smp (
-    .clk       (clk_smp_sw),
-    .rst_n_in  (sw_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_smp_n)
+    .clk        (clk_smp_sw),
+    .rst_n_in   (sw_rst_n),
+    .scan_mode  (scan_mode),
+    .hold       (test_flag),
+    .rst_n_out  (rst_smp_n),
+    .sync_rst_n ()
   );
 
   assign scan_out = '0;
@@ -100,6 +112,7 @@ module sts_sw #(
     .clk             (clk_core_sw),
     .scan_en         (scan_en),
     .rst_n           (rst_core_n),
+    .secure_clear_n  (secure_clear_n),
     .cmd_round_start (cmd_round_start),
     .cmd_abort       (cmd_abort),
     .cfg_key         (cfg_key),
@@ -156,6 +169,7 @@ module sts_sw #(
     .clk             (clk_core_sw),
     .scan_en         (scan_en),
     .rst_n           (rst_core_n),
+    .secure_clear_n  (secure_clear_n),
     .round_start     (round_start),
     .tx_discard      (cmd_discard),
     .key             (round_key),
@@ -176,6 +190,9 @@ module sts_sw #(
     .clk             (clk_core_sw),
     .scan_en         (scan_en),
     .rst_n           (rst_core_n),
+    .macro_hold      (macro_hold),
+    .macro_release   (core_release_n),
+    .secure_clear_n  (secure_clear_n),
     .round_start     (round_start),
     .tx_clear        (cmd_discard),
     .fill_begin      (fill_begin),
@@ -199,6 +216,7 @@ module sts_sw #(
     .clk          (clk_core_sw),
     .scan_en      (scan_en),
     .rst_n        (rst_core_n),
+    .secure_clear_n (secure_clear_n),
     .seq_start    (tx_seq_start),
     .seq_segments (tx_seq_segments),
     .seq_clear    (cmd_discard),
@@ -294,6 +312,7 @@ module sts_sw #(
     .clk            (clk_core_sw),
     .scan_en        (scan_en),
     .rst_n          (rst_core_n),
+    .secure_clear_n (secure_clear_n),
     .rx_arm         (rx_arm),
     .cfg_segments   (rx_segments),
     .aligned_valid  (aligned_valid),
@@ -325,6 +344,7 @@ module sts_sw #(
     .clk          (clk_core_sw),
     .scan_en      (scan_en),
     .rst_n        (rst_core_n),
+    .secure_clear_n (secure_clear_n),
     .rx_active    (rx_active),
     .window       (window),
     .strobe       (strobe),
@@ -482,47 +502,55 @@ module sts_sw #(
   end
 
   sram_64x64 u_cir_bank0 (
-    .clk     (clk_core_sw),
-    .scan_en (scan_en),
-    .rst_n   (rst_core_n),
-    .men     (cir_men[0]),
-    .wen     (cir_we),
-    .addr    (cir_addr),
-    .din     (fold_cir_wdata),
-    .dout    (cir_dout[0])
+    .clk      (clk_core_sw),
+    .scan_en  (scan_en),
+    .rst_n    (rst_core_n),
+    .hold     (macro_hold),
+    .released (core_release_n),
+    .men      (cir_men[0]),
+    .wen      (cir_we),
+    .addr     (cir_addr),
+    .din      (fold_cir_wdata),
+    .dout     (cir_dout[0])
   );
 
   sram_64x64 u_cir_bank1 (
-    .clk     (clk_core_sw),
-    .scan_en (scan_en),
-    .rst_n   (rst_core_n),
-    .men     (cir_men[1]),
-    .wen     (cir_we),
-    .addr    (cir_addr),
-    .din     (fold_cir_wdata),
-    .dout    (cir_dout[1])
+    .clk      (clk_core_sw),
+    .scan_en  (scan_en),
+    .rst_n    (rst_core_n),
+    .hold     (macro_hold),
+    .released (core_release_n),
+    .men      (cir_men[1]),
+    .wen      (cir_we),
+    .addr     (cir_addr),
+    .din      (fold_cir_wdata),
+    .dout     (cir_dout[1])
   );
 
   sram_64x64 u_cir_bank2 (
-    .clk     (clk_core_sw),
-    .scan_en (scan_en),
-    .rst_n   (rst_core_n),
-    .men     (cir_men[2]),
-    .wen     (cir_we),
-    .addr    (cir_addr),
-    .din     (fold_cir_wdata),
-    .dout    (cir_dout[2])
+    .clk      (clk_core_sw),
+    .scan_en  (scan_en),
+    .rst_n    (rst_core_n),
+    .hold     (macro_hold),
+    .released (core_release_n),
+    .men      (cir_men[2]),
+    .wen      (cir_we),
+    .addr     (cir_addr),
+    .din      (fold_cir_wdata),
+    .dout     (cir_dout[2])
   );
 
   sram_64x64 u_cir_bank3 (
-    .clk     (clk_core_sw),
-    .scan_en (scan_en),
-    .rst_n   (rst_core_n),
-    .men     (cir_men[3]),
-    .wen     (cir_we),
-    .addr    (cir_addr),
-    .din     (fold_cir_wdata),
-    .dout    (cir_dout[3])
+    .clk      (clk_core_sw),
+    .scan_en  (scan_en),
+    .rst_n    (rst_core_n),
+    .hold     (macro_hold),
+    .released (core_release_n),
+    .men      (cir_men[3]),
+    .wen      (cir_we),
+    .addr     (cir_addr),
+    .din      (fold_cir_wdata),
+    .dout     (cir_dout[3])
   );
 
   // The read select is kept one-hot so that the return mux is a single

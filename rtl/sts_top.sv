@@ -39,16 +39,38 @@ module sts_top #(
 );
 
   // --------------------------------------------------------------------------
+  // Test control
+  // --------------------------------------------------------------------------
+
+  logic scan_shift;
+  logic test_flag;
+  logic secure_clear_n;
+  logic macro_hold;
+
+  test_ctrl u_test (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_shift     (scan_shift),
+    .test_flag      (test_flag),
+    .secure_clear_n (secure_clear_n),
+    .macro_hold     (macro_hold)
+  );
+
+  // --------------------------------------------------------------------------
   // Always-on reset
   // --------------------------------------------------------------------------
 
   logic aon_rst_n;
 
   rst_sync u_rst_sync (
-    .clk       (clk_core),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (aon_rst_n)
+    .clk        (clk_core),
+    .rst_n_in   (rst_n),
+    .scan_mode  (scan_mode),
+    .hold       (test_flag),
+    .rst_n_out  (aon_rst_n),
+    .sync_rst_n ()
   );
 
   // --------------------------------------------------------------------------
@@ -67,9 +89,10 @@ module sts_top #(
   logic [2:0]  req_error;
 
   pkt_rx u_pkt_rx (
-    .clk          (clk_core),
-    .scan_en      (scan_en),
-    .rst_n        (aon_rst_n),
+    .clk            (clk_core),
+    .scan_en        (scan_shift),
+    .rst_n          (aon_rst_n),
+    .secure_clear_n (secure_clear_n),
     .pkt_in_valid (pkt_in_valid),
     .pkt_in_ready (pkt_in_ready),
     .pkt_in_data  (pkt_in_data),
@@ -122,8 +145,9 @@ module sts_top #(
     .NUM_TAPS (NUM_TAPS)
   ) u_cfg_regs (
     .clk                (clk_core),
-    .scan_en            (scan_en),
+    .scan_en            (scan_shift),
     .rst_n              (aon_rst_n),
+    .secure_clear_n     (secure_clear_n),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
     .req_write          (req_write),
@@ -170,7 +194,7 @@ module sts_top #(
 
   pkt_tx u_pkt_tx (
     .clk           (clk_core),
-    .scan_en       (scan_en),
+    .scan_en       (scan_shift),
     .rst_n         (aon_rst_n),
     .rsp_valid     (rsp_valid),
     .rsp_ready     (rsp_ready),
@@ -191,6 +215,12 @@ module sts_top #(
   // Power sequencer
   // --------------------------------------------------------------------------
 
+  // The sample enable synchronizer is outside the chains, and the test
+  // flag holds it in reset like the reset synchronizers.
+  logic smp_en_rst_n;
+
+  assign smp_en_rst_n = rst_n & ~test_flag;
+
   logic iso_n;
   logic clk_core_en;
   logic clk_smp_en;
@@ -200,7 +230,7 @@ module sts_top #(
     .clk                (clk_core),
     .rst_n              (aon_rst_n),
     .clk_smp            (clk_smp),
-    .smp_rst_n          (rst_n),
+    .smp_rst_n          (smp_en_rst_n),
     .scan_mode          (scan_mode),
     .pwr_good           (pwr_good),
     .pwr_off_req        (pwr_off_req),
@@ -225,14 +255,14 @@ module sts_top #(
   cg_icg u_cg_core_sw (
     .clk         (clk_core),
     .enable      (clk_core_en),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gclk        (clk_core_sw)
   );
 
   cg_icg u_cg_smp_sw (
     .clk         (clk_smp),
     .enable      (clk_smp_en),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gclk        (clk_smp_sw)
   );
 
@@ -259,8 +289,11 @@ module sts_top #(
     .clk_core_sw     (clk_core_sw),
     .clk_smp_sw      (clk_smp_sw),
     .sw_rst_n        (sw_rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (scan_shift),
     .scan_mode       (scan_mode),
+    .test_flag       (test_flag),
+    .secure_clear_n  (secure_clear_n),
+    .macro_hold      (macro_hold),
     .scan_in         (scan_in[7:1]),
     .scan_out        (sw_scan_out),
     .smp_valid       (smp_valid),
@@ -321,14 +354,29 @@ module sts_top #(
              iso_st_bank_filled, iso_st_rx_take, iso_st_rx_stall})
   );
 
+  logic [7:1] iso_scan_out;
+
   iso_clamp #(
     .WIDTH (7)
   ) u_iso_scan (
     .iso_n (iso_n),
     .d     (sw_scan_out),
-    .q     (scan_out[7:1])
+    .q     (iso_scan_out)
   );
 
-  assign scan_out[0] = 1'b0;
+  // --------------------------------------------------------------------------
+  // Scan outputs
+  // --------------------------------------------------------------------------
+
+  // Until test entry every scan output reads 0, so no chain end shows a
+  // register of a running round. Chain 0 ends at the tie on bit 0, the
+  // others at the ties in u_sw.
+  iso_clamp #(
+    .WIDTH (8)
+  ) u_scan_gate (
+    .iso_n (test_flag),
+    .d     ({iso_scan_out, 1'b0}),
+    .q     (scan_out)
+  );
 
 endmodule

@@ -10,6 +10,7 @@ module tx_stream (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        secure_clear_n,
 
   input  logic        seq_start,
   input  logic [2:0]  seq_segments,
@@ -140,8 +141,12 @@ module tx_stream (
   // Only the data of a bank read two cycles earlier enters the queue
   assert property (@(posedge clk) disable iff (!rst_n) push |-> $past(rd_en, 2));
 
-  always_ff @(posedge queue_clk) begin
-    queue[tail] <= rd_data;
+  always_ff @(posedge queue_clk or negedge secure_clear_n) begin
+    if (!secure_clear_n) begin
+      queue <= '{default: '0};
+    end else begin
+      queue[tail] <= rd_data;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,17 +176,28 @@ module tx_stream (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
-      tx_data  <= '0;
       half     <= 1'b0;
     end else if (seq_clear || seq_start) begin
       tx_valid <= 1'b0;
       half     <= 1'b0;
     end else if (load) begin
       tx_valid <= 1'b1;
-      tx_data  <= half ? queue[head][31:16] : queue[head][15:0];
       half     <= !half;
     end else if (take) begin
       tx_valid <= 1'b0;
+    end
+  end
+
+  // The transmit word carries polarity, so it also takes the secure clear.
+  logic data_rst_n;
+
+  assign data_rst_n = rst_n & secure_clear_n;
+
+  always_ff @(posedge clk or negedge data_rst_n) begin
+    if (!data_rst_n) begin
+      tx_data <= '0;
+    end else if (load && !seq_clear && !seq_start) begin
+      tx_data <= half ? queue[head][31:16] : queue[head][15:0];
     end
   end
 
