@@ -40,6 +40,7 @@ BAD_REMOVED      = u_iso_rd.g_bit[33].u_and
 BAD_RESET_FLOP   = u_pkt_tx.pkt_out_last$$_DFFE_PP0P_
 BAD_SCAN_CHAIN   = 3
 BAD_SCAN_FLOP    = 500
+BAD_SECURE_FLOP  = u_sw.u_drbg_aes.state[
 
 # ------------------------------------------------------------------------------
 # Commands
@@ -76,11 +77,28 @@ define elapsed
 echo "$(1): $$(( $$(date +%s) - $(2) )) s"
 endef
 
+# The secure case runs once for each key, and the unloads are then compared.
+# A stale unload is removed first, so that a run that stops early can't
+# leave one to compare.
+SCAN_SECURE_DIR  = $(CHECKS_DIR)/scan_secure
+SCAN_SECURE_KEYS = 2b7e151628aed2a6abf7158809cf4f3c 000102030405060708090a0b0c0d0e0f
+
+# $(call scan_secure_sim,NETLIST,KEY,DIR)
+define scan_secure_sim
+rm -f $(3)/unload_$(2).txt; $(call gate_sim,secure_scan_tb,$(CHECKS_DIR)/scan,$(1) +key=$(2) +unload=$(3)/unload_$(2).txt,1,$(3)/secure_$(2).log)
+endef
+
+# $(call unload_compare,DIR)
+define unload_compare
+$(CHECK_PYTHON) tb/gate/unload_compare.py --chains $(CHECK_CHAINS) --first $(1)/unload_$(word 1,$(SCAN_SECURE_KEYS)).txt \
+    --second $(1)/unload_$(word 2,$(SCAN_SECURE_KEYS)).txt > $(1)/compare.log 2>&1
+endef
+
 # ------------------------------------------------------------------------------
 # Netlists and probes
 # ------------------------------------------------------------------------------
 
-.PHONY: check-clamps sim-domain-off sim-reset sim-scan checks checks-bad
+.PHONY: check-clamps sim-domain-off sim-reset sim-scan sim-scan-secure checks checks-bad
 
 $(CHECKS_DIR)/placed.v: FORCE
 	@mkdir -p $(CHECKS_DIR)
@@ -106,7 +124,7 @@ $(CHECKS_DIR)/scan/scan_probes.svh: $(CHECKS_DIR)/placed.v tb/gate/gate_probes.p
 # Checks
 # ------------------------------------------------------------------------------
 
-checks: check-clamps sim-domain-off sim-reset sim-scan
+checks: check-clamps sim-domain-off sim-reset sim-scan sim-scan-secure
 
 check-clamps:
 	@mkdir -p $(CHECKS_DIR)
@@ -141,6 +159,18 @@ sim-scan: $(CHECKS_DIR)/scan/scan_probes.svh
 	$(call must_pass,$(call gate_sim,scan_shift_tb,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/placed.v,1,$(CHECKS_DIR)/scan/scan_shift.log),$(CHECKS_DIR)/scan/scan_shift.log,SCAN SHIFT PASS,^chain\|^scan shift:); \
 	$(call elapsed,sim-scan,$$start)
 
+sim-scan-secure: $(CHECKS_DIR)/scan/scan_probes.svh
+	@mkdir -p $(SCAN_SECURE_DIR)
+	@start=$$(date +%s); status=0; \
+	test $(words $(SCAN_SECURE_KEYS)) -eq 2; \
+	for key in $(SCAN_SECURE_KEYS); do \
+	    echo "key $$key"; \
+	    ( $(call must_pass,$(call scan_secure_sim,$(CHECKS_DIR)/placed.v,$$key,$(SCAN_SECURE_DIR)),$(SCAN_SECURE_DIR)/secure_$$key.log,SECURE SCAN PASS,^secure scan:) ) || status=1; \
+	done; \
+	( $(call must_pass,$(call unload_compare,$(SCAN_SECURE_DIR)),$(SCAN_SECURE_DIR)/compare.log,UNLOAD COMPARE PASS,^chain\|^  chain\|^unload compare:) ) || status=1; \
+	$(call elapsed,sim-scan-secure,$$start); \
+	test $$status -eq 0
+
 # ------------------------------------------------------------------------------
 # Each check on a broken input
 # ------------------------------------------------------------------------------
@@ -166,6 +196,10 @@ checks-bad: $(CHECK_SYNTH) $(CHECKS_DIR)/placed.v $(CHECKS_DIR)/domain/domain_pr
 	$(CHECK_PYTHON) tests/checks/break_netlist.py --netlist $(CHECKS_DIR)/placed.v --out $(BAD)/scan_link.v --fault scan \
 	    --chains $(CHECK_CHAINS) --chain $(BAD_SCAN_CHAIN) --position $(BAD_SCAN_FLOP) && \
 	$(call must_fail,scan chain link skipped,$(call gate_sim,scan_shift_tb,$(CHECKS_DIR)/scan,$(BAD)/scan_link.v,1,$(BAD)/scan_shift.log),$(BAD)/scan_shift.log,chain $(BAD_SCAN_CHAIN): ) && \
+	mkdir -p $(BAD)/scan_secure && \
+	$(CHECK_PYTHON) tests/checks/break_netlist.py --netlist $(CHECKS_DIR)/placed.v --out $(BAD)/secure_clear.v --fault clear \
+	    --flop '$(BAD_SECURE_FLOP)' --models $(CHECK_MODELS) && \
+	$(call must_fail,secure clear tied inactive,$(foreach key,$(SCAN_SECURE_KEYS),$(call scan_secure_sim,$(BAD)/secure_clear.v,$(key),$(BAD)/scan_secure);) $(call unload_compare,$(BAD)/scan_secure),$(BAD)/scan_secure/compare.log,differs between the keys) && \
 	$(call elapsed,checks-bad,$$start)
 
 # ------------------------------------------------------------------------------

@@ -7,12 +7,12 @@
 Runs every test of the testbench (the plusargs of design.json) on the RTL
 with tests/gating/gate_watch.sv bound in, at the first clock's period of
 design.json and at each --period given. The watch fails a run when a gated
-clock rises in a cycle whose enable was low, or when the switched sample
-clock rises while the power sequencer holds it stopped.
+clock rises in a cycle whose enable was low, or when a switched clock (core
+or sample) rises while the power sequencer holds it stopped.
 
   check    every test passes its own checks and the watch at every period,
            every clock gate wrapper of the design has exactly one watch, and
-           the sample clock stop watch is bound once
+           each switched clock has exactly one stop watch
   widen    the check's broken input: for each gate in turn, its enable is
            forced high at the gate, so that its group is clocked in every
            cycle. Each such run must fail. The table says which test failed
@@ -20,9 +20,11 @@ clock rises while the power sequencer holds it stopped.
            With --without-watch the same runs show what the locked testbench
            alone catches, and nothing is judged. Widening runs at the first
            clock's period of design.json only.
-  faults   the stop watch's broken inputs: each patch of --faults is applied
+  faults   the stop watches' broken inputs: each patch of --faults is applied
            to a copy of the RTL, and --fault-test must then fail on the stop
-           watch at every period
+           watch of the clock that the patch name starts with (core_ or smp_)
+           at every period, while the enable watch of that clock's domain
+           gate stays silent
 
 The simulator command comes from the Makefile (--sim), with its options;
 this script adds the files, the test's plusarg and the period. A run that
@@ -45,7 +47,14 @@ WATCH_TEXT = "gate watch:"
 CELL_RE = re.compile(r"^GATE CELL (\S+)\.u_census$", re.M)
 WATCH_RE = re.compile(r"^GATE WATCH (\S+)$", re.M)
 STOP_RE = re.compile(r"^STOP WATCH (\S+)$", re.M)
-STOP_TEXT = "switched sample clock rose with the sequencer stopped"
+STOP_WATCHES = 2
+ENABLE_TEXT = "gated clock rose with its enable low"
+
+# Stop watch message and domain gate enable watch of each switched clock
+SWITCHED_CLOCKS = {
+    "core": ("switched core clock rose with the sequencer stopped", "u_watch_core_sw"),
+    "smp":  ("switched sample clock rose with the sequencer stopped", "u_watch_smp_sw"),
+}
 
 
 def design():
@@ -117,14 +126,14 @@ def check(args, sim, files, tests, periods):
         label = f"{test} {period_text(period)} ns"
         status = "PASS" if reason is None else "FAIL"
         print(f"{status}  {label:42s} {len(cells)} gates, {len(watches)} watches, "
-              f"{len(stops)} stop watch"
+              f"{len(stops)} stop watches"
               + ("" if reason is None else f"   {reason}, see {log}"))
         if reason is not None:
             failures.append(label)
         if len(cells) != len(watches):
             failures.append(f"{label}: {len(cells)} gates but {len(watches)} watches")
-        if len(stops) != 1:
-            failures.append(f"{label}: {len(stops)} sample clock stop watches, expected 1")
+        if len(stops) != STOP_WATCHES:
+            failures.append(f"{label}: {len(stops)} stop watches, expected {STOP_WATCHES}")
         if census is None:
             census = cells
 
@@ -203,6 +212,10 @@ def fault_one(args, sim, design_files, other_files, patch, period):
     name = os.path.splitext(os.path.basename(patch))[0]
     folder = os.path.join(args.out, "faults", f"{name}_{period_text(period).replace('.', 'p')}")
     label = f"{name} {period_text(period)} ns"
+    clock = name.split("_", 1)[0]
+    if clock not in SWITCHED_CLOCKS:
+        return label, f"name starts with none of {', '.join(SWITCHED_CLOCKS)}", None
+    stop_text, enable_watch = SWITCHED_CLOCKS[clock]
 
     # Patched copy of the RTL
     shutil.rmtree(folder, ignore_errors=True)
@@ -223,11 +236,16 @@ def fault_one(args, sim, design_files, other_files, patch, period):
     code, text = run(sim, copies + other_files, [WATCH_FILE], args.fault_test, period, log,
                      args.timeout)
     reason = verdict(code, text)
-    stop_lines = [line for line in text.splitlines() if STOP_TEXT in line]
+    stop_lines = [line for line in text.splitlines() if stop_text in line]
+    enable_lines = [line for line in text.splitlines()
+                    if ENABLE_TEXT in line and f".{enable_watch}:" in line]
     if reason is None:
         return label, f"passed, see {log}", None
     if not stop_lines:
-        return label, f"{reason} but not on the stop watch, see {log}", None
+        return label, f"{reason} but not on the {clock} stop watch, see {log}", None
+    if enable_lines:
+        return label, f"the enable watch {enable_watch} saw it too, so the fault shows no " \
+                      f"need of the stop watch, see {log}", None
     return label, None, stop_lines[0].strip()
 
 
@@ -249,11 +267,11 @@ def faults(args, sim, design_files, other_files, periods):
         else:
             missed += 1
             print(f"MISSED    {label:40s} {problem}")
-    print(f"{len(results) - missed} of {len(results)} fault runs failed on the stop watch")
+    print(f"{len(results) - missed} of {len(results)} fault runs failed on their stop watch alone")
     if missed:
         print("fault runs: FAIL")
         return 1
-    print("fault runs: PASS, the stop watch failed every fault")
+    print("fault runs: PASS, a stop watch failed every fault that the enable watch missed")
     return 0
 
 

@@ -3,14 +3,15 @@
 # ==============================================================================
 #
 # gate-watch runs every test of the testbench on the RTL with a watch on each
-# clock gate and on the sample clock stop (tests/gating/gate_watch.sv), at
-# the core period of design.json and at that of the speed grade.
-# gate-watch-bad widens each gate's enable in turn, and each run must fail on
-# the watch. gate-watch-faults applies each fault patch of tests/gating/faults
-# to a copy of the RTL, and the off sequence test must fail on the stop watch
-# at both periods. gate-widen-bench gives the widened runs without the watch,
-# for the record of what the locked testbench alone catches; it judges
-# nothing.
+# clock gate and on the stop of both switched clocks
+# (tests/gating/gate_watch.sv), at the core period of design.json and at that
+# of the speed grade. gate-watch-bad widens each gate's enable in turn, and
+# each run must fail on the watch. gate-watch-faults applies each fault patch
+# of tests/gating/faults to a copy of the RTL, and the off sequence test must
+# fail at both periods on the stop watch of the clock that the patch name
+# starts with, and not on that domain gate's enable watch. gate-widen-bench
+# gives the widened runs without the watch, for the record of what the
+# locked testbench alone catches; it judges nothing.
 
 GATING_DIR     ?= $(BUILD)/gating
 GATING_GATES   ?= 44

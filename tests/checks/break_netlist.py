@@ -5,8 +5,12 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tb", "gate"))
+import netlist  # noqa: E402
 
 
 def reference(name):
@@ -66,16 +70,105 @@ def skip_scan_link(text, chains_file, chain, position):
     return set_pin(text, flops[position], "SCD", source + " "), flops[position]
 
 
+def find_clear(path, models, prefix, flag):
+    """The source of the reset of a flop whose only reset is the secure clear.
+
+    The reset pin is followed back through buffers and inverters to the first
+    gate with more inputs, which must have the test flag within a few levels
+    of its inputs. The value returned makes the flop's reset pin inactive.
+    """
+    top = netlist.top_module(netlist.read_netlist(path))
+    drivers = {}
+    for cell in top.instances:
+        for pin, bits in cell.pins.items():
+            if netlist.pin_direction(models, cell, pin) == "output":
+                for bit in bits:
+                    if bit is not netlist.CONSTANT:
+                        drivers[bit] = cell
+
+    flops = sorted((cell for cell in top.instances
+                    if cell.name.startswith(prefix) and "RESET_B" in cell.pins), key=lambda cell: cell.name)
+    if not flops:
+        sys.exit(f"break_netlist: no flop with a reset pin starts with {prefix}")
+    bit = flops[0].pins["RESET_B"][0]
+    inversions = 0
+    while True:
+        cell = drivers.get(bit)
+        if cell is None:
+            sys.exit(f"break_netlist: the reset of {flops[0].name} reaches {bit} with no driver")
+        inputs = [(pin, bits) for pin, bits in cell.pins.items()
+                  if netlist.pin_direction(models, cell, pin) == "input"]
+        if len(inputs) != 1 or models[cell.master].sequential:
+            break
+        inversions += cell.master.startswith("sg13g2_inv")
+        bit = inputs[0][1][0]
+
+    cone = [bit for pin, bits in inputs for bit in bits if bit is not netlist.CONSTANT]
+    for level in range(4):
+        if any(str(bit) == flag for bit in cone):
+            return bit, cell, "1'b1" if inversions % 2 == 0 else "1'b0", flops[0].name
+        cone = [source for bit in cone if bit in drivers and not models[drivers[bit].master].sequential
+                for pin, bits in drivers[bit].pins.items()
+                if netlist.pin_direction(models, drivers[bit], pin) == "input"
+                for source in bits if source is not netlist.CONSTANT]
+    sys.exit(f"break_netlist: the reset of {flops[0].name} comes from {cell.name}, "
+             f"which {flag} does not reach")
+
+
+def tie_net(text, net, models, value):
+    """Every load of a net connected to a constant instead, the driver kept."""
+    plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", net) is not None
+    wire = re.escape(net) + r"(?![\w$\[])" if plain else re.escape("\\" + net) + r"(?=\s)"
+    if re.search(r"^\s*assign\b[^;]*" + wire, text, re.MULTILINE):
+        sys.exit(f"break_netlist: net {net} is in an assign statement")
+    connection = re.compile(r"\.\s*(\w+)\s*\(\s*" + wire + r"\s*\)")
+    instance = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+
+    pieces = []
+    last = 0
+    drivers = []
+    loads = 0
+    for match in instance.finditer(text):
+        master, name, body = match.group(2), match.group(4), match.group(5)
+        if connection.search(body) is None:
+            continue
+        model = models.get(master)
+        if model is None:
+            sys.exit(f"break_netlist: no model of cell {master} ({name})")
+
+        def replace(pin):
+            nonlocal loads
+            if model.directions.get(pin.group(1)) == "output":
+                drivers.append(name.lstrip("\\"))
+                return pin.group(0)
+            loads += 1
+            return f".{pin.group(1)}({value})"
+
+        pieces.append(text[last:match.start(5)])
+        pieces.append(connection.sub(replace, body))
+        last = match.end(5)
+    pieces.append(text[last:])
+
+    if len(drivers) != 1 or loads == 0:
+        similar = sorted(set(re.findall(r"[\\\w.$\[\]]*" + re.escape(net.split(".")[-1]) + r"\w*", text)))[:8]
+        sys.exit(f"break_netlist: net {net} has {len(drivers)} drivers and {loads} loads"
+                 + (f"; similar names: {' '.join(similar)}" if similar else ""))
+    return "".join(pieces), drivers[0], loads
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a gate netlist copy with one fault.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fault", required=True, choices=["bypass", "cut", "reset", "scan"])
+    parser.add_argument("--fault", required=True, choices=["bypass", "cut", "reset", "scan", "clear"])
     parser.add_argument("--cell", help="clamp or flop instance")
     parser.add_argument("--buffer", default="sg13g2_buf_1")
     parser.add_argument("--chains")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=500)
+    parser.add_argument("--flop", help="name start of the flops whose only reset is the secure clear")
+    parser.add_argument("--flag", default="u_test.test_flag", help="net that the clear is made from")
+    parser.add_argument("--models", nargs="+", help="cell models, for the pin directions")
     options = parser.parse_args()
 
     with open(options.netlist) as handle:
@@ -90,9 +183,16 @@ def main():
     elif options.fault == "reset":
         text = set_pin(text, options.cell, "RESET_B", "1'b1")
         what = f"reset of {options.cell} tied inactive"
-    else:
+    elif options.fault == "scan":
         text, flop = skip_scan_link(text, options.chains, options.chain, options.position)
         what = f"chain {options.chain} skips the flop before {flop}"
+    else:
+        if not options.models or not options.flop:
+            sys.exit("break_netlist: the clear fault needs --models and --flop")
+        models = netlist.read_models(options.models)
+        net, driver, value, flop = find_clear(options.netlist, models, options.flop, options.flag)
+        text, driver, loads = tie_net(text, str(net), models, value)
+        what = f"secure clear {net} (driven by {driver}, the reset source of {flop}) tied to {value} at {loads} loads"
 
     with open(options.out, "w") as handle:
         handle.write(text)

@@ -11,9 +11,9 @@
 // hold their value and the locked testbench sees no change.
 //
 // Every clock gate wrapper also reports itself, so that the run can count
-// that each gate has exactly one watch. The switched sample clock has a
-// second watch against the sequencer state, which still holds when the
-// enable itself is wrong.
+// that each gate has exactly one watch. Both switched clocks have a second
+// watch against the sequencer state, which still holds when the enable
+// itself is wrong.
 
 `timescale 1ns/1ps
 
@@ -76,6 +76,41 @@ module smp_stop_watch (
 
 endmodule
 
+// The core clock enable is a sequencer flop on clk_core, loaded with the
+// state, so the gate needs no allowance. The state is taken at the falling
+// edge, while the gate latch is open, because a sample at the rising edge
+// would race the state change that the same edge makes.
+module core_stop_watch (
+  input logic clk_core,
+  input logic gclk,
+  input logic stopped,
+  input logic scan_mode
+);
+
+  logic quiet    = 1'b0;
+  logic reported = 1'b0;
+
+  initial $display("STOP WATCH %m");
+
+  always @(negedge clk_core) begin
+    quiet <= (stopped === 1'b1) && (scan_mode === 1'b0);
+    if (stopped !== 1'b1) reported <= 1'b0;
+  end
+
+  // scan_mode opens the gate at once, so a rise of it between the falling
+  // edge and the gated edge ends the stretch.
+  always @(posedge scan_mode) quiet <= 1'b0;
+
+  // One report for each stretch with the clock stopped
+  always @(posedge gclk) begin
+    if (quiet && scan_mode === 1'b0 && !reported) begin
+      $error("gate watch: %m: switched core clock rose with the sequencer stopped");
+      reported <= 1'b1;
+    end
+  end
+
+endmodule
+
 module cg_census;
   initial $display("GATE CELL %m");
 endmodule
@@ -83,13 +118,21 @@ endmodule
 bind cg_icg cg_census u_census ();
 
 // Domain gates
-bind sts_top cg_watch u_watch_core_sw (.gclk(clk_core_sw), .enable(clk_core_en), .test_enable(scan_en));
-bind sts_top cg_watch u_watch_smp_sw  (.gclk(clk_smp_sw),  .enable(clk_smp_en),  .test_enable(scan_en));
+bind sts_top cg_watch u_watch_core_sw (.gclk(clk_core_sw), .enable(clk_core_en), .test_enable(scan_shift));
+bind sts_top cg_watch u_watch_smp_sw  (.gclk(clk_smp_sw),  .enable(clk_smp_en),  .test_enable(scan_shift));
 
 // Sample clock against the sequencer state
 bind pwr_seq smp_stop_watch u_watch_smp_stop (
   .clk_smp   (clk_smp),
   .gclk      (sts_top.clk_smp_sw),
+  .stopped   (state inside {CLOCK_STOP, RESET_ASSERT, OFF_WAIT, OFF, POWER_WAIT}),
+  .scan_mode (sts_top.scan_mode)
+);
+
+// Core clock against the sequencer state
+bind pwr_seq core_stop_watch u_watch_core_stop (
+  .clk_core  (clk),
+  .gclk      (sts_top.clk_core_sw),
   .stopped   (state inside {CLOCK_STOP, RESET_ASSERT, OFF_WAIT, OFF, POWER_WAIT}),
   .scan_mode (sts_top.scan_mode)
 );
