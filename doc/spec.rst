@@ -774,6 +774,133 @@ four taps in the lowest 300 um of the AON column. ``VDD_SW`` has five, at the
 centre and at the four quarter points of ``PD_SW``. ``VSS`` has six in two
 rows of three over the core.
 
+9.6  Spare cells
+----------------
+
+The base layers contain groups of spare cells, 32 in release 1.4, so that a
+later fix can be made in the metal and via layers alone. Every group holds the same mix of
+cells and stands in one domain, on the supply of that domain. Each spare
+input is tied low by a tie cell of its own group, and each spare output
+drives a net of its own with no load, which a fix extends to its loads. The
+placement stage adds the groups after global placement and before the scan
+chains are stitched, the scan enable tree is built and the cells are
+legalized.
+
+The mix of one group is listed below.
+
+===================  =====  ===================================  ======
+Cell                 Count  Function                             Inputs
+===================  =====  ===================================  ======
+``sg13g2_inv_2``     2      Inverter                             2
+``sg13g2_inv_4``     1      Inverter                             1
+``sg13g2_buf_2``     1      Buffer                               1
+``sg13g2_buf_4``     1      Buffer                               1
+``sg13g2_nand2_2``   2      NAND2                                4
+``sg13g2_nor2_2``    1      NOR2                                 2
+``sg13g2_a21o_1``    1      AND-OR, (A1 and A2) or B1            3
+``sg13g2_o21ai_1``   1      OR-AND-invert, not ((A1 or A2) and   3
+                            B1)
+``sg13g2_mux2_1``    1      MUX2                                 3
+``sg13g2_xor2_1``    1      XOR2                                 2
+``sg13g2_sdfrbp_1``  1      Scan flop with reset                 5
+``sg13g2_tielo``     4      Tie low for the 27 inputs            0
+===================  =====  ===================================  ======
+
+The fixes that the units of the next table invite are mostly changes of
+decode and enable logic, such as a term added to a condition, a polarity
+inverted or a register field selected, and now and then one more register
+bit. The NAND2, NOR2 and the two complex gates build such terms, the MUX2
+selects a field, the XOR2 inverts a bit under control and the flop adds a
+state bit. The simple gates have drive 2, because a fix wire can run a few
+hundred micrometres to its group, and the inverter and buffer of drive 4
+restore the edge on a longer one. The kit has its OR-AND cell only as
+``sg13g2_o21ai_1``. Four tie cells serve the 27 inputs within the fanout
+limit of 8 of the Liberty.
+
+Every spare but the flop, and every tie cell, is marked dont_touch to the
+final database, so that no repair resizes or removes it. The flop is left
+unmarked, because the clock tree builder stops on a marked register. Its
+clock, data, scan enable, scan data and reset inputs are tied low, so it is
+held in reset, belongs to no clock tree and no scan chain, and its outputs
+are known in simulation. It has no timing path, so no repair touches it
+either.
+
+A group is named ``spare_NN`` in ``PD_AON`` and ``u_sw.spare_NN`` in
+``PD_SW``, since every cell of the switched domain is named ``u_sw.*``. Its
+cells are named by group, cell and index (``u_sw.spare_17_nand2_2_1``), its
+tie cells ``spare_NN_tie_K``, and each net after its driving pin
+(``spare_03_mux2_1_0_X``).
+
+The groups are placed in two steps. First, the cells of each unit that a
+fix will most likely touch are found by their names in the placed design,
+and the unit gets one group for every 100 of them, rounded up. Its cells are
+halved along their longer spread until each part holds the cells of one
+group, and the group stands at the centre of its part. Most cells found so
+are registers, because synthesis numbers the logic between them, but the
+registers mark where the unit lies. Second, further groups cover each
+domain. Candidate sites lie on a grid of 30.24 um on the rows of the domain,
+which keeps them clear of the macro halos and the gap between the domains.
+The free site farthest from every group takes the next group, until every
+site lies within 380 um of a group, counted as the sum of the distances in
+x and y, and the always-on column holds at least four groups.
+
+The groups of each unit and domain are listed below, as placed in the trial
+layout spares_rel13 on the RTL of release 1.3. The layout of release 1.4
+places 32 groups by the same rules, 10 always-on and 22 switched.
+
+==============================  ======  ===========  ======
+Placed for                      Domain  Cells found  Groups
+==============================  ======  ===========  ======
+``u_pkt_rx``                    AON     148          2
+``u_pkt_tx``                    AON     175          2
+``u_cfg_regs``                  AON     392          4
+``u_pwr_seq``                   AON     22           1
+Rest of the AON column          AON                  1
+``u_sw.u_round_ctrl``           SW      376          4
+``u_sw.u_tx_stream``            SW      192          2
+Rest of ``PD_SW``               SW                   18
+Total                                                34
+==============================  ======  ===========  ======
+
+The reach follows from the budget of about 1% of the placed cells. At about
+46,000 placed cells that is some 460 spares, or 35 groups of 13. The 15
+groups at the units leave about 20 for the rest of the block, and a reach
+of 380 um gives 19 of them. A reach of 300 um took 28 further groups (559
+spares), and one of 200 um took 54 (897 spares).
+
+The trial layout spares_rel13 and the layout of release 1.4 gave the figures
+below.
+
+===========================================  ================  ================
+Figure                                       spares_rel13      Release 1.4
+===========================================  ================  ================
+Groups, always-on and switched               10 and 24         10 and 22
+Spare cells                                  442               416
+Tie cells of the groups                      136               128
+Share of the cells, fill aside               0.95% of 46,476   0.90% of 45,974
+Area of spares and ties, um2                 6,971 and 987     -
+Move in legalization                         2.7 um mean,      -
+                                             19.0 um at most
+Router and antenna violations on spare nets  none              none
+===========================================  ================  ================
+
+``make spare-table`` writes the spare table of the final DEF (group,
+instance, cell, domain, location and supply). ``make spare-check`` holds the
+final DEF to the rules below, and ``make spare-check-bad`` must see it fail
+on a copy with one spare input left floating and on a copy with one
+switched spare moved into the always-on column.
+
+* Every group holds the whole mix, and ``PD_AON`` holds at least four
+  groups.
+* Every spare input is on a net driven by a tie cell of the spare's own
+  domain.
+* No spare output has a load.
+* Every spare and tie cell is on the supply of its domain and stands in
+  its domain, a switched one in group and region ``PD_SW`` and an always-on
+  one in the always-on column.
+* Every spare that the placement stage made is still there, at its size,
+  and there is no other.
+
 10  Clock tree
 ==============
 

@@ -413,14 +413,29 @@ proc scan_enable_region {inst x y zones} {
     return [expr {$x >= $west ? "channels" : "west"}]
 }
 
-# Walks the scan enable net from its port through buffers and inverters,
+# The shift enable is scan_en gated by scan_mode in the test controller.
+# Its tree starts at the output of that gate.
+proc scan_enable_net {} {
+    set gate [[ord::get_db_block] findInst $::scan_enable_gate]
+    if {$gate eq "NULL"} {
+        error "shift enable gate $::scan_enable_gate is missing"
+    }
+    set net [[$gate findITerm X] getNet]
+    if {$net eq "NULL"} {
+        error "shift enable gate $::scan_enable_gate drives no net"
+    }
+    return $net
+}
+
+# Walks the shift enable net from its gate through buffers and inverters,
 # level by level. Returns the sink pins, each with its depth in cells and
-# the number of inversions before it, and the cells passed.
+# the number of inversions before it, the cells passed, and the pins of the
+# test controller itself, which stay on the gate's own net.
 proc scan_enable_walk {} {
-    set block [ord::get_db_block]
-    set nets  [list [list [[$block findBTerm $::scan_enable_port] getNet] 0]]
+    set nets  [list [list [scan_enable_net] 0]]
     set sinks   {}
     set buffers {}
+    set local   {}
     set depth   0
     while {[llength $nets]} {
         set next {}
@@ -432,7 +447,9 @@ proc scan_enable_walk {} {
                 }
                 set inst   [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[string match sg13g2_buf_* $master]} {
+                if {[string match $::scan_enable_local [$inst getName]]} {
+                    lappend local $iterm
+                } elseif {[string match sg13g2_buf_* $master]} {
                     lappend buffers $inst
                     lappend next [list [[$inst findITerm X] getNet] $inversions]
                 } elseif {[string match sg13g2_inv_* $master]} {
@@ -446,7 +463,7 @@ proc scan_enable_walk {} {
         set nets $next
         incr depth
     }
-    return [list $sinks $buffers]
+    return [list $sinks $buffers $local]
 }
 
 # Levels and buffers of the tree by region, and with timing loaded the

@@ -34,6 +34,7 @@ proc slack_line {label} {
 }
 
 extract_routed eco_before
+reread_clocked_constraints func $repair_modes
 slack_line "before the ECO"
 
 # ----------------------------------------------------------------------------

@@ -26,14 +26,15 @@ HANDOFF_VIEWS := $(H)/$(TOP).gds $(H)/$(TOP).v $(H)/$(TOP).pg.v $(H)/$(TOP).lef 
                  $(foreach mode,$(HANDOFF_VIEW_MODES),$(H)/sdc/$(HANDOFF_MAIN_GRADE)/$(mode)_view.sdc) \
                  $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/timing/$(mode)_$(corner).rpt)) \
                  $(H)/timing/summary.tsv $(foreach grade,$(HANDOFF_OTHER_GRADES),$(H)/timing/$(grade)/summary.tsv)
+SPARE_VIEW    := $(H)/$(TOP)_spares.tsv
 IR_VIEWS      := $(foreach net,$(IR_NETS),$(H)/ir/$(net).log $(H)/ir/$(net).voltage.csv $(H)/ir/$(net).current.csv) \
                  $(H)/ir/summary.rst
 
 .PHONY: handoff handoff-check-bad abstract-trial abstract-trial-bad
 
-handoff: $(H)/check.pass $(H)/ir/summary.rst
+handoff: $(H)/check.pass $(H)/ir/summary.rst $(SPARE_VIEW)
 	@missing=0; \
-	for view in $(HANDOFF_VIEWS) $(IR_VIEWS); do \
+	for view in $(HANDOFF_VIEWS) $(IR_VIEWS) $(SPARE_VIEW); do \
 	    if [ ! -s $$view ]; then echo "missing or empty: $$view"; missing=1; fi; \
 	done; \
 	test $$missing -eq 0
@@ -42,6 +43,12 @@ handoff: $(H)/check.pass $(H)/ir/summary.rst
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+# The spare table of the final layout goes with the views, for metal-only
+# fixes at the chip level.
+$(SPARE_VIEW): $(L)/final.gds scripts/spare_table.py
+	@mkdir -p $(H)
+	$(PYTHON) scripts/spare_table.py --settings flow/settings.tcl --def $(L)/final.def --table $@
+
 $(H)/handoff.sum: $(L)/final.gds FORCE
 	$(call layout_sum,$@,$(L)/final.def $(L)/final.v $(L)/final.gds $(ROUTE_COMMON) $(LAYOUT_SDC) $(HANDOFF_SCRIPTS) $(HANDOFF_UPF))
 

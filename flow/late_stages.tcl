@@ -72,6 +72,22 @@ proc read_clocked_constraints {mode {more_modes {}}} {
     set_scaled_rc $::timing_scenes
 }
 
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take as they are read. A stage that defined its scenes before
+# the first extraction reads the constraints of every mode again after it,
+# as sign-off reads them.
+proc reread_clocked_constraints {mode {more_modes {}}} {
+    if {[llength $more_modes] == 0} {
+        read_sdc [file join $::constraints_dir $mode.sdc]
+    } else {
+        foreach name [list $mode {*}$more_modes] {
+            read_sdc -mode $name [file join $::constraints_dir $name.sdc]
+        }
+    }
+    set_propagated_clock [all_clocks]
+    set_scaled_rc $::timing_scenes
+}
+
 # The platform's RC script sets each via above the contact to a tenth of its
 # resistance in the technology LEF, and extraction takes via resistance from
 # the database. The LEF values are restored before extraction, as sign-off

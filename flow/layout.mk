@@ -67,7 +67,7 @@ $(L)/pdn.odb: $(L)/pdn.sum
 	$(call layout_run,pdn)
 
 $(L)/place.sum: $(L)/pdn.odb FORCE
-	$(call layout_sum,$@,$(L)/pdn.def $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/place.tcl flow/stitch.tcl flow/scan_enable.tcl)
+	$(call layout_sum,$@,$(L)/pdn.def $(LAYOUT_COMMON) $(LAYOUT_SDC) flow/place.tcl flow/spares.tcl flow/stitch.tcl flow/scan_enable.tcl)
 
 $(L)/place.odb: $(L)/place.sum
 	$(call layout_run,place)

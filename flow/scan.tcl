@@ -8,10 +8,7 @@ open_stage floorplan
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 
-set scan_enable [[$block findBTerm $scan_enable_port] getNet]
-if {$scan_enable eq "NULL"} {
-    error "port $scan_enable_port drives no net"
-}
+set scan_enable [scan_enable_net]
 
 # ----------------------------------------------------------------------------
 # Flops to swap
@@ -134,20 +131,38 @@ proc is_tie_net {net} {
     return 0
 }
 
-# Each scan output is tied low in the netlist, either behind a port buffer
-# or at the data input of its isolation clamp. That input takes the end of
-# the chain.
+# Each scan output is tied low in the netlist behind its scan_mode gate,
+# and for chains 1 to 7 also behind an isolation clamp. The tied input
+# takes the end of the chain.
+proc tied_input {inst depth} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[is_tie_net [$iterm getNet]]} {
+            return $iterm
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$depth > 0 && $driver ne "NULL" && [string match sg13g2_and2_* [[[$driver getInst] getMaster] getName]]} {
+            set found [tied_input [$driver getInst] [expr {$depth - 1}]]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
 proc scan_out_input {port} {
     set driver [[port_net $port] getFirstOutput]
     if {$driver eq "NULL"} {
         error "port $port has no driver"
     }
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [is_tie_net [$iterm getNet]]} {
-            return $iterm
-        }
+    set sink [tied_input [$driver getInst] 2]
+    if {$sink eq "NULL"} {
+        error "port $port is not tied low behind [[$driver getInst] getName]"
     }
-    error "port $port is not tied low behind [[$driver getInst] getName]"
+    return $sink
 }
 
 # Removes buffers and ties left without a load behind a detached net

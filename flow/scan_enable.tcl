@@ -13,12 +13,19 @@ set core_y0 [dbu_to_um [[$block getCoreArea] yMin]]
 # ----------------------------------------------------------------------------
 # Any buffers and inverter pairs already on the net are taken out, and every
 # sink is sorted into its region by where global placement put it.
-lassign [scan_enable_walk] sinks buffers
+lassign [scan_enable_walk] sinks buffers local
 foreach inst $buffers {
     set output [$inst getFirstOutput]
     set net    [$output getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+}
+set gate_net [scan_enable_net]
+foreach iterm $local {
+    if {[$iterm getNet] ne $gate_net} {
+        $iterm disconnect
+        $iterm connect $gate_net
+    }
 }
 
 set regions [dict create aon {} west {} channels {}]
@@ -170,9 +177,9 @@ dict for {region pins} $regions {
 # ----------------------------------------------------------------------------
 # Port buffer and feeds
 # ----------------------------------------------------------------------------
-# The port buffer stands at the pin. Each region root is fed on a straight
-# line from it, with a repeater at every step, so that no feed carries a
-# slow edge across the block.
+# The port buffer stands at the pin, behind the shift enable gate. Each
+# region root is fed on a straight line from it, with a repeater at every
+# step, so that no feed carries a slow edge across the block.
 set port    [$block findBTerm $scan_enable_port]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set port_x  [dbu_to_um [$pin_box xCenter]]
@@ -195,7 +202,7 @@ foreach root $roots {
     puts "scan enable tree, $region: $stages repeaters from the port"
 }
 set port_buffer [tree_cell $scan_enable_port_cell ${scan_enable_prefix}port aon $feeds $port_x $port_y]
-[lindex $port_buffer 2] connect [$port getNet]
+[lindex $port_buffer 2] connect $gate_net
 
 # ----------------------------------------------------------------------------
 # Supplies and protection

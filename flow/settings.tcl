@@ -94,6 +94,8 @@ set scan_twins {
     sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
 }
 set scan_enable_port    scan_en
+set scan_enable_gate    u_test.u_shift_gate
+set scan_enable_local   u_test.*
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 set scan_chain_max      1000
@@ -107,6 +109,14 @@ set sync_first_stage    *stage1*
 # drives, so no test observes it, and a chain 0 on two clocks would need a
 # lockup latch.
 set scan_exempt_flops   {u_pwr_seq.u_sync_smp_en.stage1* u_pwr_seq.u_sync_smp_en.stage2*}
+
+# The test flag, its arming flop and the reset synchronizer stages that it
+# holds stay out of the chains, so that no loaded value sets the flag or
+# decides the release of a reset after test mode.
+lappend scan_exempt_flops u_test.test_flag* u_test.armed* \
+    u_rst_sync.stage1* u_rst_sync.stage2* \
+    u_sw.u_rst_sync_core.stage1* u_sw.u_rst_sync_core.stage2* \
+    u_sw.u_rst_sync_smp.stage1* u_sw.u_rst_sync_smp.stage2*
 
 # Stitching bands, each run east and west in turn
 set scan_band_height    30.24
@@ -174,3 +184,42 @@ set scan_enable_root_cell sg13g2_buf_16
 set scan_enable_port_cell sg13g2_buf_16
 set scan_enable_feed_cell sg13g2_buf_8
 set scan_enable_prefix    scan_enable_
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups of spare cells for metal-only fixes. The units that a fix will most
+# likely touch get one group for every so many of their cells that placement
+# found by name. Further groups then cover each domain until every row lies
+# within reach of a group, measured along x and y.
+set spare_prefix        spare_
+set spare_mix {
+    sg13g2_inv_2        2
+    sg13g2_inv_4        1
+    sg13g2_buf_2        1
+    sg13g2_buf_4        1
+    sg13g2_nand2_2      2
+    sg13g2_nor2_2       1
+    sg13g2_a21o_1       1
+    sg13g2_o21ai_1      1
+    sg13g2_mux2_1       1
+    sg13g2_xor2_1       1
+    sg13g2_sdfrbp_1     1
+}
+set spare_flop          sg13g2_sdfrbp_1
+set spare_tie_cell      sg13g2_tielo
+set spare_tie_fanout    8
+
+# Unit cells by name pattern, and cells for each group
+set spare_units {
+    u_pkt_rx.*              100
+    u_pkt_tx.*              100
+    u_cfg_regs.*            100
+    u_pwr_seq.*             100
+    u_sw.u_round_ctrl.*     100
+    u_sw.u_tx_stream.*      100
+}
+set spare_reach         380.0
+set spare_grid          30.24
+set spare_row_width     24.0
+set spare_aon_min       4

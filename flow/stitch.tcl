@@ -8,9 +8,10 @@ set scan_masters [dict values $scan_twins]
 # ----------------------------------------------------------------------------
 # Chain members by domain and clock
 # ----------------------------------------------------------------------------
+# Spare flops stay out of the chains
 set members [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters || [is_spare_name [$inst getName]]} {
         continue
     }
     dict lappend members "[domain_of $inst] [clock_root [$inst findITerm CLK]]" $inst

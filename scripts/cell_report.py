@@ -4,11 +4,15 @@
 # ============================================================================
 """Count the cells of a routed netlist by origin: kept from synthesis as
 they were, resized, added by the layout flow (by kind) and removed, with
-the standard-cell area of each group from the slow Liberty."""
+the standard-cell area of each group from the slow Liberty. Spare cells and
+their ties are counted apart, and every other group leaves them out."""
 
 import argparse
+import pathlib
 import re
 import sys
+
+from check_floorplan import read_settings
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\(")
 KINDS = [
@@ -59,10 +63,16 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--label", default="")
+    parser.add_argument("--settings", default=str(pathlib.Path(__file__).resolve().parents[1] / "flow" / "settings.tcl"))
     args = parser.parse_args()
 
+    settings = read_settings(args.settings)
+    spare_prefixes = (settings["spare_prefix"], settings["switched_prefix"] + settings["spare_prefix"])
     synth = read_netlist(args.synth)
     routed = read_netlist(args.routed)
+    spares = {name: master for name, master in routed.items() if name.startswith(spare_prefixes)}
+    routed = {name: master for name, master in routed.items() if name not in spares}
+    ties = [name for name, master in spares.items() if master == settings["spare_tie_cell"]]
     areas = read_areas(args.lib)
     missing = sorted({master for master in list(synth.values()) + list(routed.values())
                       if master not in areas and not master.startswith("RM_")})
@@ -89,7 +99,7 @@ def main():
     print("cells of %s%s" % (args.routed, " (" + args.label + ")" if args.label else ""))
     print("  %-28s %8s %12s" % ("group", "cells", "area um2"))
     print("  %-28s %8d %12.0f" % ("synthesized", len(synth), area(synth.values())))
-    print("  %-28s %8d %12.0f" % ("routed", len(routed), area(routed.values())))
+    print("  %-28s %8d %12.0f" % ("routed, spares aside", len(routed), area(routed.values())))
     print("  %-28s %8d %12.0f" % ("kept as synthesized", len(kept), area(routed[name] for name in kept)))
     grown = sum(1 for name in resized if areas.get(routed[name], 0) > areas.get(synth[name], 0))
     print("  %-28s %8d %12.0f" % ("resized (%d up)" % grown, len(resized),
@@ -100,6 +110,9 @@ def main():
     for kind, _ in KINDS:
         names = added.get(kind, [])
         print("  %-28s %8d %12.0f" % ("added: " + kind, len(names), area(routed[name] for name in names)))
+    cells = [name for name in spares if name not in ties]
+    print("  %-28s %8d %12.0f" % ("spare cells", len(cells), area(spares[name] for name in cells)))
+    print("  %-28s %8d %12.0f" % ("spare ties", len(ties), area(spares[name] for name in ties)))
 
 
 if __name__ == "__main__":

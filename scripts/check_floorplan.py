@@ -647,7 +647,10 @@ def check_chains(layout, settings, lef, chains_path, report):
         report.check(not others, f"chain {chain} on {wanted_clock} alone", " ".join(others))
         report.check(bool(names) and not fnmatch.fnmatchcase(names[-1], first_stage),
                      f"chain {chain} ends on no synchronizer first stage", names[-1] if names else "empty")
-    flops = [name for name, component in layout["components"].items() if component["master"] in scan_masters]
+    # Spare flops stay out of the chains, their pins tied
+    spares = tuple(prefix + settings["spare_prefix"] for prefix in ("", settings["switched_prefix"]))
+    flops = [name for name, component in layout["components"].items()
+             if component["master"] in scan_masters and not name.startswith(spares)]
     unchained = [name for name in flops if planned.get(name, 0) != 1]
     report.check(not unchained, "every scan flop in exactly one chain", f"{len(unchained)}, first {unchained[:2]}")
     plain_masters = set(twins[0::2])
