@@ -94,6 +94,8 @@ include scripts/checks.mk
 include scripts/reports.mk
 include scripts/gating.mk
 include scripts/pins.mk
+include scripts/spares.mk
+include tb/secure.mk
 
 # ------------------------------------------------------------------------------
 # Speed grades
@@ -123,8 +125,8 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function function-140 gate-watch place-check place-equivalence placed-timing early floorplan \
-            floorplan-bad checks taps
+CI_STEPS := model function function-140 gate-watch secure-watch place-check place-equivalence placed-timing early \
+            floorplan floorplan-bad spares spares-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
@@ -133,6 +135,9 @@ ci_function      = $(MAKE) --no-print-directory design-160 \
                    && $(SIGNOFF) run $(GRADE_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 ci_function-140  = $(SIGNOFF) run $(SIGNOFF_CFG) --only design,bench --out $(CI_DIR)/function_140
 ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
+ci_secure-watch  = $(MAKE) --no-print-directory secure-watch SECURE_DIR=$(CI_DIR)/secure
+ci_spares        = $(CI_LAYOUT) spare-check SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
+ci_spares-bad    = $(CI_LAYOUT) spare-check-bad SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
 ci_place-check   = $(CI_LAYOUT) place-check
 ci_place-equivalence = $(CI_LAYOUT) place-equivalence
 ci_placed-timing = $(CI_LAYOUT) placed-timing
@@ -152,6 +157,9 @@ test:
 	        function)           command='$(ci_function)' ;; \
 	        function-140)       command='$(ci_function-140)' ;; \
 	        gate-watch)         command='$(ci_gate-watch)' ;; \
+	        secure-watch)       command='$(ci_secure-watch)' ;; \
+	        spares)             command='$(ci_spares)' ;; \
+	        spares-bad)         command='$(ci_spares-bad)' ;; \
 	        place-check)        command='$(ci_place-check)' ;; \
 	        place-equivalence)  command='$(ci_place-equivalence)' ;; \
 	        placed-timing)      command='$(ci_placed-timing)' ;; \
@@ -206,7 +214,8 @@ signoff-sources-check: $(L)/pdn.odb
 SIGNOFF_DIR   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := sources commands equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
                  clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
-                 handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad
+                 handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
+                 spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad
 
 so_sources            = $(MAKE) --no-print-directory signoff-sources-check
 so_commands           = $(SIGNOFF) run $(GRADE_CFG) --release > $(SIGNOFF_DIR)/command-160.log 2>&1 & grade=$$!; \
@@ -233,6 +242,12 @@ so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SI
 so_gate-watch         = $(MAKE) --no-print-directory gate-watch
 so_gate-watch-bad     = $(MAKE) --no-print-directory gate-watch-bad
 so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
+so_spare-check        = $(MAKE) --no-print-directory spare-check
+so_spare-check-bad    = $(MAKE) --no-print-directory spare-check-bad
+so_secure-clear       = $(MAKE) --no-print-directory secure-clear PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_160
+so_secure-clear-bad   = $(MAKE) --no-print-directory secure-clear-bad PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_160
+so_secure-watch       = $(MAKE) --no-print-directory secure-watch
+so_secure-watch-bad   = $(MAKE) --no-print-directory secure-watch-bad
 
 .PHONY: signoff
 signoff: final eco-timing design-160
@@ -260,6 +275,12 @@ signoff: final eco-timing design-160
 	        abstract-trial-bad) command='$(so_abstract-trial-bad)' ;; \
 	        gate-watch)         command='$(so_gate-watch)' ;; \
 	        gate-watch-bad)     command='$(so_gate-watch-bad)' ;; \
+	        spare-check)        command='$(so_spare-check)' ;; \
+	        spare-check-bad)    command='$(so_spare-check-bad)' ;; \
+	        secure-clear)       command='$(so_secure-clear)' ;; \
+	        secure-clear-bad)   command='$(so_secure-clear-bad)' ;; \
+	        secure-watch)       command='$(so_secure-watch)' ;; \
+	        secure-watch-bad)   command='$(so_secure-watch-bad)' ;; \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(SIGNOFF_DIR)/$$step.log 2>&1; then \

@@ -11,6 +11,12 @@ set sample_period 40.0
 # are timed in this mode as well.
 set_case_analysis 1 [get_ports scan_mode]
 
+# With scan_mode constant, the test flag, the secure clear and the macro
+# hold of u_test are timed here from scan_en and from the flag, with the
+# recovery and removal checks of every reset pin that they reach. Their
+# assertion and the fall of scan_mode are safe without timing (block
+# specification, section 8.4).
+
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] scan.sdc]
 

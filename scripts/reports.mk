@@ -61,3 +61,39 @@ clock-report-lead-bad: $(L)/$(CLOCK_REPORT_STAGE).odb
 ifneq ($(CLOCK_REPORT_STAGE),cts)
 clock-report-bad: clock-report-lead-bad
 endif
+
+# ------------------------------------------------------------------------------
+# Secure clear
+# ------------------------------------------------------------------------------
+
+# Every flop of the secure set (tests/cases/secure_set.txt) must take the
+# secure clear on its reset pin, no other flop may, and the clear must reach
+# them within a core period of scan_en, timed in shift with the sign-off
+# parasitics of the slow corner. Its failure cases: a register that is not
+# in the set listed as if it were, and a limit of 0.5 ns.
+SECURE_CLEAR_DIR  ?= $(BUILD)/secure_clear
+SECURE_CLEAR_SPEF  = $(PATH_REPORT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+SECURE_CLEAR_RUN   = SECURE_DEF=$(PATH_REPORT_DEF) SECURE_SPEF=$(SECURE_CLEAR_SPEF) \
+                     $(PATH_REPORT_STA) -exit -no_init -threads $(PATH_REPORT_THREADS) scripts/secure_clear_report.tcl
+
+.PHONY: secure-clear secure-clear-bad
+secure-clear:
+	@mkdir -p $(SECURE_CLEAR_DIR)
+	@test -s $(SECURE_CLEAR_SPEF) || { echo "secure clear: no parasitics $(SECURE_CLEAR_SPEF)"; exit 1; }
+	@$(SECURE_CLEAR_RUN) > $(SECURE_CLEAR_DIR)/secure_clear.log 2>&1 \
+	    || { grep -h -e '^FAIL' -e 'Error' $(SECURE_CLEAR_DIR)/secure_clear.log; exit 1; }
+	@grep -h -e '^  secure set' -e '^  latest' -e '^  worst' -e '^SECURE CLEAR' $(SECURE_CLEAR_DIR)/secure_clear.log
+
+secure-clear-bad:
+	@mkdir -p $(SECURE_CLEAR_DIR)
+	@{ cat tests/cases/secure_set.txt; echo 'u_sw.u_drbg_aes.tx_counter[*]'; } > $(SECURE_CLEAR_DIR)/bad_set.txt
+	@if SECURE_SET=$(SECURE_CLEAR_DIR)/bad_set.txt $(SECURE_CLEAR_RUN) > $(SECURE_CLEAR_DIR)/bad_set.log 2>&1; then \
+	    echo "secure clear passed with tx_counter in the set"; exit 1; fi
+	@grep -q 'flops of the secure set without the clear' $(SECURE_CLEAR_DIR)/bad_set.log \
+	    || { tail -5 $(SECURE_CLEAR_DIR)/bad_set.log; echo "secure clear failed without naming the flops"; exit 1; }
+	@echo "PASS  register outside the clear: $$(grep -m1 'without the clear' $(SECURE_CLEAR_DIR)/bad_set.log | cut -c1-120)"
+	@if SECURE_LIMIT_NS=0.5 $(SECURE_CLEAR_RUN) > $(SECURE_CLEAR_DIR)/bad_limit.log 2>&1; then \
+	    echo "secure clear passed a limit of 0.5 ns"; exit 1; fi
+	@grep -q 'FAIL  clear arrives' $(SECURE_CLEAR_DIR)/bad_limit.log \
+	    || { tail -5 $(SECURE_CLEAR_DIR)/bad_limit.log; echo "secure clear failed without the latency"; exit 1; }
+	@echo "PASS  limit of 0.5 ns: $$(grep -m1 'FAIL  clear arrives' $(SECURE_CLEAR_DIR)/bad_limit.log | cut -c7-120)"

@@ -125,6 +125,18 @@ from   = ["u_pwr_seq.sw_rst_n_q", "u_rst_sync.stage2"]
 reason = "switched reset and synchronized block reset, released through the synchronizers of each switched clock"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_test.test_flag"]
+reason = "test flag, asserts the reset of the clk_smp synchronizer stages; released only by the fall of scan_mode, which the stages synchronize"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_test.test_flag"]
+to     = ["scan_out"]
+modes  = ["shift"]
+reason = "the flag is set by the two entry edges before the first shift edge and holds until scan_mode falls, so it is constant while chain 1 shifts"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_sw.u_smp_fifo.g_entry[*].entry"]
 reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
