@@ -180,4 +180,8 @@ Record                                             Content
                                                    lead after routing, the pins of release 1.2,
                                                    and release 1.2 beside release 1.3 at both
                                                    grades
+`Secure test mode <secure_test_48.rst>`_           Revision 0x03: plan and review, secure set and
+                                                   clear, chains, tests and their broken inputs,
+                                                   spare cells, the recorded runs rec14_160 and
+                                                   rec14_140, and what was not run
 =================================================  ===================================================
