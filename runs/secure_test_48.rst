@@ -60,9 +60,10 @@ Check                         Result
 ============================  =================================================
 Bench, both periods           16 of 16 at 6.25 and at 7.142 ns
 Secure watch                  24 of 24 runs, 20 entries, 213 capture edges
-Secure watch, broken inputs   13 faults caught at both periods; the
-                              patches of mutants 13 and 24 were added after
-                              and only ``shift_mode_inverted`` was run
+Secure watch, broken inputs   13 faults caught at both periods, and the
+                              patch of mutant 13 (``shift_mode_inverted``);
+                              the patch of mutant 24 did not build and was
+                              left out
 Secure scan case, placed      two keys, 7,451 positions, none differ;
                               clear tied inactive: 535 positions differ
 Scan shift, placed lay14_b    every chain, after the two entry edges
