@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=four_seg",
-      "+test=back_to_back,key_alias",
+      "+test=back_to_back,key_alias,scan_flush",
       "+test=power_cycle,key_clear",
       "+test=reset_core,secure_reset",
       "+test=reset_sw,secure_entry",
