@@ -582,8 +582,10 @@ T6    Medium    Correlation results (accumulators,    None in revision 0x03. Aft
 T7    High      ``scan_out`` showed the last flop of  ``u_scan_gate`` takes ``test_flag``   Secure watch (``scan_out`` without
                 each chain with ``scan_mode`` high    instead of ``scan_mode``.             the flag, fault
                 and no shift. A chain ending on a                                           ``scan_out_open``), bench
-                state or key bit leaks it in every                                          ``scan_out`` check
-                cycle of a round.
+                state or key bit leaks it in every                                          ``scan_out`` check, bench
+                cycle of a round.                                                           ``test=scan_flush`` (faults
+                                                                                            ``chain_end_tie_high`` and
+                                                                                            ``switched_chain_end_tie_high``)
 
 T8    Low       The sample enable synchronizer        The flag holds its stages in reset.   Not tested on its own. The gate
                 kept a loaded enable after the exit                                         watch runs every test with its
@@ -616,9 +618,10 @@ T12   None      Entry in each state: idle, mid-fill,  None needed.              
                 ``scan_mode``.
 
 T13   Low       Raising ``scan_mode`` with            None in revision 0x03. It is the      Listed as an open item in the
-                ``PD_SW`` off opens the clamps on an  behaviour of revision 0x02, exposes   README
-                unpowered domain, so outputs are      no key, and the scan entry test
-                unknown until it powers up.           relies on it.
+                ``PD_SW`` off opens the clamps on an  behaviour of revision 0x02, exposes   README. The integration notes,
+                unpowered domain, so outputs are      no key, and the scan entry test       section 5, tell the test program
+                unknown until it powers up.           relies on it.                         to raise ``scan_mode`` only with
+                                                                                            ``PD_SW`` powered. No test.
 
 T14   None      A KEY write after entry, leaving      None needed.                          Bench ``test=secure_entry`` (exit
                 mid-shift, a capture after a load                                           in shift and in capture), secure

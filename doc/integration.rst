@@ -255,7 +255,29 @@ The taps are single points, so their drop is not analysed here.
 
 ``scan_mode`` and ``scan_en`` are held low in functional operation. Shift
 runs at 25 MHz on eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of
-731 to 970 flops. Chain 0 is always-on, chain 1 holds the ``clk_smp`` flops
-and chains 2 to 7 the switched ``clk_core`` flops, so the switched domain
-must be on while chains 1 to 7 shift. The shift timing views hold
-``scan_mode`` at 1 and time ``scan_en`` (section 1.3).
+729 to 972 flops in the release 1.4 layout. Chain 0 is always-on, chain 1
+holds the ``clk_smp`` flops and chains 2 to 7 the switched ``clk_core``
+flops. The shift timing views hold ``scan_mode`` at 1 and time ``scan_en``
+(section 1.3).
+
+Revision 0x03 adds the secure test mode (block specification, section
+8.2), and the test program follows these rules:
+
+- Raise ``scan_mode`` only with ``PD_SW`` powered and its power good seen.
+  ``scan_mode`` opens the clamps at its rise, so a rise with the domain off
+  lets the unpowered outputs reach the always-on logic and the ports.
+- Hold ``scan_en`` high for two ``clk_core`` edges before the first shift
+  edge of either clock. The first edge arms the entry and the second sets
+  the test flag; no flop shifts before it. Every scan output reads 0 until
+  the flag is set.
+- Start each session with a flush: zeros on every ``scan_in`` for more
+  shift edges than the longest chain, after which every ``scan_out`` reads
+  0. The testbench run ``scan_flush`` does this with 1,100 edges or more
+  of each clock and 64 more edges of reads.
+- The secure set (the key, its copies, the cipher state and the polarity
+  captures) is cleared at the entry and loads 0 in every capture cycle, so
+  an unload after a capture shows 0 at its chain positions, and the
+  patterns must expect 0 there.
+- The fall of ``scan_mode`` after a session resets the block as ``rst_n``
+  does, with ``PD_SW`` requested off. A ``scan_en`` pulse over one edge in
+  scan mode clears the key of a running round and sets no flag.
