@@ -61,7 +61,7 @@
       "+test=back_to_back,key_alias,scan_flush",
       "+test=power_cycle,key_clear",
       "+test=reset_core,secure_reset",
-      "+test=reset_sw,secure_entry",
+      "+test=reset_sw,secure_entry,secure_fill",
       "+test=reset_cross,scan_en_alone",
       "+test=rx_errors",
       "+test=abort_overflow",
