@@ -152,9 +152,8 @@ def column(build, config, paths):
     caught = verdicts.count("caught")
     survived = verdicts.count("survived")
     equivalent = verdicts.count("equivalent")
-    rows["Mutants caught of drawn"] = "%d of %d" % (caught, len(verdicts))
-    rows["Mutants survived"] = str(survived)
-    rows["Mutants equivalent"] = str(equivalent)
+    rows["Mutants caught of judged"] = "%d of %d" % (caught, caught + survived)
+    rows["Mutants proved equivalent"] = str(equivalent)
     rows["Mutants set aside"] = str(len(verdicts) - caught - survived - equivalent)
     return rows
 
