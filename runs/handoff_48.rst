@@ -161,15 +161,19 @@ every mode is written for both grades with the period set
 140 MHz. The IR reports are those of the 160 MHz run, whose workload draws
 the most current.
 
-In the release run release_1_3 (commit d4e9969) the check passed every
+In the release run release_1_4 (commit a628837) the check passed every
 line. Among them, the two SPEF files agree in every line but ``*C_UNIT``
-(1.12 and 0.88 of one nominal unit; 447.2 and 351.4 pF of wire), the
-summaries match sign-off's worst slacks to the last digit given (func slow
-setup +0.194 ns at 160 MHz and +1.086 ns at 140 MHz, fast hold +0.081 ns
-at both), and the probe period is read from the 160 MHz SDC. Its broken
-copy now also holds the slow SPEF given as the fast one and the 160 MHz
-SDC given as the 140 MHz one, and failed on each, as on the exchanged
-views.
+(1.12 and 0.88 of one nominal unit; 458.3 and 360.1 pF of wire), the
+summaries agree with sign-off's worst slacks within 1 ps (func slow setup
++0.193 ns at 160 MHz against sign-off's +0.1922, +1.085 ns at 140 MHz
+against +1.0842, fast hold +0.100 ns at both), and the probe period is read
+from the 160 MHz SDC. Its broken copy failed as in release 1.3. The views
+of release 1.4 add the spare table of the final layout
+(``sts_top_spares.tsv``), written by ``scripts/spare_table.py``.
+
+Release 1.3's hand-off (run release_1_3, commit d4e9969) passed the same
+check with 447.2 and 351.4 pF of wire and summaries equal to sign-off's
+worst slacks to the last digit given.
 
 6  Not done
 ===========
