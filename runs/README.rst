@@ -129,6 +129,41 @@ retry_rtl            sign-off      -         -         -         -         -    
 release_1_3          sign-off      0.193     0         0.081     0 (5)     0      1,442,886  Speed grade, section 4
                                                                                              (make signoff at d4e9969,
                                                                                              PASS at both grades)
+rec14_160            sign-off      0.192     0         0.100     0 (6)     0      1,445,465  Secure test mode, section 5
+                                                                                             (lay14_b, FAIL on mutants)
+rec14_140            sign-off      1.084     0         0.100     0 (6)     0      1,445,465  Secure test mode, section 5
+                                                                                             (FAIL on mutants and one
+                                                                                             gate-level run)
+pre_gs140            gate level    -         -         -         -         -      -          Secure test mode, section 3
+                                                                                             (24 of 24 after the monitor
+                                                                                             mend)
+src15_160            sources       -         -         -         -         -      -          Secure test mode, sections
+                                                                                             3 and 4 (bench, coverage,
+                                                                                             mutants 24 of 30, gate level)
+src15_140            sources       -         -         -         -         -      -          Secure test mode, sections
+                                                                                             3 and 4, at 7.142 ns
+release_1_4a         sign-off      0.192     0         0.100     0 (6)     0      1,445,465  Secure test mode, section 3
+                                                                                             (make signoff at 5c4933d,
+                                                                                             FAIL on mutants and the
+                                                                                             macro hold fault)
+src16_160            sources       -         -         -         -         -      -          Secure test mode, section 3
+                                                                                             (bench and gate level with
+                                                                                             secure_fill)
+src16_140            sources       -         -         -         -         -      -          Secure test mode, section 3,
+                                                                                             at 7.142 ns
+release_1_4          sign-off      0.192     0         0.100     0 (6)     0      1,445,465  Secure test mode, section 5
+                                                                                             (make signoff at a628837,
+                                                                                             FAIL on mutants alone,
+                                                                                             25 project steps pass)
+record_1_4_160       sign-off      0.192     0         0.100     0 (6)     0      1,445,465  Whole sign-off, section 9
+                                                                                             (--record, OPEN on the
+                                                                                             mutant row)
+record_1_4_140       sign-off      1.084     0         0.100     0 (6)     0      1,445,465  Whole sign-off, section 9
+                                                                                             (--record, OPEN on the
+                                                                                             mutant row)
+toolretry_rtl        sign-off      -         -         -         -         -      -          README, open items (register
+                                                                                             check without the retimed
+                                                                                             units, 1,322 mispaired)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -136,6 +171,7 @@ release_1_3          sign-off      0.193     0         0.081     0 (5)     0    
 (3) No edge over its capacity, 21 edges over the detailed-routing reserve by one or two tracks.
 (4) No edge over its capacity, 20 edges over the detailed-routing reserve by 21 tracks in all.
 (5) No edge over its capacity, 9 edges over the detailed-routing reserve by 9 tracks in all.
+(6) No edge over its capacity, 15 edges over the detailed-routing reserve by 16 tracks in all.
 
 Routed hold is the worse of the slow and fast corners. DRC counts the
 router's markers in the flow and the kit deck's in sign-off.
@@ -182,6 +218,6 @@ Record                                             Content
                                                    grades
 `Secure test mode <secure_test_48.rst>`_           Revision 0x03: plan and review, secure set and
                                                    clear, chains, tests and their broken inputs,
-                                                   spare cells, the recorded runs rec14_160 and
-                                                   rec14_140, and what was not run
+                                                   the surviving mutants, and release 1.4 beside
+                                                   release 1.3 at both grades
 =================================================  ===================================================

@@ -380,8 +380,61 @@ own build folder, and passed. The lock check needs the locked files beside
 the project; it passed in those two runs and had nothing to compare in the
 release worktree. The figures are in the speed grade record, section 4.
 
-9  Not checked
+9  Release 1.4
 ==============
+
+Release 1.4 is revision 0x03 on one layout judged at the same two grades.
+The first ``make signoff``, in a clean worktree of commit 5c4933d (run
+release_1_4a, 86 minutes), failed two steps: the sign-off command at both
+grades on mutants alone, and ``secure-watch-bad``, whose macro hold fault
+the bench no longer met (secure test mode record, section 3). After the
+bench gained ``secure_fill``, ``make signoff`` in a clean worktree of
+commit a628837 (run release_1_4) rebuilt the same layout, byte for byte,
+and gave:
+
+.. code-block:: text
+
+   PASS  sources                1 s   build/signoff/sources.log
+   FAIL  commands            1765 s   build/signoff/commands.log
+   PASS  equivalence           16 s   build/signoff/equivalence.log
+   PASS  cell-report            3 s   build/signoff/cell-report.log
+   PASS  checks                88 s   build/signoff/checks.log
+   PASS  checks-bad           113 s   build/signoff/checks-bad.log
+   PASS  power-cycle          385 s   build/signoff/power-cycle.log
+   PASS  power-cycle-bad      654 s   build/signoff/power-cycle-bad.log
+   PASS  clock-report          51 s   build/signoff/clock-report.log
+   PASS  clock-report-bad     104 s   build/signoff/clock-report-bad.log
+   PASS  floorplan              6 s   build/signoff/floorplan.log
+   PASS  floorplan-bad         43 s   build/signoff/floorplan-bad.log
+   PASS  path-report-160      170 s   build/signoff/path-report-160.log
+   PASS  path-report          160 s   build/signoff/path-report.log
+   PASS  handoff              185 s   build/signoff/handoff.log
+   PASS  handoff-bad           24 s   build/signoff/handoff-bad.log
+   PASS  abstract-trial         1 s   build/signoff/abstract-trial.log
+   PASS  abstract-trial-bad     2 s   build/signoff/abstract-trial-bad.log
+   PASS  gate-watch            60 s   build/signoff/gate-watch.log
+   PASS  gate-watch-bad       109 s   build/signoff/gate-watch-bad.log
+   PASS  spare-check            9 s   build/signoff/spare-check.log
+   PASS  spare-check-bad       26 s   build/signoff/spare-check-bad.log
+   PASS  secure-clear          58 s   build/signoff/secure-clear.log
+   PASS  secure-clear-bad     122 s   build/signoff/secure-clear-bad.log
+   PASS  secure-watch         265 s   build/signoff/secure-watch.log
+   PASS  secure-watch-bad      63 s   build/signoff/secure-watch-bad.log
+   SIGNOFF FAIL sts_top_160 (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL sts_top (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   25 passed, 1 failed: commands
+
+Each configuration passed 28 checks and failed the mutant check (24 of 30
+caught, bar 26), which is the one pending row (secure test mode record,
+section 4). The record check compared all 19 figures of each
+configuration with runs/signoff.csv and passed. ``signoff run --record``
+on both configurations in the release worktree (runs record_1_4_160 and
+record_1_4_140) then wrote 17 figures each into a runs/signoff.csv equal
+to the committed one, with SIGNOFF OPEN on the mutant row. The lock check had nothing to compare in the
+release worktree.
+
+10  Not checked
+===============
 
 The DRC run checks no metal density, and the SRAMs are black boxes in DRC
 and LVS. The sign-off figure ``clock_skew_ns`` is no bar of the clocks check,
