@@ -116,6 +116,12 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
 	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) design.json $@
 
 # ------------------------------------------------------------------------------
+# Revision 0x04
+# ------------------------------------------------------------------------------
+
+include eco/clamp_hold/eco.mk
+
+# ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them
 # ------------------------------------------------------------------------------
 

@@ -114,12 +114,6 @@ modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives rst_n to the flops directly"
 
 [[crossing]]
-scheme = "static"
-from   = ["pwr_good"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the power-good synchronizer, and the tester holds pwr_good through a scan test"
-
-[[crossing]]
 scheme = "reset"
 from   = ["u_pwr_seq.sw_rst_n_q", "u_rst_sync.stage2"]
 reason = "switched reset and synchronized block reset, released through the synchronizers of each switched clock"

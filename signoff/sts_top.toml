@@ -2,7 +2,8 @@
 # sts_top.toml : sign-off configuration of sts_top at 140 MHz
 # ============================================================================
 
-include = ["signoff/sts_top.limits.toml", "signoff/sts_top.sources.toml", "signoff/sts_top.shared.toml"]
+include = ["signoff/sts_top.limits.toml", "signoff/sts_top.sources.toml", "signoff/sts_top.shared.toml",
+           "signoff/sts_top.clamps.toml"]
 design  = "design.json"
 
 [files]

@@ -2,7 +2,8 @@
 # sts_top_160.toml : sign-off configuration of sts_top at 160 MHz
 # ============================================================================
 
-include = ["signoff/sts_top_160.limits.toml", "signoff/sts_top.sources.toml", "signoff/sts_top.shared.toml"]
+include = ["signoff/sts_top_160.limits.toml", "signoff/sts_top.sources.toml", "signoff/sts_top.shared.toml",
+           "signoff/sts_top.clamps.toml"]
 design  = "build/grade_160/design.json"
 
 [files]
