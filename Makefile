@@ -212,81 +212,22 @@ signoff-sources-check: $(L)/pdn.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The layout is rebuilt as far as the GDS, and the sign-off command judges it
-# under the release bars at both grades side by side: 160 MHz, for which it
-# is built, and 140 MHz. The project's own checks of the routed design
+# The release 1.4 layout is rebuilt as far as the GDS, and the revision 0x04
+# ECO is laid on it. The sign-off command judges the revision under the
+# release bars at both grades side by side: 160 MHz, for which the layout is
+# built, and 140 MHz. The project's own checks of the routed revision
 # follow, each also on its broken input. Every step runs, and the summary
-# gives the counts.
+# gives the counts. The steps are defined with the revision (eco_STEP).
 SIGNOFF_DIR   ?= $(BUILD)/signoff
-SIGNOFF_STEPS := sources commands equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
-                 clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
-                 handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
-                 spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad
-
-so_sources            = $(MAKE) --no-print-directory signoff-sources-check
-so_commands           = $(SIGNOFF) run $(GRADE_CFG) --release > $(SIGNOFF_DIR)/command-160.log 2>&1 & grade=$$!; \
-                        $(SIGNOFF) run $(SIGNOFF_CFG) --release > $(SIGNOFF_DIR)/command.log 2>&1; base=$$?; \
-                        wait $$grade; grade=$$?; tail -n 3 $(SIGNOFF_DIR)/command-160.log $(SIGNOFF_DIR)/command.log; \
-                        test $$grade -eq 0 -a $$base -eq 0
-so_equivalence        = $(MAKE) --no-print-directory routed-equivalence
-so_cell-report        = $(MAKE) --no-print-directory cell-report
-so_checks             = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_checks-bad         = $(MAKE) --no-print-directory checks-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_clock-report       = $(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=eco
-so_clock-report-bad   = $(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_STAGE=eco
-so_floorplan          = $(MAKE) --no-print-directory floorplan-check
-so_floorplan-bad      = $(MAKE) --no-print-directory floorplan-check-bad
-so_power-cycle        = $(MAKE) --no-print-directory sim-power-cycle CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_power-cycle-bad    = $(MAKE) --no-print-directory sim-power-cycle-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
-so_path-report-160    = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_160 \
-                            PATH_REPORT_DIR=$(BUILD)/paths/160 CORE_PERIOD=$(GRADE_PERIOD)
-so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP) \
-                            PATH_REPORT_DIR=$(BUILD)/paths/140 CORE_PERIOD=7.142
-so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
-so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
-so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
-so_gate-watch         = $(MAKE) --no-print-directory gate-watch
-so_gate-watch-bad     = $(MAKE) --no-print-directory gate-watch-bad
-so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_DIR)/$(TOP)_160
-so_spare-check        = $(MAKE) --no-print-directory spare-check
-so_spare-check-bad    = $(MAKE) --no-print-directory spare-check-bad
-so_secure-clear       = $(MAKE) --no-print-directory secure-clear PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_160
-so_secure-clear-bad   = $(MAKE) --no-print-directory secure-clear-bad PATH_REPORT_SIGNOFF=$(SIGNOFF_DIR)/$(TOP)_160
-so_secure-watch       = $(MAKE) --no-print-directory secure-watch
-so_secure-watch-bad   = $(MAKE) --no-print-directory secure-watch-bad
+case_end      := )
 
 .PHONY: signoff
-signoff: final eco-timing design-160
+signoff: final eco-timing design-160 eco-sources eco-synth eco-layout $(ECO_SPARES_USED)
 	@mkdir -p $(SIGNOFF_DIR)
 	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(ECO_STEPS); do \
 	    case $$step in \
-	        sources)            command='$(so_sources)' ;; \
-	        commands)           command='$(so_commands)' ;; \
-	        equivalence)        command='$(so_equivalence)' ;; \
-	        cell-report)        command='$(so_cell-report)' ;; \
-	        checks)             command='$(so_checks)' ;; \
-	        checks-bad)         command='$(so_checks-bad)' ;; \
-	        clock-report)       command='$(so_clock-report)' ;; \
-	        clock-report-bad)   command='$(so_clock-report-bad)' ;; \
-	        floorplan)          command='$(so_floorplan)' ;; \
-	        floorplan-bad)      command='$(so_floorplan-bad)' ;; \
-	        power-cycle)        command='$(so_power-cycle)' ;; \
-	        power-cycle-bad)    command='$(so_power-cycle-bad)' ;; \
-	        path-report-160)    command='$(so_path-report-160)' ;; \
-	        path-report)        command='$(so_path-report)' ;; \
-	        handoff)            command='$(so_handoff)' ;; \
-	        handoff-bad)        command='$(so_handoff-bad)' ;; \
-	        abstract-trial)     command='$(so_abstract-trial)' ;; \
-	        abstract-trial-bad) command='$(so_abstract-trial-bad)' ;; \
-	        gate-watch)         command='$(so_gate-watch)' ;; \
-	        gate-watch-bad)     command='$(so_gate-watch-bad)' ;; \
-	        spare-check)        command='$(so_spare-check)' ;; \
-	        spare-check-bad)    command='$(so_spare-check-bad)' ;; \
-	        secure-clear)       command='$(so_secure-clear)' ;; \
-	        secure-clear-bad)   command='$(so_secure-clear-bad)' ;; \
-	        secure-watch)       command='$(so_secure-watch)' ;; \
-	        secure-watch-bad)   command='$(so_secure-watch-bad)' ;; \
+	        $(foreach step,$(ECO_STEPS),$(step)$(case_end) command='$(eco_$(step))' ;;) \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(SIGNOFF_DIR)/$$step.log 2>&1; then \

@@ -47,7 +47,8 @@ handoff: $(H)/check.pass $(H)/ir/summary.rst $(SPARE_VIEW)
 # fixes at the chip level.
 $(SPARE_VIEW): $(L)/final.gds scripts/spare_table.py
 	@mkdir -p $(H)
-	$(PYTHON) scripts/spare_table.py --settings flow/settings.tcl --def $(L)/final.def --table $@
+	$(PYTHON) scripts/spare_table.py --settings flow/settings.tcl --def $(L)/final.def \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) --table $@
 
 $(H)/handoff.sum: $(L)/final.gds FORCE
 	$(call layout_sum,$@,$(L)/final.def $(L)/final.v $(L)/final.gds $(ROUTE_COMMON) $(LAYOUT_SDC) $(HANDOFF_SCRIPTS) $(HANDOFF_UPF))

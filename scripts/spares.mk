@@ -8,7 +8,10 @@ SPARE_PLAN  ?= $(L)/spares.tsv
 SPARE_TABLE ?= $(L)/spare_table.tsv
 SPARE_BAD   ?= $(L)/spare_bad
 
-SPARE_ARGS   = --settings flow/settings.tcl --def $(SPARE_DEF)
+# Spares that a metal-only ECO wired, one a line, held to rules of their own
+SPARE_USED  ?=
+
+SPARE_ARGS   = --settings flow/settings.tcl --def $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: spare-table spare-check spare-check-bad
 
@@ -28,6 +31,7 @@ spare-check: $(SPARE_BUILT) scripts/spare_table.py
 	cat $(L)/spare_check.txt
 
 # The check must also be seen to fail: a floating spare input, and a spare
-# moved out of its domain, each in a broken copy of the DEF.
+# moved out of its domain, each in a broken copy of the DEF, and after a
+# metal-only ECO the wired spares left off the list of used ones.
 spare-check-bad: $(SPARE_BUILT) scripts/spare_table.py tests/spares/bad_spares.py
 	$(PYTHON) tests/spares/bad_spares.py $(SPARE_ARGS) --plan $(SPARE_PLAN) --out-dir $(SPARE_BAD)

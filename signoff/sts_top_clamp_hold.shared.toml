@@ -37,15 +37,17 @@ reason = "the clamp enable follows pwr_good only where the sequencer's own enabl
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision 0x04 is a metal-only change of release 1.4"
 
 # ----------------------------------------------------------------------------
 # Targets of the revision
 # ----------------------------------------------------------------------------
 # No cell is added, removed, moved or resized. The routed nets are those of
-# the ECO plan: the nets whose pins change, the spare outputs that carry the
-# fix and the spare tie nets that lose inputs.
+# the ECO plan: nine nets whose pins change, five spare outputs that carry
+# the fix and seven spare tie nets that lose inputs. Every other wire is
+# held, so no neighbour moves. The output net of the replaced inverter is
+# removed and has no wire.
 
 [[goal]]
 figure = "cells_added"
@@ -65,4 +67,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 21

@@ -4,7 +4,7 @@
 
 include = ["signoff/sts_top.limits.toml", "signoff/sts_top.sources.toml", "signoff/sts_top.shared.toml",
            "signoff/sts_top_clamp_hold.shared.toml"]
-design  = "build/eco/clamp_hold/src/design.json"
+design  = "build/eco/clamp_hold/design.json"
 
 [files]
 synth = "build/eco/clamp_hold/synth/sts_top.v"

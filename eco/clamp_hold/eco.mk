@@ -6,36 +6,38 @@ ECO          := clamp_hold
 ECO_DIR      ?= $(BUILD)/eco/$(ECO)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED   := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.mk tb/gate/* tb/secure_faults/* model/*.py)
+ECO_COPIED   := design.json Makefile $(shell find rtl tb model scripts flow constraints upf signoff tools tests eco -type f | sort)
 
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
-# The design, model and bench of release 1.4 are copied and patched. The
-# copied design.json then names the copies, so that the sign-off
-# configurations of the revision read them from the project's root. The
-# 160 MHz grade takes a copy of it at the grade's period.
+# The project of release 1.4 is copied and patched, so that its benches and
+# watches run on the revision with make -C. The sign-off configurations of
+# the revision read a copy of the copy's design.json that names the files
+# from the project's root, and the 160 MHz grade a copy of that at the
+# grade's period.
 .PHONY: eco-sources
-eco-sources: $(ECO_SRC)/design.json $(ECO_DIR)/grade_160/design.json
+eco-sources: $(ECO_DIR)/design.json $(ECO_DIR)/grade_160/design.json
 
 $(ECO_DIR)/sources.stamp: FORCE
-	$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES) eco/$(ECO)/eco.mk,$(ECO_SRC))
+	@$(call stamp,$@,$(ECO_COPIED) $(ECO_PATCHES),$(ECO_SRC))
 
-$(ECO_SRC)/design.json: $(ECO_DIR)/sources.stamp
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
 	$(PYTHON) -c 'import json, sys; \
-	    src = sys.argv[1]; path = src + "/design.json"; design = json.load(open(path)); \
+	    src, path = sys.argv[1:]; design = json.load(open(src + "/design.json")); \
 	    design["files"] = [src + "/" + name for name in design["files"]]; \
 	    design["bench"]["files"] = [src + "/" + name for name in design["bench"]["files"]]; \
+	    design["bench"]["data"] = [src + "/" + name for name in design["bench"]["data"]]; \
 	    design["model"] = src + "/" + design["model"]; \
-	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
+	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC) $@
 
-$(ECO_DIR)/grade_160/design.json: $(ECO_SRC)/design.json scripts/grade_design.py
+$(ECO_DIR)/grade_160/design.json: $(ECO_DIR)/design.json scripts/grade_design.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) $(ECO_SRC)/design.json $@
+	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) $(ECO_DIR)/design.json $@
 
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_CFG       := signoff/$(TOP)_$(ECO).toml
@@ -52,7 +54,7 @@ ECO_SYNTH     := $(ECO_SYNTH_DIR)/$(TOP).v
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)
 
-$(ECO_SYNTH_DIR)/$(TOP).stamp: $(ECO_SRC)/design.json FORCE
+$(ECO_SYNTH_DIR)/$(TOP).stamp: $(ECO_DIR)/design.json FORCE
 	$(call stamp,$@,$(ECO_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl,NUM_TAPS=$(NUM_TAPS) CORE_PERIOD=$(CORE_PERIOD) $(SYNTH) $(SYNTH_VERSION))
 
 $(ECO_SYNTH): $(ECO_SYNTH_DIR)/$(TOP).stamp
@@ -60,17 +62,44 @@ $(ECO_SYNTH): $(ECO_SYNTH_DIR)/$(TOP).stamp
 	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The routed release layout is the start. The edits rewire spare cells, the
+# router lays the fix's nets on the lower layers with every other wire
+# held, and those nets are spliced into the start DEF. The final views and
+# the GDS follow from the spliced DEF.
+ECO_L       ?= $(ECO_DIR)/layout
+ECO_NETLIST ?= $(ECO_L)/final.v
+ECO_EDITS   := eco/$(ECO)/edits.tsv
+
+.PHONY: eco-layout
+eco-layout: $(ECO_L)/final.gds
+
+$(ECO_L)/eco_route.sum: $(L)/final.gds FORCE
+	$(call layout_sum,$@,$(L)/final.def $(ECO_EDITS) $(LAYOUT_COMMON) flow/eco_metal.tcl)
+
+$(ECO_L)/eco_route.def: $(ECO_L)/eco_route.sum
+	LAYOUT_DIR=$(ECO_L) ECO_START_DIR=$(L) ECO_EDITS=$(ECO_EDITS) \
+	    $(PNR) flow/eco_metal.tcl > $(ECO_L)/eco_route.log 2>&1 || { tail -20 $(ECO_L)/eco_route.log; exit 1; }
+
+$(ECO_L)/final.sum: $(ECO_L)/eco_route.def FORCE
+	$(call layout_sum,$@,$(L)/final.def $(ECO_L)/eco_route.def $(LAYOUT_COMMON) flow/eco_splice.py flow/eco_finish.tcl flow/merge_gds.py)
+
+$(ECO_L)/final.gds: $(ECO_L)/final.sum
+	$(PYTHON) flow/eco_splice.py --start $(L)/final.def --route $(ECO_L)/eco_route.def \
+	    --nets $(ECO_L)/eco_nets.txt --out $(ECO_L)/final.def
+	LAYOUT_DIR=$(ECO_L) $(PNR) flow/eco_finish.tcl > $(ECO_L)/finish.log 2>&1 || { tail -20 $(ECO_L)/finish.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Equivalence of the routed revision with its RTL
 # ----------------------------------------------------------------------------
 # The routed netlist keeps every cell of the release synthesis, so that
 # synthesis's stage hints serve the proof.
-ECO_L       ?= $(ECO_DIR)/layout
-ECO_NETLIST ?= $(ECO_L)/final.v
 
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_DIR)/equiv/$(TOP).pass
 
-$(ECO_DIR)/equiv/$(TOP).stamp: $(ECO_NETLIST) $(ECO_SRC)/design.json FORCE
+$(ECO_DIR)/equiv/$(TOP).stamp: $(ECO_NETLIST) $(ECO_DIR)/design.json FORCE
 	$(call stamp,$@,$(ECO_RTL_FILES) $(ECO_NETLIST) $(EQUIV_JOB) scripts/drop_ports.py,NUM_TAPS=$(NUM_TAPS) $(EQUIV_HINTS) $(EQUIV_VERSION))
 
 $(ECO_DIR)/equiv/$(TOP).pass: RTL_FILES          = $(ECO_RTL_FILES)
@@ -80,3 +109,76 @@ $(ECO_DIR)/equiv/$(TOP).pass: EQUIV_REMOVE_PORTS = $(SCAN_OUTPUTS)
 $(ECO_DIR)/equiv/$(TOP).pass: $(ECO_DIR)/equiv/$(TOP).stamp
 	$(EQUIV_RUN)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Project checks on the revision's layout
+# ----------------------------------------------------------------------------
+# The release's check rules run again on the revision's layout and on the
+# patched benches. The release stages never run in the revision's layout
+# folder, so its results are taken as they stand, and the chain and spare
+# plans come from the release layout, which the revision keeps.
+ECO_SIGNOFF_OUT      = $(SIGNOFF_DIR)/$(TOP)_$(ECO)
+ECO_SIGNOFF_OUT_160  = $(SIGNOFF_DIR)/$(TOP)_$(ECO)_160
+ECO_GATE_BENCH       = $(ECO_SRC)/tb/gate
+ECO_SPARES_USED     := $(ECO_DIR)/spares_used.txt
+
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_L) -o $(ECO_L)/final.gds -o $(ECO_L)/eco.odb \
+               -o $(ECO_L)/final.sum CHECK_SYNTH=$(LAYOUT_NETLIST) CHECK_CHAINS=$(L)/scan_chains.tsv ECO_GATE_SIM=1
+
+ifneq ($(ECO_GATE_SIM),)
+define gate_sim
+timeout $(CHECK_TIMEOUT_S) $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) $(4) $(GATE_SIM_TOP) $(1) $(GATE_SIM_INCDIR)$(2) $(GATE_SIM_INCDIR)$(ECO_GATE_BENCH) $(ECO_GATE_BENCH)/$(1).sv $(3) $(CHECK_MODELS) > $(5) 2>&1
+endef
+endif
+
+# Spares that the edits wire, which the spare check takes as used
+$(ECO_SPARES_USED): $(ECO_EDITS)
+	@mkdir -p $(dir $@)
+	grep -v '^#' $(ECO_EDITS) | cut -f1 | grep -E '^(u_sw\.)?spare_' | sort -u > $@
+
+eco_sources            = $(MAKE) --no-print-directory signoff-sources-check
+eco_commands           = $(SIGNOFF) run $(ECO_CFG_160) --release --out $(ECO_SIGNOFF_OUT_160) \
+                             > $(SIGNOFF_DIR)/command-160.log 2>&1 & grade=$$!; \
+                         $(SIGNOFF) run $(ECO_CFG) --release --out $(ECO_SIGNOFF_OUT) > $(SIGNOFF_DIR)/command.log 2>&1; \
+                         base=$$?; wait $$grade; grade=$$?; \
+                         tail -n 3 $(SIGNOFF_DIR)/command-160.log $(SIGNOFF_DIR)/command.log; \
+                         test $$grade -eq 0 -a $$base -eq 0
+eco_equivalence        = $(MAKE) --no-print-directory eco-equivalence
+eco_cell-report        = $(ECO_MAKE) cell-report
+eco_checks             = $(ECO_MAKE) checks CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
+eco_checks-bad         = $(ECO_MAKE) checks-bad CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
+eco_power-cycle        = $(ECO_MAKE) sim-power-cycle CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
+eco_power-cycle-bad    = $(ECO_MAKE) sim-power-cycle-bad CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
+eco_clock-report       = $(ECO_MAKE) clock-report CLOCK_REPORT_STAGE=eco
+eco_clock-report-bad   = $(ECO_MAKE) clock-report-bad CLOCK_REPORT_STAGE=eco
+eco_floorplan          = $(MAKE) --no-print-directory floorplan-check
+eco_floorplan-bad      = $(MAKE) --no-print-directory floorplan-check-bad
+eco_path-report-160    = $(MAKE) --no-print-directory path-report PATH_REPORT_DEF=$(ECO_L)/final.def \
+                             PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT_160) PATH_REPORT_DIR=$(ECO_DIR)/paths/160 \
+                             CORE_PERIOD=$(GRADE_PERIOD)
+eco_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_DEF=$(ECO_L)/final.def \
+                             PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) PATH_REPORT_DIR=$(ECO_DIR)/paths/140 CORE_PERIOD=7.142
+eco_handoff            = $(ECO_MAKE) handoff IR_FROM=$(ECO_SIGNOFF_OUT_160) SPARE_PLAN=$(L)/spares.tsv \
+                             SPARE_USED=$(ECO_SPARES_USED)
+eco_handoff-bad        = $(ECO_MAKE) handoff-check-bad IR_FROM=$(ECO_SIGNOFF_OUT_160) SPARE_PLAN=$(L)/spares.tsv \
+                             SPARE_USED=$(ECO_SPARES_USED)
+eco_abstract-trial     = $(ECO_MAKE) abstract-trial IR_FROM=$(ECO_SIGNOFF_OUT_160)
+eco_abstract-trial-bad = $(ECO_MAKE) abstract-trial-bad IR_FROM=$(ECO_SIGNOFF_OUT_160)
+eco_gate-watch         = $(MAKE) --no-print-directory -C $(ECO_SRC) gate-watch
+eco_gate-watch-bad     = $(MAKE) --no-print-directory -C $(ECO_SRC) gate-watch-bad
+eco_spare-check        = $(ECO_MAKE) spare-check SPARE_PLAN=$(L)/spares.tsv SPARE_USED=$(ECO_SPARES_USED)
+eco_spare-check-bad    = $(ECO_MAKE) spare-check-bad SPARE_PLAN=$(L)/spares.tsv SPARE_USED=$(ECO_SPARES_USED)
+eco_secure-clear       = $(ECO_MAKE) secure-clear PATH_REPORT_DEF=$(ECO_L)/final.def PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT_160) \
+                             SECURE_CLEAR_DIR=$(ECO_DIR)/secure_clear
+eco_secure-clear-bad   = $(ECO_MAKE) secure-clear-bad PATH_REPORT_DEF=$(ECO_L)/final.def \
+                             PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT_160) SECURE_CLEAR_DIR=$(ECO_DIR)/secure_clear
+eco_secure-watch       = $(MAKE) --no-print-directory -C $(ECO_SRC) secure-watch
+eco_secure-watch-bad   = $(MAKE) --no-print-directory -C $(ECO_SRC) secure-watch-bad
+eco_clamp-case         = $(MAKE) --no-print-directory eco-clamp-case
+eco_clamp-case-bad     = $(MAKE) --no-print-directory eco-clamp-case-bad
+
+ECO_STEPS := sources commands equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
+             clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
+             handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
+             spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad \
+             clamp-case clamp-case-bad

@@ -68,10 +68,12 @@ def move_out(text, prefix, switched_prefix):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-def run_check(settings, def_path, plan):
+def run_check(settings, def_path, plan, used=None):
     command = [sys.executable, str(CHECK), "--settings", settings, "--def", str(def_path), "--check"]
     if plan:
         command += ["--plan", plan]
+    if used:
+        command += ["--used", used]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
 
@@ -81,6 +83,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--plan")
+    parser.add_argument("--used", help="spares that a metal-only ECO wired")
     parser.add_argument("--out-dir", required=True)
     args = parser.parse_args()
     out = pathlib.Path(args.out_dir)
@@ -105,7 +108,7 @@ def main():
     ]
 
     # The unbroken DEF must pass, with none of the faults that the cases expect.
-    code, failures = run_check(args.settings, args.def_path, args.plan)
+    code, failures = run_check(args.settings, args.def_path, args.plan, args.used)
     verdict(code == 0, f"unbroken DEF passes (exit {code})")
     for label, _text, seen in cases:
         verdict(not any(seen(line) for line in failures), f"unbroken DEF: no {label}")
@@ -113,9 +116,17 @@ def main():
     for index, (label, broken, seen) in enumerate(cases):
         path = out / f"spare_bad_{index}.def"
         path.write_text(broken)
-        code, failures = run_check(args.settings, path, args.plan)
+        code, failures = run_check(args.settings, path, args.plan, args.used)
         verdict(any(seen(line) for line in failures), f"{label}: check reports it")
         verdict(code == 1, f"{label}: check exits 1 (exit {code})")
+        for line in failures:
+            print(f"      {line}")
+
+    # The spares that an ECO wired fail the rules of free spares unless listed
+    if args.used:
+        code, failures = run_check(args.settings, args.def_path, args.plan)
+        verdict(any("no spare output loaded" in line for line in failures), "used spares not listed: check reports them")
+        verdict(code == 1, f"used spares not listed: check exits 1 (exit {code})")
         for line in failures:
             print(f"      {line}")
 
