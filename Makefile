@@ -131,8 +131,8 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function function-140 gate-watch secure-watch place-check place-equivalence placed-timing early \
-            floorplan floorplan-bad spares spares-bad checks taps
+CI_STEPS := model function function-140 eco-function eco-function-140 gate-watch secure-watch place-check \
+            place-equivalence placed-timing early floorplan floorplan-bad spares spares-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
@@ -140,6 +140,9 @@ ci_model         = python3 -m unittest discover -s model -q
 ci_function      = $(MAKE) --no-print-directory design-160 \
                    && $(SIGNOFF) run $(GRADE_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 ci_function-140  = $(SIGNOFF) run $(SIGNOFF_CFG) --only design,bench --out $(CI_DIR)/function_140
+ci_eco-function  = $(MAKE) --no-print-directory eco-sources \
+                   && $(SIGNOFF) run $(ECO_CFG_160) --only design,bench --out $(CI_DIR)/eco_function
+ci_eco-function-140 = $(SIGNOFF) run $(ECO_CFG) --only design,bench --out $(CI_DIR)/eco_function_140
 ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
 ci_secure-watch  = $(MAKE) --no-print-directory secure-watch SECURE_DIR=$(CI_DIR)/secure
 ci_spares        = $(CI_LAYOUT) spare-check SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
@@ -162,6 +165,8 @@ test:
 	        model)              command='$(ci_model)' ;; \
 	        function)           command='$(ci_function)' ;; \
 	        function-140)       command='$(ci_function-140)' ;; \
+	        eco-function)       command='$(ci_eco-function)' ;; \
+	        eco-function-140)   command='$(ci_eco-function-140)' ;; \
 	        gate-watch)         command='$(ci_gate-watch)' ;; \
 	        secure-watch)       command='$(ci_secure-watch)' ;; \
 	        spares)             command='$(ci_spares)' ;; \

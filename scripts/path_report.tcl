@@ -381,4 +381,48 @@ foreach clock {clk_core clk_smp} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Named arcs
+# ----------------------------------------------------------------------------
+# PATH_REPORT_ARCS lists arcs as LABEL=FROM>THROUGH>TO, with '-' for an end
+# left open and '+' between several points that a path must pass, such as the new arcs of a metal-only ECO. Each is reported as
+# timed with its worst slack, or as untimed where case analysis or the
+# constraints leave no path in this mode.
+set arcs [setting_from_env PATH_REPORT_ARCS ""]
+if {$arcs ne ""} {
+    title "Named arcs (mode $mode, corner $corner)"
+    foreach arc $arcs {
+        lassign [split $arc "="] label ends
+        lassign [split $ends ">"] from through to
+        set options {}
+        foreach {flag names} [list -from $from -through $through -to $to] {
+            foreach name [expr {$names eq "-" ? {} : [split $names +]}] {
+                set objects [get_pins -quiet $name]
+                if {[llength $objects] == 0} {
+                    set objects [get_ports -quiet $name]
+                }
+                if {[llength $objects] == 0 && $flag eq "-through"} {
+                    set objects [get_nets -quiet $name]
+                }
+                if {[llength $objects] == 0} {
+                    say "arc $label: $name matches nothing"
+                    exit 1
+                }
+                lappend options $flag $objects
+            }
+        }
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay {*}$options -group_path_count 1 -slack_max 1e30]
+            if {[llength $paths] == 0} {
+                say [format "arc %-24s %s untimed" $label [expr {$delay eq "max" ? "setup" : "hold"}]]
+                continue
+            }
+            set path [lindex $paths 0]
+            say [format "arc %-24s %s slack %7.3f ns  %s to %s" $label [expr {$delay eq "max" ? "setup" : "hold"}] \
+                     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                     [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+
 close $report

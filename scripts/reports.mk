@@ -8,6 +8,7 @@ PATH_REPORT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 PATH_REPORT_MODE    ?= func
 PATH_REPORT_THREADS ?= 2
 PATH_REPORT_STA     ?= $(or $(OPENROAD),openroad)
+PATH_REPORT_ARCS    ?=
 
 # Corner and the sign-off parasitics that it is timed with
 PATH_REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -29,12 +30,13 @@ path-report:
 	    test -s $$spef || { echo "path report: no parasitics $$spef"; exit 1; }; \
 	    CORE_PERIOD=$(CORE_PERIOD) PATH_REPORT_MODE=$(PATH_REPORT_MODE) PATH_REPORT_CORNER=$$corner PATH_REPORT_SPEF=$$spef \
 	    PATH_REPORT_DEF=$(PATH_REPORT_DEF) PATH_REPORT_DIR=$(PATH_REPORT_DIR) PATH_REPORT_THREADS=$(PATH_REPORT_THREADS) \
+	    PATH_REPORT_ARCS='$(PATH_REPORT_ARCS)' \
 	        $(PATH_REPORT_STA) -exit -no_init -threads $(PATH_REPORT_THREADS) scripts/path_report.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; echo "path report: $$corner session failed, see $$log"; exit 1; }; \
 	    text=$(PATH_REPORT_DIR)/$(PATH_REPORT_MODE)_$$corner.txt; \
 	    grep -h -e '^mode ' $$text; \
 	    sed -n '/^Worst slack by path group/,/^$$/p' $$text; \
-	    grep -h -e ': slack ' -e '^gating ' -e '^SRAM read ' -e 'clock_skew_ns counts' $$text; \
+	    grep -h -e ': slack ' -e '^gating ' -e '^SRAM read ' -e 'clock_skew_ns counts' -e '^arc ' $$text; \
 	done; \
 	echo "path report: $$(( $$(date +%s) - start )) s, $(PATH_REPORT_DIR)"
 

@@ -131,6 +131,22 @@ timeout $(CHECK_TIMEOUT_S) $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) $(4) $(GATE
 endef
 endif
 
+# Arcs that the fix adds or changes, which the path reports time in each
+# mode: the clamp enable from each of its inputs, on to the scan and
+# transmit pins, and the ID bits.
+ECO_ARCS := enable_from_pwr_good=pwr_good>spare_08_inv_4_0/Y>- \
+            enable_from_iso_n_q=->u_pwr_seq.iso_n_q+spare_08_inv_4_0/Y>- \
+            enable_from_scan_mode=scan_mode>spare_08_inv_4_0/Y>- \
+            scan_out_from_pwr_good=pwr_good>spare_08_inv_4_0/Y>scan_out* \
+            tx_from_pwr_good=pwr_good>spare_08_inv_4_0/Y>tx_* \
+            id_bit_8=->spare_07_a21o_1_0/X>- \
+            id_bit_9=->spare_07_mux2_1_0/X>- \
+            id_bit_10=->spare_07_inv_2_0/Y>-
+
+ifneq ($(ECO_PATH_ARCS),)
+PATH_REPORT_ARCS := $(ECO_ARCS)
+endif
+
 # Spares that the edits wire, which the spare check takes as used
 $(ECO_SPARES_USED): $(ECO_EDITS)
 	@mkdir -p $(dir $@)
@@ -153,11 +169,14 @@ eco_clock-report       = $(ECO_MAKE) clock-report CLOCK_REPORT_STAGE=eco
 eco_clock-report-bad   = $(ECO_MAKE) clock-report-bad CLOCK_REPORT_STAGE=eco
 eco_floorplan          = $(MAKE) --no-print-directory floorplan-check
 eco_floorplan-bad      = $(MAKE) --no-print-directory floorplan-check-bad
-eco_path-report-160    = $(MAKE) --no-print-directory path-report PATH_REPORT_DEF=$(ECO_L)/final.def \
-                             PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT_160) PATH_REPORT_DIR=$(ECO_DIR)/paths/160 \
-                             CORE_PERIOD=$(GRADE_PERIOD)
+eco_path-report-160    = for mode in func shift off; do \
+                             $(MAKE) --no-print-directory path-report PATH_REPORT_DEF=$(ECO_L)/final.def \
+                                 PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT_160) PATH_REPORT_DIR=$(ECO_DIR)/paths/160 \
+                                 PATH_REPORT_MODE=$$mode ECO_PATH_ARCS=1 CORE_PERIOD=$(GRADE_PERIOD) || exit 1; \
+                         done
 eco_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_DEF=$(ECO_L)/final.def \
-                             PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) PATH_REPORT_DIR=$(ECO_DIR)/paths/140 CORE_PERIOD=7.142
+                             PATH_REPORT_SIGNOFF=$(ECO_SIGNOFF_OUT) PATH_REPORT_DIR=$(ECO_DIR)/paths/140 \
+                             ECO_PATH_ARCS=1 CORE_PERIOD=7.142
 eco_handoff            = $(ECO_MAKE) handoff IR_FROM=$(ECO_SIGNOFF_OUT_160) SPARE_PLAN=$(L)/spares.tsv \
                              SPARE_USED=$(ECO_SPARES_USED)
 eco_handoff-bad        = $(ECO_MAKE) handoff-check-bad IR_FROM=$(ECO_SIGNOFF_OUT_160) SPARE_PLAN=$(L)/spares.tsv \
