@@ -532,7 +532,8 @@ the exit, the macro enables and the power handshake at both edges of
 ``scan_mode``, and the timing of each new signal. Rows T1 to T5 are the five
 faults of the plan's first form, which the reviewed plan already corrected,
 and rows T6 onwards are the cases of this review. Every fix is in the
-documents and the RTL of revision 0x03.
+documents and the RTL of revision 0x03, except that of row T13, which
+revision 0x04 makes (section 7).
 
 The findings are listed in the following table.
 
@@ -617,11 +618,14 @@ T12   None      Entry in each state: idle, mid-fill,  None needed.              
                 ``scan_en`` high before
                 ``scan_mode``.
 
-T13   Low       Raising ``scan_mode`` with            None in revision 0x03. It is the      Listed as an open item in the
-                ``PD_SW`` off opens the clamps on an  behaviour of revision 0x02, exposes   README. The integration notes,
-                unpowered domain, so outputs are      no key, and the scan entry test       section 5, tell the test program
-                unknown until it powers up.           relies on it.                         to raise ``scan_mode`` only with
-                                                                                            ``PD_SW`` powered. No test.
+T13   Low       Raising ``scan_mode`` with ``PD_SW``  Revision 0x04 forms the enable as     Four-state gate-level case ``make
+                off opens the clamps on an unpowered  ``pwr_good`` AND (``iso_n_q`` OR      eco-clamp-case`` on the routed
+                domain, so outputs are unknown until  ``scan_mode``), so the clamps open    netlist of revision 0x04, which
+                it powers up.                         in test mode only while ``pwr_good``  fails on the netlist of release
+                                                      is high (block specification,         1.4 (``make eco-clamp-case-bad``),
+                                                      sections 7.2 and 10.3). Parts of      bench ``test=<<BENCH-TEST>>``
+                                                      revision 0x03 keep the rule of the
+                                                      integration notes, section 5.
 
 T14   None      A KEY write after entry, leaving      None needed.                          Bench ``test=secure_entry`` (exit
                 mid-shift, a capture after a load                                           in shift and in capture), secure
@@ -640,7 +644,205 @@ the next power-up rather than two edges after the exit, the macro enable
 names the synchronizer stage that gates it, and the coverage cost names
 the entry edges.
 
-7  Corrections and checked items
+7  Revision 0x04 review
+=======================
+
+The review of the plan of revision 0x04 (block specification, sections
+7.2, 8.2, 8.4 and 10.3) worked the exit of a session with the domain off,
+the claim that a change of ``scan_mode`` cannot glitch the enable, the
+crossings of ``pwr_good``, a power-up in test mode and the timing of the
+new arcs, and found the faults below. Every fix is in the documents, the
+RTL patch or the sign-off configuration of revision 0x04.
+
+The findings are listed in the following table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+E1    High      With the domain off, the last chain   ``pwr_good`` qualifies the enable in  Exit phase of ``make
+                0 load of a session leaves            both modes, so no clamp opens at any  eco-clamp-case``
+                ``iso_n_q`` high, and ``scan_mode``   point of the exit (block
+                falls with ``pwr_good`` low. A form   specification, section 8.2).
+                that gives the enable back to
+                ``iso_n_q`` at once opens all 74
+                clamps on floating inputs until the
+                exit's reset clears ``iso_n_q``,
+                about 1 ns later.
+
+E2    Low       The plan said that a change of        The rule applies to a change of       Bench ``test=secure_exit`` on the
+                ``scan_mode`` with ``pwr_good`` and   ``scan_mode`` with the test flag      revision's RTL, exit phase of
+                the enable high opens or closes       clear. An exit after a session        ``make eco-clamp-case``
+                nothing. The exit of a session        closes the clamps through its reset,
+                contradicts it, because it resets     as in revision 0x03 (block
+                the sequencer to OFF_WAIT and closes  specification, section 8.4).
+                the clamps (block specification,
+                section 8.2).
+
+E3    Medium    The crossing of ``pwr_good`` in       The test program changes              Crossing check of the revision's
+                shift was listed as static, held by   ``pwr_good`` only with ``scan_en``    sign-off at both grades, ``make
+                the tester, but revision 0x04 lets    high, at least two shift edges        eco-clamp-case``
+                it open the clamps in test mode. A    before the next capture edge
+                rise inside the setup window of a     (integration notes, section 5). The
+                capture edge feeds 74 clamp outputs   crossing's reason says so, and the
+                to AON capture flops while they       gate-level case drives ``pwr_good``
+                change.                               so.
+
+E4    Medium    After a power-up in test mode no      The known check of the gate-level     ``make eco-clamp-case`` (known
+                switched flop is reset, so            case runs in every cycle, the off     check in every cycle), integration
+                ``tx_valid``, ``tx_data`` and         phase included. After a power-up the  notes, section 5
+                ``scan_out[7:1]`` are unknown from    chains are loaded for more edges
+                the rise of ``pwr_good``. A           than the longest chain before any
+                session's opening flush made with     unload is compared, and the test
+                the domain off leaves chains 1 to 7   program's rules require that flush.
+                unflushed.
+
+E5    Medium    ``scan_mode`` is a case constant in   Section 8.4 of the block              <<DELAY-CASE>>, ECO record of
+                every mode's constraints, and the     specification lists the arcs as safe  revision 0x04
+                equivalence check holds it at 0, so   by construction and names the
+                no sign-off check times its new arcs  consensus term. The ECO record of
+                or judges the form free of glitches.  revision 0x04 states which new arcs
+                                                      sign-off times in each mode.
+====  ========  ====================================  ====================================  ==================================
+
+The change as made, the patch of the RTL and the netlist edits of the ECO
+on release 1.4, was then reviewed by one reviewer who had no part in it.
+The review followed each case below through the RTL of ``pwr_seq`` and the
+edited netlist, in both modes and at both edges of ``scan_mode`` and
+``pwr_good``.
+
+The cases are listed in the following table.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+V1    None      The edit list of the ECO against the  None needed.                          Equivalence of the routed netlist
+                netlist of release 1.4. The                                                 with the patched RTL (``make
+                ``o21ai_1`` of ``spare_08`` takes                                           eco-equivalence``, ``scan_mode``
+                ``u_pwr_seq.iso_n_q`` and the                                               at 0), ``make eco-clamp-case`` for
+                buffered ``scan_mode`` on its OR                                            ``scan_mode`` high
+                inputs and the input buffer of
+                ``pwr_good`` on B1, its ``inv_4``
+                drives the net of the old OR2's
+                output, and the OR2 keeps only its
+                inputs.
+
+V2    None      ``scan_mode`` rises with the domain   None needed.                          Off phase of ``make
+                off and ``pwr_good`` low. Revision                                          eco-clamp-case``, which fails on
+                0x03 opens all 74 clamps on floating                                        the netlist of release 1.4 (``make
+                inputs. In revision 0x04 the enable                                         eco-clamp-case-bad``)
+                stays low, and chain 0 shifts and
+                captures with every clamp output at
+                0.
+
+V3    Medium    ``scan_mode`` rises in the off        The interface document, section 8.3,  Not tested on its own. The
+                sequence, after ``pwr_off_req`` has   requires ``pwr_good`` low whenever    power-down phase of ``make
+                risen. Scan mode withdraws the        ``VDD_SW`` is out of its range, so    eco-clamp-case`` closes the clamps
+                request, releases the switched reset  the clamps close before the supply    on the fall of ``pwr_good``.
+                with ``rst_n`` and opens the clamps   fails. The integration notes,
+                while ``pwr_good`` is high. A power   section 5, refer to it for test
+                manager that has begun to switch      mode.
+                ``VDD_SW`` off and lowers
+                ``pwr_good`` only once the supply
+                has gone leaves the clamps open on a
+                failing domain.
+
+V4    Low       ``scan_mode`` rises in the on         None needed beyond the flush that     Not tested on its own. Bench
+                sequence. While ``pwr_good`` is low   starts each session (integration      ``test=scan_flush`` covers the
+                                                                                            flush.
+                the clamps stay closed. Once it is    notes, section 5).
+                high, with the clocks starting under
+                reset, the rise releases the
+                switched reset and opens the clamps
+                on the powered domain, as in
+                revision 0x03, while flops without
+                reset are still unknown.
+
+V5    Medium    The power manager raises              Rows E3 and E4. ``pwr_good`` changes  Power-up phase of ``make
+                ``pwr_good`` during a session. The    only in shift, two shift edges        eco-clamp-case``
+                clamps open at once, without the      before the next capture, and chains
+                synchronizer, and no switched flop    1 to 7 are loaded for more than 972
+                is reset, so the clamp outputs and    edges before any unload is compared.
+                the AON capture flops behind them
+                are unknown until chains 1 to 7 are
+                loaded.
+
+V6    None      The power manager lowers              None needed beyond the rule of row    Power-down phase of ``make
+                ``pwr_good`` during a session. The    V3.                                   eco-clamp-case``, known check in
+                clamps close at once, and chain 0,                                          every cycle
+                the transmit pins and
+                ``scan_out[7:1]`` stay known.
+                ``pwr_off_req`` stays low, and the
+                sequencer takes ``pwr_good`` without
+                its synchronizer.
+
+V7    None      A session ends with the domain off.   None needed (row E1).                 Exit phase of ``make
+                ``scan_mode`` falls with                                                    eco-clamp-case``
+                ``pwr_good`` low and ``iso_n_q``
+                perhaps loaded high. The enable
+                stays low throughout, and the exit's
+                reset puts the sequencer in OFF_WAIT
+                with ``pwr_off_req`` high and its
+                ``pwr_good`` synchronizer at 1,
+                which then sees ``pwr_good`` low.
+
+V8    Low       A session ends with the domain on.    None needed. It is the behaviour of   Bench ``test=secure_exit`` on the
+                ``scan_mode`` falls with              revision 0x03, and it ends long       revision's RTL
+                ``pwr_good`` high. If chain 0 left    before the AON reset releases, two
+                ``iso_n_q`` high, the clamps pass     ``clk_core`` edges after the fall.
+                the loaded switched flops for about
+                1 ns, until the exit's reset clears
+                ``iso_n_q`` and the switched flops,
+                and then close. The sequencer raises
+                ``pwr_off_req``.
+
+V9    None      ``scan_mode`` changes with the test   None needed (block specification,     Row E5
+                flag clear, the domain on and         section 8.4).
+                ``pwr_good`` and ``iso_n_q`` both
+                high. ``iso_n_q`` holds the OR input
+                of the ``o21ai_1`` high, so its
+                output does not move.
+
+V10   Low       ``pwr_good`` falls in functional      Stated in the block specification,    Not tested, since no allowed
+                operation with the domain on,         section 7.2, and the interface        sequence reaches it
+                outside every allowed sequence. The   document, section 8.3. The block
+                clamps close at once, but the         must be reset with ``rst_n`` after
+                sequencer stays on and STATUS bit 0   such a loss.
+                stays set, and when ``pwr_good``
+                returns the clamps open on switched
+                flops that have lost their state.
+
+V11   None      A READ of ID. The ``spare_07`` cells  None needed.                          ``make eco-equivalence``, the
+                take bits 8 and 9 of the read data                                          bench's ID reads on the revision's
+                to 0 and bit 10 to 1 at the ID                                              RTL at both periods
+                address, which turns revision 0x03
+                into 0x04, and leave every other
+                address as it was.
+
+V12   None      Which new arcs from ``pwr_good`` and  Listed in the table below. Every arc  Sign-off of the revision at both
+                ``scan_mode`` to the clamps and the   of ``pwr_good`` is timed in every     grades, ECO record of revision
+                scan outputs sign-off times, in each  mode, and no arc of ``scan_mode``.    0x04
+                mode.
+====  ========  ====================================  ====================================  ==================================
+
+The arcs of the clamp enable and the checks that sign-off applies to them
+in each mode are listed below. The clamp outputs reach the AON flops and
+the transmit pins. The maximum delay is the constraints' bound on the
+asynchronous inputs, which take no hold check.
+
+=================================  =====================  =====================  ==================
+Arc                                func                   off                    shift
+=================================  =====================  =====================  ==================
+``pwr_good`` to the clamp outputs  Maximum delay of one   Maximum delay of one   Maximum delay of
+                                   core period            core period            40 ns
+``pwr_good`` to ``scan_out[7:1]``  Maximum delay of one   Maximum delay of one   Maximum delay of
+                                   core period            core period            40 ns
+``scan_mode`` to the clamp enable  Not timed, case        Not timed, case        Not timed, case
+                                   constant 0             constant 0             constant 1
+``iso_n_q`` to the clamp enable    Setup and hold, as in  Setup and hold, as in  Not timed, held by
+                                   revision 0x03          revision 0x03          ``scan_mode``
+=================================  =====================  =====================  ==================
+
+8  Corrections and checked items
 ================================
 
 The first review also corrected the width argument of the tap accumulators.

@@ -262,20 +262,33 @@ holds the ``clk_smp`` flops and chains 2 to 7 the switched ``clk_core``
 flops. The shift timing views hold ``scan_mode`` at 1 and time ``scan_en``
 (section 1.3).
 
-Revision 0x03 adds the secure test mode (block specification, section
-8.2), and the test program follows these rules:
+Revision 0x03 added the secure test mode (block specification, section
+8.2). In revision 0x04 the clamps are open in test mode only while
+``pwr_good`` is high (block specification, section 7.2), and the test
+program follows these rules:
 
-- Raise ``scan_mode`` only with ``PD_SW`` powered and its power good seen.
-  ``scan_mode`` opens the clamps at its rise, so a rise with the domain off
-  lets the unpowered outputs reach the always-on logic and the ports.
+- ``scan_mode`` may be raised with ``PD_SW`` off. The clamps stay closed
+  and every clamped output reads 0, so chain 0 can be tested with the
+  domain off.
+- Change ``pwr_good`` in test mode only while ``scan_en`` is high, at least
+  two shift edges before the next capture edge. The clamps open and close
+  with it at once, ahead of always-on flops that capture their outputs.
+  As in functional operation, ``pwr_good`` must be low whenever ``VDD_SW``
+  is out of its range (interface document, section 8.3).
 - Hold ``scan_en`` high for two ``clk_core`` edges before the first shift
   edge of either clock. The first edge arms the entry and the second sets
-  the test flag; no flop shifts before it. Every scan output reads 0 until
-  the flag is set.
+  the test flag, and no flop shifts before it. Every scan output reads 0
+  until the flag is set.
 - Start each session with a flush: zeros on every ``scan_in`` for more
   shift edges than the longest chain, after which every ``scan_out`` reads
   0. The testbench run ``scan_flush`` does this with 1,100 edges or more
   of each clock and 64 more edges of reads.
+- After a power-up in test mode no switched flop is reset, because the
+  switched reset follows ``rst_n`` alone in scan mode. The transmit pins
+  and ``scan_out[7:1]`` are unknown from the rise of ``pwr_good``, and a
+  flush made with the domain off leaves chains 1 to 7 unflushed. Load
+  chains 1 to 7 for more shift edges than the longest chain (972) before
+  any unload is compared.
 - The secure set (the key, its copies, the cipher state and the polarity
   captures) is cleared at the entry and loads 0 in every capture cycle, so
   an unload after a capture shows 0 at its chain positions, and the
@@ -283,3 +296,8 @@ Revision 0x03 adds the secure test mode (block specification, section
 - The fall of ``scan_mode`` after a session resets the block as ``rst_n``
   does, with ``PD_SW`` requested off. A ``scan_en`` pulse over one edge in
   scan mode clears the key of a running round and sets no flag.
+
+Parts of revision 0x03 (release 1.4) need one more rule. Their clamps open
+at the rise of ``scan_mode`` whatever the supply, so ``scan_mode`` must be
+raised only with ``PD_SW`` powered and its power good seen, or the
+unpowered outputs reach the always-on logic and the ports.

@@ -24,9 +24,9 @@ always on. Everything else is in the switched domain ``PD_SW``, which the
 chip's load switch turns off between rounds. Every signal leaving ``PD_SW``
 is clamped to 0 while the domain is off.
 
-This document describes revision 0x03 of the block. Revisions 0x01 and 0x02
+This document describes revision 0x04 of the block. Revisions 0x01 to 0x03
 differ from it only as section 4.4 lists: the ID register, the session key
-over POWER_DOWN and test mode.
+over POWER_DOWN, test mode and the clamps at a loss of ``pwr_good``.
 
 The design has one parameter, which is listed below.
 
@@ -77,7 +77,9 @@ Port               Dir  Width  Clock       Description
 =================  ===  =====  ==========  ====================================================
 
 ``tx_valid`` and ``tx_data`` come from flops in ``PD_SW`` and pass only a
-clamp on their way to the pins. ``pwr_good`` is synchronized inside the block.
+clamp on their way to the pins. ``pwr_good`` is synchronized inside the block
+for the sequencer, and it also closes every clamp directly while it is low
+(section 8.3).
 
 One layout serves both core clock grades. Every cycle count of this document
 holds at both, and each time in nanoseconds or microseconds that follows
@@ -308,8 +310,8 @@ Address    Name        Access  Reset       Description
 0x0B       TIMEOUT     RW      0x00200000  [23:0] receive timeout in ``clk_core`` cycles
                                            from the round start
 0x10       STATUS      R       0x00000000  Domain and round state (section 4.3)
-0x11       ID          R       0x535403nn  {0x53, 0x54, revision, NUM_TAPS}, so 0x53540330
-                                           at 48 taps in revision 0x03 (section 4.4)
+0x11       ID          R       0x535404nn  {0x53, 0x54, revision, NUM_TAPS}, so 0x53540430
+                                           at 48 taps in revision 0x04 (section 4.4)
 0x12       RX_WORDS    R       0x00000000  [23:0] words the correlator took from the
                                            FIFO since the last round start, saturating.
                                            The words of an ignored burst count.
@@ -367,18 +369,25 @@ Bits       Field
 The revision is read from ID bits [15:8]. The revisions differ only as
 listed below.
 
-========  =============  =============  ==============================================
-Revision  Source         ID at 48 taps  KEY0 to KEY3 after an accepted POWER_DOWN
-========  =============  =============  ==============================================
-0x01      Release 1.1    0x53540130     Kept
-0x02      Release 1.2    0x53540230     Cleared to 0, whatever the domain state
-          and 1.3
-0x03      Release 1.4    0x53540330     Cleared to 0, whatever the domain state
-========  =============  =============  ==============================================
+========  ============  =============  ======================================================
+Revision  Source        ID at 48 taps  Change from the revision before
+========  ============  =============  ======================================================
+0x01      Release 1.1   0x53540130     First revision. KEY0 to KEY3 are kept over POWER_DOWN.
+0x02      Releases 1.2  0x53540230     An accepted POWER_DOWN clears KEY0 to KEY3 to 0,
+          and 1.3                      whatever the domain state.
+0x03      Release 1.4   0x53540330     Secure test mode. A scan shift clears the secure
+                                       registers and blocks the SRAMs, and leaving test
+                                       mode after a shift resets the block (section 9).
+0x04      Release 1.5   0x53540430     The clamps are closed while ``pwr_good`` is low, in
+                                       test mode and in functional operation (section 8.3).
+========  ============  =============  ======================================================
 
-Revision 0x03 differs from 0x02 only in test mode (section 9): a scan shift
-clears the secure registers and blocks the SRAMs, and leaving test mode
-after a shift resets the block.
+Revision 0x04 differs from 0x03 in the ID and in the clamps. In test mode
+the clamps are open only while ``pwr_good`` is high, so ``scan_mode`` can
+be raised with the domain off and every clamped output then reads 0. In
+functional operation an unexpected loss of ``pwr_good`` closes the clamps
+at once. In every power sequence of section 8 the clamps open and close in
+the same cycles as in revision 0x03.
 
 5  Numbering
 ============
@@ -633,12 +642,31 @@ and ``pwr_off_req`` is high. The ``pwr_good`` synchronizer resets to 1, so an
 on sequence after reset waits for the power manager to drive ``pwr_good``
 low.
 
+8.3  Power good and the clamps
+------------------------------
+
+Every clamp is closed while ``pwr_good`` is low, in functional operation
+and in test mode, without waiting for the synchronizer. In the sequences of
+sections 8.1 and 8.2 this changes nothing, because the clamps open only
+after the synchronized ``pwr_good`` has been seen high, and the power
+manager lowers ``pwr_good`` only after ``pwr_off_req`` has risen, which
+follows the closing of the clamps. The power manager must hold
+``pwr_good`` low whenever ``VDD_SW`` is out of its range, so that it falls
+before the supply does.
+
+An unexpected loss of ``pwr_good`` with the domain on closes the clamps at
+once, and the clamped outputs read 0. The sequencer does not act on the
+loss, and STATUS bit 0 stays set. When ``pwr_good`` returns the clamps open
+again on switched registers that have lost their state, so the block must
+then be reset with ``rst_n``.
+
 9  Test mode
 ============
 
 With ``scan_mode`` high the sequencer holds ``pwr_off_req`` low, takes the
-switched reset from ``rst_n`` alone and holds the clamps open, and the reset
-synchronizers are bypassed. ``scan_en`` selects shift only while
+switched reset from ``rst_n`` alone and takes ``pwr_good`` without its
+synchronizer. The clamps are then open while ``pwr_good`` is high, and the
+reset synchronizers are bypassed. ``scan_en`` selects shift only while
 ``scan_mode`` is high and after test entry, and it then also enables every
 clock gate. Shift runs at 25 MHz on both clocks. The chains are listed
 below, and each holds at most 1,000 flops.
@@ -652,7 +680,7 @@ Chain  Domain  Clock       Ports
 =====  ======  ==========  ========================
 
 In functional operation ``scan_mode`` and ``scan_en`` must be low. The
-behaviour of revision 0x03 in test mode is given below, in the order of a
+behaviour of revision 0x04 in test mode is given below, in the order of a
 test.
 
 =====================================  ==========================================================
@@ -660,11 +688,12 @@ Condition                              Behaviour
 =====================================  ==========================================================
 ``scan_mode`` low                      ``scan_en`` has no effect, and ``scan_out`` reads 0.
                                        A round runs as in revision 0x02.
-``scan_mode`` high, ``scan_en`` low    Functional operation as in revision 0x02, including KEY
-since ``rst_n`` or the last exit       writes, fills, transmit and CIR readout. ``scan_out``
-                                       reads 0.
-``scan_en`` rises while ``scan_mode``  Test entry. The secure set is cleared at once (KEY0 to
-is high                                KEY3, the packet words, the key copies, the cipher, the
+``scan_mode`` high, before entry       Functional operation as in revision 0x02, including KEY
+                                       writes, fills, transmit and CIR readout. ``scan_out``
+                                       reads 0. ``scan_en`` has stayed low since ``rst_n`` or
+                                       the last exit.
+``scan_en`` rises in test mode         Test entry. The secure set is cleared at once (KEY0 to
+                                       KEY3, the packet words, the key copies, the cipher, the
                                        bank write and read data and every polarity word), and
                                        no SRAM is read or written from then on. The next two
                                        ``clk_core`` edges are functional edges and set the test
@@ -675,22 +704,33 @@ Flag set, ``scan_en`` high             The chains shift. ``scan_out`` shows the 
                                        word.
 Flag set, ``scan_en`` low (capture)    The secure set stays at zero. A KEY write has no effect.
                                        No SRAM is read or written.
+``pwr_good`` low in test mode          Every clamp is closed, and ``tx_valid``, ``tx_data`` and
+                                       ``scan_out[7:1]`` read 0. Chain 0 shifts and captures.
+``pwr_good`` rises in test mode        The clamps open at once. No switched register is reset, so
+                                       ``tx_valid``, ``tx_data`` and ``scan_out[7:1]`` are unknown
+                                       until chains 1 to 7 have been loaded.
+``pwr_good`` falls in test mode        The clamps close at once.
 ``scan_mode`` falls with the flag set  The block returns to its reset state, as after ``rst_n``:
                                        registers at their reset values, ``PD_SW`` requested off,
                                        clamps closed. The AON domain leaves reset two
                                        ``clk_core`` edges after the fall, and ``PD_SW`` at its
-                                       next power-up.
+                                       next power-up. With ``pwr_good`` low no clamp opens at
+                                       any point of the exit.
 ``rst_n`` low                          Clears the flag and resets the block.
 =====================================  ==========================================================
 
 A tester that shifts must hold ``scan_en`` high for two ``clk_core`` edges
-before the first shift edge of either clock. A MAC that wants its key kept
-must not let ``scan_en`` rise in test mode, and a tester that raises it
-always finds a cleared key, so the MAC must write the key again after such
-a test. The reset values after the exit are those of section 4.1, and the
-first packet is accepted as after ``rst_n`` (section 10). The correlation
-results of a round that ran before the entry (accumulators, CIR words and
-first-path statistics) are not cleared and can be unloaded.
+before the first shift edge of either clock. It may change ``pwr_good`` only
+while ``scan_en`` is high, at least two shift edges before the next capture
+edge, and after a rise of ``pwr_good`` it must load chains 1 to 7 for more
+shift edges than the longest chain before it compares any unload. A MAC that
+wants its key kept must not let ``scan_en`` rise in test mode, and a tester
+that raises it always finds a cleared key, so the MAC must write the key
+again after such a test. The reset values after the exit are those of
+section 4.1, and the first packet is accepted as after ``rst_n`` (section
+10). The correlation results of a round that ran before the entry
+(accumulators, CIR words and first-path statistics) are not cleared and can
+be unloaded.
 
 10  Resets
 ==========
@@ -790,5 +830,7 @@ Sample word finds the FIFO full in a receive   Word dropped, round ends with OVE
 ``pkt_out_ready`` held low during readout      The stream waits without loss. The round stays
                                                running, so ROUND_START and POWER_DOWN are refused.
 Response that cannot be queued                 ``pkt_in_ready`` falls until it can be queued
+``pwr_good`` falls with the domain on          Clamps closed at once, STATUS bit 0 stays set. ``rst_n``
+                                               is needed after ``pwr_good`` returns (section 8.3).
 ``rst_n`` in mid-traffic                       Section 10.2
 =============================================  ======================================================

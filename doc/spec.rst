@@ -426,6 +426,40 @@ unknown. ``tx_valid`` and ``tx_data`` leave switched flops at the west edge
 of ``PD_SW``, pass their clamps beside them and go to the pins with no
 register after the clamp.
 
+The clamp enable is formed in ``pwr_seq`` as
+
+   iso_n = ``pwr_good`` AND (``iso_n_q`` OR ``scan_mode``)
+
+where ``iso_n_q`` is the sequencer's own enable (section 7.3) and
+``pwr_good`` is taken from the port without a synchronizer. The state of
+the clamps in functional operation and in test mode (``scan_mode`` high)
+is listed below.
+
+==========  ============  ==============================================
+Mode        ``pwr_good``  Clamps
+==========  ============  ==============================================
+Functional  High          Open while ``iso_n_q`` is high, that is in the
+                          sequencer's on state
+Functional  Low           Closed
+Test        High          Open
+Test        Low           Closed
+==========  ============  ==============================================
+
+In every power sequence that this specification allows, ``pwr_good`` is
+high whenever ``iso_n_q`` is. The sequencer raises ``iso_n_q`` only after
+the synchronized ``pwr_good`` has been seen high, and the power manager
+lowers ``pwr_good`` only after ``pwr_off_req``, which rises after the clamps
+have closed. In functional operation the clamps therefore open and close in
+exactly the cycles of revision 0x03, and ``pwr_good`` changes only while the
+enable is held low by ``iso_n_q``.
+
+An unexpected loss of ``pwr_good`` with the domain on closes the clamps at
+once, without waiting for the synchronizer, so no block output and no AON
+flop reads the outputs of a domain that is losing its supply. The sequencer
+does not act on the loss and stays in its on state. When ``pwr_good``
+returns, the clamps open again on switched flops that have lost their
+state, so the block must then be reset with ``rst_n``.
+
 7.3  Sequencer
 --------------
 
@@ -436,9 +470,10 @@ The on sequence reverses it. It starts only after the synchronized
 ``pwr_good`` to rise, and starts the clocks under reset before the clamps
 open. A ROUND_START that arrives during the off sequence is held until
 ``pwr_good`` has been seen low. In ``scan_mode`` the sequencer holds
-``pwr_off_req`` low, takes the switched reset from ``rst_n`` alone and holds
-the clamps open, so that shifting through its flops can neither request
-power-off nor reset the switched chains.
+``pwr_off_req`` low, takes the switched reset from ``rst_n`` alone and takes
+``pwr_good`` without its synchronizer, so that shifting through its flops
+can neither request power-off nor reset the switched chains. The clamps are
+then open while ``pwr_good`` is high (section 7.2).
 
 7.4  Static IR drop
 -------------------
@@ -491,7 +526,8 @@ with at most eight pins on a net.
 ---------------------
 
 The chains reach the session key, its copies in ``PD_SW``, the cipher state
-and the polarity words. Revision 0x03 lets no scan shift unload any of them.
+and the polarity words. From revision 0x03 on, no scan shift unloads any
+of them.
 The test controller ``u_test`` (``test_ctrl``) sits in the AON domain on
 ``clk_core``. Its signals are listed below. None of them comes from a flop
 in a chain, and the gates that form them are kept cells, so that synthesis
@@ -542,11 +578,22 @@ a cleared key. The tester must keep ``scan_en`` high for two ``clk_core``
 edges before it shifts either clock, and a MAC that wants its key kept must
 not raise ``scan_en`` in test mode.
 
+In test mode the clamps are open only while ``pwr_good`` is high (section
+7.2). ``scan_mode`` can therefore be raised with ``PD_SW`` off, and chain 0
+is then tested with every clamp output at 0. A rise of ``pwr_good`` opens
+the clamps at once and a fall closes them at once, ahead of AON flops that
+capture the clamp outputs. The test program therefore changes ``pwr_good``
+only in shift, under the rule of the integration notes, section 5.
+
 With ``PD_SW`` off at entry, the clear reaches no powered flop in the
 switched domain. Its flops come up with random values when it powers up in
-test mode, which carry nothing of the key. The first capture cycle clears
-the secure set there, and its key copies can only load the cleared KEY
-registers.
+test mode, which carry nothing of the key. The switched reset follows
+``rst_n`` alone in test mode, so no switched flop is reset at that
+power-up. The transmit outputs, ``scan_out[7:1]`` and the clamped inputs of
+the AON logic are unknown from the rise of ``pwr_good`` until chains 1 to 7
+have been loaded for more shift edges than the longest chain. The first
+capture cycle clears the secure set there, and its key copies can only
+load the cleared KEY registers.
 
 Leaving test mode with the flag set returns the block to its reset state.
 The flag holds the two stages of every reset synchronizer in reset, and the
@@ -562,6 +609,15 @@ itself, not by the bypass, which is low whenever the flag is set and at
 every point of the exit, so no request loaded by the chains reaches a macro.
 Without the flag, the synchronizers were never held, and the fall of
 ``scan_mode`` has the effect that it has in revision 0x02.
+
+A load of chain 0 can leave ``iso_n_q`` high at the exit. With the domain
+off, ``pwr_good`` holds the clamp enable low in both modes, so no clamp
+opens at any point of the exit, not even for the delay of the exit's reset.
+With the domain on, the clamps stay open on the powered domain until the
+exit's reset clears ``iso_n_q``, about 1 ns after the fall, and then close
+as in revision 0x03. A fall of ``scan_mode`` without the flag, with
+``pwr_good`` and ``iso_n_q`` both high, leaves the clamps open without a
+glitch (section 8.4).
 
 ``rst_n`` low clears the flag and resets the block in test mode as in
 functional mode. With ``scan_en`` already high when ``scan_mode`` rises,
@@ -608,7 +664,7 @@ polarity in part, as the CIR packets of that round do on the packet port.
 After entry the taps' polarity is held at zero in every capture cycle, so
 no receive in test mode adds to them. Clearing them at entry as well would
 take about 2,900 more flops on the clear. This is an open weakness of
-revision 0x03 and is listed as such.
+revisions 0x03 and 0x04 and is listed as such.
 
 8.4  Timing and construction
 ----------------------------
@@ -631,6 +687,31 @@ enables
 ``test_flag`` to the scan outputs                Output budget
 ===============================================  ==========================================
 
+The clamp enable (section 7.2) has arcs from ``pwr_good``, ``iso_n_q`` and
+``scan_mode``. The arcs of ``pwr_good`` through the enable and the 74
+clamps to the AON flops, the transmit pins and ``scan_out[7:1]`` are timed
+in every mode under the constraints' maximum delay from the asynchronous
+inputs, one core period (40 ns in shift). The arcs of ``iso_n_q`` are timed
+in the functional and off modes as before, and in shift ``scan_mode`` holds
+them constant. The ECO record of revision 0x04 among the run records gives
+their slack on the revision's layout. Like every asynchronous input,
+``pwr_good`` has no hold check. It changes only while ``iso_n_q`` holds the
+enable low in functional operation, and only in shift in test mode.
+
+The crossing check of sign-off takes ``pwr_good`` as listed below.
+
+=========  =======================================  ============  =============================================
+Modes      Path                                     Entry         Reason
+=========  =======================================  ============  =============================================
+func, off  To ``u_pwr_seq.u_sync_pwr_good.stage1``  Synchronizer  ``pwr_good`` is asynchronous
+func, off  Through the clamp enable                 Static        ``pwr_good`` is high whenever ``iso_n_q`` is.
+                                                                  An unexpected loss closes the clamps while
+                                                                  the switched outputs are lost anyway.
+shift      Every path                               Static        The test program changes ``pwr_good`` only
+                                                                  with ``scan_en`` high, at least two shift
+                                                                  edges before the next capture edge.
+=========  =======================================  ============  =============================================
+
 The following are safe by construction and shown by a test rather than
 timed.
 
@@ -645,6 +726,15 @@ timed.
 * ``secure_clear_n`` and ``scan_shift`` come from kept cells and change
   with one input at a time (``scan_en`` is timed against the clock and the
   flag changes only at its edge), so they cannot glitch.
+* ``scan_mode`` is a case constant in every mode, and the equivalence check
+  holds it at 0, so no check times its arcs to the clamp enable. The enable
+  is ``pwr_good·scan_mode + pwr_good·iso_n_q``, which contains
+  ``pwr_good·iso_n_q``, the consensus term of the multiplexer form
+  ``iso_n_q·~scan_mode + pwr_good·scan_mode``. A change of ``scan_mode``
+  with the test flag clear and with ``pwr_good`` and ``iso_n_q`` both high
+  therefore cannot glitch the enable. The switched reset has the same
+  AND-OR form, ``rst_n·(sw_rst_n_q + scan_mode)``. An exit after a session
+  still closes the clamps, through its reset (section 8.2).
 
 8.5  Test coverage cost
 -----------------------
@@ -1112,6 +1202,51 @@ where its structure or its function over at most 20 sources is the same,
 the dead cells of the old cones are removed, and the new cells are placed
 near their loads with every other cell held in place. The ECO record gives
 the cells and nets changed and the timing, power and drop before and after.
+
+10.3  Revision 0x04: clamps held until power-good
+-------------------------------------------------
+
+Revision 0x03 drove the clamps with ``iso_n_q`` OR ``scan_mode``, so a rise
+of ``scan_mode`` opened all 74 clamps whatever the supply of ``PD_SW``.
+With the domain off the clamp inputs float, and the AON logic, the
+transmit pins and ``scan_out`` read unknown values (design review, row
+T13). Revision 0x04 qualifies the enable with ``pwr_good`` in both modes
+(section 7.2) and reads 0x04 in the revision field of ID, 0x53540430 at 48
+taps. In functional operation the clamps open and close in the same cycles
+as in revision 0x03. In test mode they are open only while ``pwr_good`` is
+high, and in either mode a loss of ``pwr_good`` closes them at once. Every
+other behaviour is that of revision 0x03, and the interface document gives
+both revisions.
+
+Release 1.5 is revision 0x04, made as a metal-only ECO on the routed layout
+of release 1.4. The RTL, testbench and scripts of the release stay
+unchanged, and the change is a patch that the build applies to a copy. The
+new logic is taken from spare cells of two AON groups (section 9.6),
+``spare_08`` of ``u_pwr_seq`` and ``spare_07``, one of the groups of
+``u_cfg_regs``. No cell is added, removed, moved or resized, and only the
+nets of the change are routed again. The spare cells used are listed below.
+
+============  ==================  ======================================================
+Group         Cell                Use
+============  ==================  ======================================================
+``spare_08``  ``sg13g2_o21ai_1``  NOT (``pwr_good`` AND (``iso_n_q`` OR ``scan_mode``)),
+                                  from ``u_pwr_seq.iso_n_q`` and the buffered
+                                  ``scan_mode`` and ``pwr_good``
+``spare_08``  ``sg13g2_inv_4``    Drives the clamp enable tree
+``spare_07``  ``sg13g2_a21o_1``   Read data bit 8 at the ID address
+``spare_07``  ``sg13g2_mux2_1``   Read data bit 9 at the ID address
+``spare_07``  ``sg13g2_nor2_2``,  Read data bit 10 at the ID address
+              ``sg13g2_inv_2``
+============  ==================  ======================================================
+
+The OR2 that formed the enable of revision 0x03 keeps its place and its
+inputs, and only its output is cut from its loads. The ID cells change bits
+8, 9 and 10 of the read data at the ID address in front of the response
+register (``u_pkt_tx.rsp_word1``). The routed netlist is proven equal to
+the patched RTL with ``scan_mode`` at 0, and the test mode side of the
+enable is shown by the four-state clamp case on the routed netlist. The
+ECO record of revision 0x04 gives the nets routed again and the timing
+before and after.
 
 11  Boundary timing budgets
 ===========================
