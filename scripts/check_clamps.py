@@ -603,14 +603,19 @@ def check(design, masters, cells, options, report):
     if switched[iso_cell]:
         report.violation("enable", f"isolation register {iso_cell} is in {options.region}")
     test_nets = {design.port_nets[port] for port in options.test_inputs if port in design.port_nets}
+    good_nets = {design.port_nets[port] for port in options.power_good if port in design.port_nets}
+    if len(good_nets) != len(options.power_good):
+        raise InputError(f"power-good port {' '.join(options.power_good)} is not in the DEF")
 
-    def cone_value(net, iso_value, memo, depth=0):
+    def cone_value(net, iso_value, memo, depth=0, power_good=1):
         if net in memo:
             return memo[net]
         if depth > 64:
             raise ValueError(f"enable cone deeper than 64 cells at {net}")
         if net in test_nets:
             return 0
+        if net in good_nets:
+            return power_good
         sources = drivers.get(net, [])
         if len(sources) != 1:
             raise ValueError(f"net {net} has {len(sources)} drivers")
@@ -631,7 +636,7 @@ def check(design, masters, cells, options, report):
             input_net = net_of.get((owner, input_pin))
             if input_net is None:
                 raise ValueError(f"{owner}/{input_pin} is unconnected")
-            values[input_pin] = cone_value(input_net, iso_value, memo, depth + 1)
+            values[input_pin] = cone_value(input_net, iso_value, memo, depth + 1, power_good)
         memo[net] = function.value(values)
         return memo[net]
 
@@ -702,6 +707,13 @@ def clamp_fault(owner, pin, design, cells, clamp_cells, net_of, cone_value, clam
         return f"enable {enable} does not come from the isolation register alone ({error})"
     if closed == opened:
         return f"enable {enable} does not follow the isolation register"
+    # A power-good input may only close the clamps, whatever the register
+    try:
+        lost = {cone_value(enable_net, iso, {}, power_good=0) for iso in (0, 1)}
+    except ValueError as error:
+        return f"enable {enable} cannot be read with power-good low ({error})"
+    if lost != {closed}:
+        return f"enable {enable} opens with power-good low"
     for data in (0, 1):
         if function.value({pin: data, enable: closed}) != clamp_value:
             return f"output is not {clamp_value} with the isolation register closed"
@@ -729,6 +741,8 @@ def main():
     parser.add_argument("--clamp-cells", nargs="+", default=["u_iso_*"])
     parser.add_argument("--iso-register", default="u_pwr_seq.iso_n_q$")
     parser.add_argument("--test-inputs", nargs="*", default=["scan_mode"])
+    parser.add_argument("--power-good", nargs="*", default=[],
+                        help="ports that may only close the clamps, taken as high otherwise")
     parser.add_argument("--show", type=int, default=20, help="violations listed per kind")
     options = parser.parse_args()
 

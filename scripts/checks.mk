@@ -11,6 +11,7 @@ CHECK_UPF        ?= upf/$(TOP).upf
 CHECK_THREADS    ?= 2
 CHECK_TIMEOUT_S  ?= 600
 CHECK_SEEDS      ?= 1 2 3
+CHECK_CLAMP_OPTIONS ?=
 CHECK_PYTHON     ?= python3
 CHECK_OPENROAD   ?= $(or $(OPENROAD),openroad)
 
@@ -50,7 +51,8 @@ comma := ,
 
 # $(call clamp_check,DEF,REPORT)
 define clamp_check
-$(CHECK_PYTHON) scripts/check_clamps.py --def $(1) --upf $(CHECK_UPF) --lef $(CHECK_LEFS) --liberty $(CHECK_LIBS) > $(2) 2>&1
+$(CHECK_PYTHON) scripts/check_clamps.py --def $(1) --upf $(CHECK_UPF) --lef $(CHECK_LEFS) --liberty $(CHECK_LIBS) \
+    $(CHECK_CLAMP_OPTIONS) > $(2) 2>&1
 endef
 
 # $(call gate_sim,BENCH,PROBE_DIR,NETLIST,SEED,LOG)

@@ -123,7 +123,8 @@ ECO_GATE_BENCH       = $(ECO_SRC)/tb/gate
 ECO_SPARES_USED     := $(ECO_DIR)/spares_used.txt
 
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_L) -o $(ECO_L)/final.gds -o $(ECO_L)/eco.odb \
-               -o $(ECO_L)/final.sum CHECK_SYNTH=$(LAYOUT_NETLIST) CHECK_CHAINS=$(L)/scan_chains.tsv ECO_GATE_SIM=1
+               -o $(ECO_L)/final.sum CHECK_SYNTH=$(ECO_SYNTH) CHECK_CHAINS=$(L)/scan_chains.tsv ECO_GATE_SIM=1 \
+               CHECK_CLAMP_OPTIONS=--power-good=pwr_good
 
 ifneq ($(ECO_GATE_SIM),)
 define gate_sim
@@ -147,6 +148,19 @@ ifneq ($(ECO_PATH_ARCS),)
 PATH_REPORT_ARCS := $(ECO_ARCS)
 endif
 
+# The clamp check of the revision takes pwr_good as an input that may only
+# close the clamps. The release layout, whose enable opens with pwr_good
+# low in test mode, must fail it.
+.PHONY: eco-clamp-rule-bad
+eco-clamp-rule-bad: CHECK_CLAMP_OPTIONS = --power-good=pwr_good
+eco-clamp-rule-bad:
+	@mkdir -p $(ECO_DIR)/checks
+	if $(call clamp_check,$(L)/final.def,$(ECO_DIR)/checks/clamps_release.txt); then \
+	    echo "clamp check passed the release layout under the revision's rule"; exit 1; \
+	fi
+	grep -c 'opens with power-good low' $(ECO_DIR)/checks/clamps_release.txt
+	grep -h '^CLAMP CHECK FAIL' $(ECO_DIR)/checks/clamps_release.txt
+
 # Spares that the edits wire, which the spare check takes as used
 $(ECO_SPARES_USED): $(ECO_EDITS)
 	@mkdir -p $(dir $@)
@@ -162,7 +176,8 @@ eco_commands           = $(SIGNOFF) run $(ECO_CFG_160) --release --out $(ECO_SIG
 eco_equivalence        = $(MAKE) --no-print-directory eco-equivalence
 eco_cell-report        = $(ECO_MAKE) cell-report
 eco_checks             = $(ECO_MAKE) checks CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
-eco_checks-bad         = $(ECO_MAKE) checks-bad CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
+eco_checks-bad         = $(ECO_MAKE) checks-bad CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks \
+                         && $(MAKE) --no-print-directory eco-clamp-rule-bad
 eco_power-cycle        = $(ECO_MAKE) sim-power-cycle CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
 eco_power-cycle-bad    = $(ECO_MAKE) sim-power-cycle-bad CHECK_DEF=$(ECO_L)/final.def CHECKS_DIR=$(ECO_DIR)/checks
 eco_clock-report       = $(ECO_MAKE) clock-report CLOCK_REPORT_STAGE=eco
