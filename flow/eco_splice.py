@@ -87,6 +87,29 @@ for name, text in start_entries:
     body.extend(fix.get(name, text))
     count += 1
 
+# Wiring of the fix's nets by layer, before and after, so that the record
+# can name the masks that change
+def layer_use(texts):
+    use = {}
+    for text in texts:
+        for line in text:
+            words = line.replace("(", " ").replace(")", " ").split()
+            for index, word in enumerate(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                    use.setdefault(words[index + 1], 0)
+                    use[words[index + 1]] += 1
+                elif re.match(r"Via\d|TopVia\d", word):
+                    layer = re.match(r"(Via\d|TopVia\d)", word).group(1)
+                    use.setdefault(layer, 0)
+                    use[layer] += 1
+    return use
+
+
+before = layer_use(text for name, text in start_entries if name in routed | removed)
+after = layer_use(fix.values())
+for layer in sorted(set(before) | set(after)):
+    print(f"eco_splice: {layer:<10} {before.get(layer, 0):5d} paths or vias before, {after.get(layer, 0):5d} after")
+
 out = start[:begin] + [f"NETS {count} ;"] + body + start[end:]
 with open(args.out, "w") as handle:
     handle.write("\n".join(out))

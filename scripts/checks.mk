@@ -7,6 +7,7 @@ CHECK_LAYOUT_DIR ?= $(LAYOUT_DIR)
 CHECK_DEF        ?= $(CHECK_LAYOUT_DIR)/place.def
 CHECK_CHAINS     ?= $(CHECK_LAYOUT_DIR)/scan_chains.tsv
 CHECK_SYNTH      ?= $(SYNTH_NETLIST)
+CHECK_BENCH      ?= tb/gate
 CHECK_UPF        ?= upf/$(TOP).upf
 CHECK_THREADS    ?= 2
 CHECK_TIMEOUT_S  ?= 600
@@ -57,7 +58,7 @@ endef
 
 # $(call gate_sim,BENCH,PROBE_DIR,NETLIST,SEED,LOG)
 define gate_sim
-timeout $(CHECK_TIMEOUT_S) $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) $(4) $(GATE_SIM_TOP) $(1) $(GATE_SIM_INCDIR)$(2) $(GATE_SIM_INCDIR)tb/gate tb/gate/$(1).sv $(3) $(CHECK_MODELS) > $(5) 2>&1
+timeout $(CHECK_TIMEOUT_S) $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) $(4) $(GATE_SIM_TOP) $(1) $(GATE_SIM_INCDIR)$(2) $(GATE_SIM_INCDIR)$(CHECK_BENCH) $(CHECK_BENCH)/$(1).sv $(3) $(CHECK_MODELS) > $(5) 2>&1
 endef
 
 # A run passes only when it exits cleanly and prints its pass line.

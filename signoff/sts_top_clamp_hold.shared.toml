@@ -32,12 +32,14 @@ reason = "the clamp enable follows pwr_good only where the sequencer's own enabl
 # ----------------------------------------------------------------------------
 # Revision 0x04 is wired in metal and vias on the routed layout of release
 # 1.4, from spare cells of the always-on groups. Only the nets of the fix
-# are routed again, on the layers that the ECO record gives.
+# are routed again, on Metal1 to Metal3. Seven of them had Via3 and Metal4
+# segments in release 1.4, which go with their old routes, so those two
+# masks change as well and only the layers from Via4 up are held.
 
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision 0x04 is a metal-only change of release 1.4"
 
 # ----------------------------------------------------------------------------

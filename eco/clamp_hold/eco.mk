@@ -123,14 +123,9 @@ ECO_GATE_BENCH       = $(ECO_SRC)/tb/gate
 ECO_SPARES_USED     := $(ECO_DIR)/spares_used.txt
 
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_L) -o $(ECO_L)/final.gds -o $(ECO_L)/eco.odb \
-               -o $(ECO_L)/final.sum CHECK_SYNTH=$(ECO_SYNTH) CHECK_CHAINS=$(L)/scan_chains.tsv ECO_GATE_SIM=1 \
+               -o $(ECO_L)/final.sum CHECK_SYNTH=$(ECO_SYNTH) CHECK_CHAINS=$(L)/scan_chains.tsv CHECK_BENCH=$(ECO_GATE_BENCH) \
                CHECK_CLAMP_OPTIONS=--power-good=pwr_good
 
-ifneq ($(ECO_GATE_SIM),)
-define gate_sim
-timeout $(CHECK_TIMEOUT_S) $(SIM) $(GATE_SIM_FLAGS) $(GATE_SIM_SEED) $(4) $(GATE_SIM_TOP) $(1) $(GATE_SIM_INCDIR)$(2) $(GATE_SIM_INCDIR)$(ECO_GATE_BENCH) $(ECO_GATE_BENCH)/$(1).sv $(3) $(CHECK_MODELS) > $(5) 2>&1
-endef
-endif
 
 # Arcs that the fix adds or changes, which the path reports time in each
 # mode: the clamp enable from each of its inputs, on to the scan and
@@ -216,3 +211,8 @@ ECO_STEPS := sources commands equivalence cell-report checks checks-bad power-cy
              handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
              spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad \
              clamp-case clamp-case-bad
+
+# ----------------------------------------------------------------------------
+# Four-state case of the clamps
+# ----------------------------------------------------------------------------
+include eco/$(ECO)/gate.mk

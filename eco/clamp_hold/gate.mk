@@ -27,10 +27,10 @@ $(CHECK_PYTHON) $(ECO_CASE_BENCH)/clamp_probes.py --netlist $(1) --chains $(ECO_
 touch $(3)/probes.done
 endef
 
-$(ECO_CASE_DIR)/revision/probes.done: $(ECO_NETLIST) $(ECO_CASE_DEF) $(ECO_CASE_CHAINS) $(ECO_SRC)/design.json
+$(ECO_CASE_DIR)/revision/probes.done: $(ECO_NETLIST) $(ECO_CASE_DEF) $(ECO_CASE_CHAINS) $(ECO_DIR)/design.json
 	$(call clamp_case_probes,$(ECO_NETLIST),$(ECO_CASE_DEF),$(@D))
 
-$(ECO_CASE_DIR)/release/probes.done: $(RELEASE_NETLIST) $(RELEASE_DEF) $(ECO_CASE_CHAINS) $(ECO_SRC)/design.json
+$(ECO_CASE_DIR)/release/probes.done: $(RELEASE_NETLIST) $(RELEASE_DEF) $(ECO_CASE_CHAINS) $(ECO_DIR)/design.json
 	$(call clamp_case_probes,$(RELEASE_NETLIST),$(RELEASE_DEF),$(@D))
 
 # ----------------------------------------------------------------------------
