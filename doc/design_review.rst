@@ -623,9 +623,9 @@ T13   Low       Raising ``scan_mode`` with ``PD_SW``  Revision 0x04 forms the en
                 domain, so outputs are unknown until  ``scan_mode``), so the clamps open    netlist of revision 0x04, which
                 it powers up.                         in test mode only while ``pwr_good``  fails on the netlist of release
                                                       is high (block specification,         1.4 (``make eco-clamp-case-bad``),
-                                                      sections 7.2 and 10.3). Parts of      bench ``test=<<BENCH-TEST>>``
-                                                      revision 0x03 keep the rule of the
-                                                      integration notes, section 5.
+                                                      sections 7.2 and 10.3). Parts of      bench ``test=clamp_hold`` of
+                                                      revision 0x03 keep the rule of the    revision 0x04 at both periods,
+                                                      integration notes, section 5.         which fails on revision 0x03
 
 T14   None      A KEY write after entry, leaving      None needed.                          Bench ``test=secure_entry`` (exit
                 mid-shift, a capture after a load                                           in shift and in capture), secure
@@ -696,9 +696,9 @@ E4    Medium    After a power-up in test mode no      The known check of the gat
                 the domain off leaves chains 1 to 7   program's rules require that flush.
                 unflushed.
 
-E5    Medium    ``scan_mode`` is a case constant in   Section 8.4 of the block              <<DELAY-CASE>>, ECO record of
-                every mode's constraints, and the     specification lists the arcs as safe  revision 0x04
-                equivalence check holds it at 0, so   by construction and names the
+E5    Medium    ``scan_mode`` is a case constant in   Section 8.4 of the block              ``make eco-glitch-case`` with
+                every mode's constraints, and the     specification lists the arcs as safe  cell delays, ECO record of
+                equivalence check holds it at 0, so   by construction and names the         revision 0x04
                 no sign-off check times its new arcs  consensus term. The ECO record of
                 or judges the form free of glitches.  revision 0x04 states which new arcs
                                                       sign-off times in each mode.

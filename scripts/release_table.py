@@ -53,8 +53,10 @@ def worst(rows, path, what, keep):
     return "%.3f" % min(values)
 
 
-def column(build, config, paths):
+def column(build, config, paths, eco=None):
     signoff = build / "signoff"
+    if eco:
+        config = config.replace("sts_top", "sts_top_" + eco, 1)
     report = signoff / config / "report.json"
     figures = json.loads(read(report)).get("figures", {})
     rows = {}
@@ -65,7 +67,7 @@ def column(build, config, paths):
         return figures[key]
 
     # setup by path group
-    path_report = build / "paths" / paths / "func_slow.txt"
+    path_report = (build / "eco" / eco if eco else build) / "paths" / paths / "func_slow.txt"
     parts = read(path_report).split("Worst slack by path group", 1)
     if len(parts) < 2:
         fail("no 'Worst slack by path group' line in %s" % path_report)
@@ -161,25 +163,28 @@ def column(build, config, paths):
 def release(text):
     name, separator, folder = text.partition("=")
     if not separator or not name or not folder:
-        raise argparse.ArgumentTypeError("expected NAME=BUILD_DIR, got %r" % text)
+        raise argparse.ArgumentTypeError("expected NAME=BUILD_DIR[:ECO], got %r" % text)
+    folder, _, eco = folder.partition(":")
     path = pathlib.Path(folder)
     if not path.is_dir():
         raise argparse.ArgumentTypeError("no build folder %s" % path)
-    return name, path
+    return name, path, eco or None
 
 
 parser = argparse.ArgumentParser(description="Print two releases' sign-off figures as a reStructuredText table.")
-parser.add_argument("--before", type=release, required=True, metavar="NAME=BUILD_DIR")
-parser.add_argument("--after", type=release, required=True, metavar="NAME=BUILD_DIR")
+# A release built as an ECO names it after the build folder (NAME=BUILD_DIR:ECO):
+# its configurations and path reports are the ECO's.
+parser.add_argument("--before", type=release, required=True, metavar="NAME=BUILD_DIR[:ECO]")
+parser.add_argument("--after", type=release, required=True, metavar="NAME=BUILD_DIR[:ECO]")
 args = parser.parse_args()
 
 # collect every column before printing
 headers = ["Figure"]
 columns = []
-for name, build in (args.before, args.after):
+for name, build, eco in (args.before, args.after):
     for period, config, paths in GRADES:
         headers.append("%s, %s ns" % (name, period))
-        columns.append(column(build, config, paths))
+        columns.append(column(build, config, paths, eco))
 
 labels = [label for label in columns[0]
           if not all(rows[label] == "not listed" for rows in columns)]
