@@ -42,6 +42,11 @@ GATE_SIM_TOP    = --top
 GATE_SIM_INCDIR = +incdir+
 GATE_SIM_SEED   = --seed
 
+# Timed gate runs keep the cells' specify blocks and take an SDF file.
+# $(call GATE_SIM_SDF,SCOPE,FILE)
+GATE_SIM_DELAY_FLAGS = +define+FUNCTIONAL --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+GATE_SIM_SDF         = -sdf max:$(1)=$(2)
+
 # ------------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # ------------------------------------------------------------------------------
