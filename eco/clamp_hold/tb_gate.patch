@@ -1,7 +1,7 @@
 diff -ruN a/tb/gate/clamp_probes.py b/tb/gate/clamp_probes.py
 --- a/tb/gate/clamp_probes.py	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/gate/clamp_probes.py	2026-12-24 22:14:08.882069218 +0000
-@@ -0,0 +1,82 @@
++++ b/tb/gate/clamp_probes.py	2026-12-24 22:59:40.485803254 +0000
+@@ -0,0 +1,89 @@
 +#!/usr/bin/env python3
 +# ============================================================================
 +# clamp_probes.py    Clamp outputs and isolation register for a bench
@@ -18,14 +18,17 @@ diff -ruN a/tb/gate/clamp_probes.py b/tb/gate/clamp_probes.py
 +from gate_probes import output_bits, sv_string  # noqa: E402
 +
 +
-+def clamp_outputs(top, models, pattern):
++def clamp_outputs(top, models, pattern, enable_pin):
 +    clamps = []
 +    for cell in top.instances:
 +        if fnmatch.fnmatchcase(cell.name, pattern):
 +            outputs = output_bits(models, cell)
 +            if len(outputs) != 1:
 +                raise netlist.NetlistError(f"clamp {cell.name} drives {len(outputs)} nets")
-+            clamps.append((cell.name, outputs[0]))
++            enable = [bit for bit in cell.pins.get(enable_pin, []) if bit is not netlist.CONSTANT]
++            if len(enable) != 1:
++                raise netlist.NetlistError(f"clamp {cell.name} has no net on pin {enable_pin}")
++            clamps.append((cell.name, outputs[0], enable[0]))
 +    if not clamps:
 +        raise netlist.NetlistError(f"no cell matches {pattern}")
 +    return sorted(clamps, key=lambda item: item[0])
@@ -51,6 +54,7 @@ diff -ruN a/tb/gate/clamp_probes.py b/tb/gate/clamp_probes.py
 +    parser.add_argument("--chains", required=True)
 +    parser.add_argument("--top", default=None)
 +    parser.add_argument("--clamps", default="u_iso_*")
++    parser.add_argument("--enable-pin", default="B")
 +    parser.add_argument("--register", default="u_pwr_seq.iso_n_q")
 +    parser.add_argument("--out", required=True)
 +    options = parser.parse_args()
@@ -58,7 +62,7 @@ diff -ruN a/tb/gate/clamp_probes.py b/tb/gate/clamp_probes.py
 +    try:
 +        top = netlist.top_module(netlist.read_netlist(options.netlist), options.top)
 +        models = netlist.read_models(options.models)
-+        clamps = clamp_outputs(top, models, options.clamps)
++        clamps = clamp_outputs(top, models, options.clamps, options.enable_pin)
 +        chain, position, flop, q = register_place(top, options.chains, options.register)
 +    except (netlist.NetlistError, OSError, KeyError, ValueError) as error:
 +        print(f"clamp_probes: cannot write probes: {error}")
@@ -72,10 +76,13 @@ diff -ruN a/tb/gate/clamp_probes.py b/tb/gate/clamp_probes.py
 +        handle.write(f"localparam string ISO_REGISTER_NAME     = {sv_string(flop)};\n\n")
 +        handle.write(f"wire iso_register = dut.{q.text()};\n\n")
 +        handle.write("wire [CLAMPS-1:0] clamp_out;\n")
-+        for index, (name, bit) in enumerate(clamps):
++        for index, (name, bit, enable) in enumerate(clamps):
 +            handle.write(f"assign clamp_out[{index}] = dut.{bit.text()};\n")
++        handle.write("\nwire [CLAMPS-1:0] clamp_enable;\n")
++        for index, (name, bit, enable) in enumerate(clamps):
++            handle.write(f"assign clamp_enable[{index}] = dut.{enable.text()};\n")
 +        handle.write("\nstring clamp_name [CLAMPS] = '{\n")
-+        handle.write(",\n".join(f"  {sv_string(name)}" for name, bit in clamps))
++        handle.write(",\n".join(f"  {sv_string(name)}" for name, bit, enable in clamps))
 +        handle.write("\n};\n")
 +    os.replace(options.out + ".new", options.out)
 +    print(f"clamp_probes: {options.out}: {len(clamps)} clamps, {flop} at chain {chain} position {position}")
@@ -85,8 +92,8 @@ diff -ruN a/tb/gate/clamp_probes.py b/tb/gate/clamp_probes.py
 +if __name__ == "__main__":
 +    sys.exit(main())
 diff -ruN a/tb/gate/domain_off_tb.sv b/tb/gate/domain_off_tb.sv
---- a/tb/gate/domain_off_tb.sv	2026-12-24 22:00:50.483294408 +0000
-+++ b/tb/gate/domain_off_tb.sv	2026-12-24 22:00:50.524206858 +0000
+--- a/tb/gate/domain_off_tb.sv	2026-12-24 22:59:36.181269077 +0000
++++ b/tb/gate/domain_off_tb.sv	2026-12-24 22:59:36.193479672 +0000
 @@ -266,7 +266,7 @@
      checking = 1'b1;
      read_register(REG_ID, value);
@@ -96,9 +103,194 @@ diff -ruN a/tb/gate/domain_off_tb.sv b/tb/gate/domain_off_tb.sv
        $error("ID reads %h", value);
      end
      serve_while_off(OFF_CYCLES / 4);
+diff -ruN a/tb/gate/enable_glitch_tb.sv b/tb/gate/enable_glitch_tb.sv
+--- a/tb/gate/enable_glitch_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/gate/enable_glitch_tb.sv	2026-12-24 22:59:56.290165262 +0000
+@@ -0,0 +1,181 @@
++// ============================================================================
++// enable_glitch_tb.sv    Clamp enable against scan_mode changes, with delays
++// ============================================================================
++
++`timescale 1ns/1ps
++
++module enable_glitch_tb;
++
++  // --------------------------------------------------------------------------
++  // Ports
++  // --------------------------------------------------------------------------
++
++  localparam int      TOGGLES     = 200;
++  localparam int      GAP_MIN_PS  = 50;
++  localparam int      GAP_MAX_PS  = 3000;
++  localparam realtime SETTLE      = 20ns;
++  localparam realtime DELAY_LIMIT = 5ns;
++
++  // The functional clocks stay low, so that only the inputs driven here move
++  // the enable and the clamps.
++  logic        clk_core  = 1'b0;
++  logic        clk_smp   = 1'b0;
++  logic        rst_n     = 1'b0;
++  logic        pwr_good  = 1'b0;
++  logic        scan_en   = 1'b0;
++  logic        scan_mode = 1'b0;
++  logic [7:0]  scan_in   = '0;
++
++  wire         pkt_in_ready;
++  wire         pkt_out_valid;
++  wire  [31:0] pkt_out_data;
++  wire         pkt_out_last;
++  wire         tx_valid;
++  wire  [15:0] tx_data;
++  wire         pwr_off_req;
++  wire  [7:0]  scan_out;
++
++  sts_top dut (
++    .clk_core      (clk_core),
++    .clk_smp       (clk_smp),
++    .rst_n         (rst_n),
++    .pkt_in_valid  (1'b0),
++    .pkt_in_ready  (pkt_in_ready),
++    .pkt_in_data   (32'h0),
++    .pkt_in_last   (1'b0),
++    .pkt_out_valid (pkt_out_valid),
++    .pkt_out_ready (1'b1),
++    .pkt_out_data  (pkt_out_data),
++    .pkt_out_last  (pkt_out_last),
++    .smp_valid     (1'b0),
++    .smp_data      (96'h0),
++    .tx_valid      (tx_valid),
++    .tx_data       (tx_data),
++    .tx_ready      (1'b1),
++    .pwr_off_req   (pwr_off_req),
++    .pwr_good      (pwr_good),
++    .scan_en       (scan_en),
++    .scan_mode     (scan_mode),
++    .scan_in       (scan_in),
++    .scan_out      (scan_out)
++  );
++
++  `include "clamp_probes.svh"
++
++  // Net of revision 0x04 driven by spare_08_inv_4_0, the root of the
++  // buffer tree to the clamps' enable pins
++  wire enable = dut._0097_;
++
++  // --------------------------------------------------------------------------
++  // Edge counts
++  // --------------------------------------------------------------------------
++
++  int      enable_edges = 0;
++  int      pin_edges    = 0;
++  int      out_edges    = 0;
++  int      faults       = 0;
++  realtime last_change  = 0;
++
++  always @(enable) begin
++    enable_edges++;
++    last_change = $realtime;
++  end
++
++  for (genvar index = 0; index < CLAMPS; index++) begin : g_watch
++    always @(clamp_enable[index]) pin_edges++;
++    always @(clamp_out[index])    out_edges++;
++  end
++
++  task automatic clear_counts();
++    enable_edges = 0;
++    pin_edges    = 0;
++    out_edges    = 0;
++  endtask
++
++  task automatic fault(string message);
++    faults++;
++    $error("%s", message);
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Controls
++  // --------------------------------------------------------------------------
++  // A step must move the enable once, to the expected value, after a delay
++  // of the cells and wires. A zero delay means that the SDF was not applied.
++
++  task automatic step(string name, ref logic signal, input logic value, input logic expected);
++    realtime start;
++    clear_counts();
++    start  = $realtime;
++    signal = value;
++    #(SETTLE);
++    $display("enable glitch: %s: enable %b after %0.3f ns, %0d enable edges, %0d pin edges",
++             name, enable, last_change - start, enable_edges, pin_edges);
++    if (enable !== expected || enable_edges != 1)
++      fault($sformatf("%s did not move the enable to %b once", name, expected));
++    else if (last_change - start <= 0 || last_change - start > DELAY_LIMIT)
++      fault($sformatf("%s moved the enable after %0.3f ns", name, last_change - start));
++    if (clamp_enable !== {CLAMPS{expected}})
++      fault($sformatf("%s left enable pins at %h", name, clamp_enable));
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Sequence
++  // --------------------------------------------------------------------------
++
++  bit iso_low;
++
++  initial begin
++    iso_low = $test$plusargs("iso_low");
++
++    #100ns rst_n = 1'b1;
++    #100ns;
++    force dut.\u_pwr_seq.iso_n_q = 1'b1;
++    pwr_good = 1'b1;
++    #50ns;
++    $display("enable glitch: %0d clamps, enable %b, enable pins %h, iso_n_q %b",
++             CLAMPS, enable, clamp_enable, iso_register);
++    if (enable !== 1'b1 || clamp_enable !== {CLAMPS{1'b1}})
++      fault("enable not high with pwr_good and iso_n_q high");
++
++    step("pwr_good fall", pwr_good, 1'b0, 1'b0);
++    step("pwr_good rise", pwr_good, 1'b1, 1'b1);
++
++    // Toggles with the enable held. The bad run forces iso_n_q low instead,
++    // so that scan_mode alone drives the enable.
++    if (iso_low) begin
++      force dut.\u_pwr_seq.iso_n_q = 1'b0;
++      #(SETTLE);
++    end
++    clear_counts();
++    for (int toggle = 0; toggle < TOGGLES; toggle++) begin
++      scan_mode = ~scan_mode;
++      #($urandom_range(GAP_MIN_PS, GAP_MAX_PS) * 1ps);
++    end
++    scan_mode = 1'b0;
++    #(SETTLE);
++    $display("enable glitch: %0d scan_mode changes %0d to %0d ps apart with iso_n_q %s: %0d enable edges, %0d pin edges, %0d clamp output changes",
++             TOGGLES + 1, GAP_MIN_PS, GAP_MAX_PS, iso_low ? "low" : "high", enable_edges, pin_edges, out_edges);
++    if (enable_edges + pin_edges + out_edges != 0)
++      fault($sformatf("%0d enable, %0d pin and %0d clamp output edges during the scan_mode toggles",
++                      enable_edges, pin_edges, out_edges));
++
++    // With iso_n_q low, scan_mode must reach the enable, which shows that
++    // the watch sees the path that the toggles exercise.
++    force dut.\u_pwr_seq.iso_n_q = 1'b0;
++    #(SETTLE);
++    step("scan_mode rise with iso_n_q low", scan_mode, 1'b1, 1'b1);
++    step("scan_mode fall with iso_n_q low", scan_mode, 1'b0, 1'b0);
++    release dut.\u_pwr_seq.iso_n_q ;
++
++    if (faults != 0) $fatal(1, "ENABLE GLITCH FAIL: %0d faults", faults);
++    $display("ENABLE GLITCH PASS");
++    $finish;
++  end
++
++  initial begin
++    #1ms;
++    $fatal(1, "ENABLE GLITCH FAIL: watchdog");
++  end
++
++endmodule
 diff -ruN a/tb/gate/power_cycle_tb.sv b/tb/gate/power_cycle_tb.sv
---- a/tb/gate/power_cycle_tb.sv	2026-12-24 22:00:50.492613151 +0000
-+++ b/tb/gate/power_cycle_tb.sv	2026-12-24 22:00:50.524866555 +0000
+--- a/tb/gate/power_cycle_tb.sv	2026-12-24 22:59:36.182161050 +0000
++++ b/tb/gate/power_cycle_tb.sv	2026-12-24 22:59:36.193803149 +0000
 @@ -412,7 +412,7 @@
      // Domain off from reset
      read_register(REG_ID, value);
@@ -109,8 +301,8 @@ diff -ruN a/tb/gate/power_cycle_tb.sv b/tb/gate/power_cycle_tb.sv
      end
      load_case("one_seg", num_taps);
 diff -ruN a/tb/gate/reset_tb.sv b/tb/gate/reset_tb.sv
---- a/tb/gate/reset_tb.sv	2026-12-24 22:00:50.504426651 +0000
-+++ b/tb/gate/reset_tb.sv	2026-12-24 22:00:50.525369939 +0000
+--- a/tb/gate/reset_tb.sv	2026-12-24 22:59:36.182361796 +0000
++++ b/tb/gate/reset_tb.sv	2026-12-24 22:59:36.194077242 +0000
 @@ -162,7 +162,7 @@
      // One register access once the port is ready
      repeat (8) @(negedge clk_core);
@@ -122,7 +314,7 @@ diff -ruN a/tb/gate/reset_tb.sv b/tb/gate/reset_tb.sv
      while (checked_points < 2 * CHECK_CYCLES) @(negedge clk_core);
 diff -ruN a/tb/gate/scan_domain_off_tb.sv b/tb/gate/scan_domain_off_tb.sv
 --- a/tb/gate/scan_domain_off_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/gate/scan_domain_off_tb.sv	2026-12-24 22:38:02.966138066 +0000
++++ b/tb/gate/scan_domain_off_tb.sv	2026-12-24 22:59:36.194301423 +0000
 @@ -0,0 +1,360 @@
 +// ============================================================================
 +// scan_domain_off_tb.sv    Test mode with the switched domain off
@@ -485,8 +677,8 @@ diff -ruN a/tb/gate/scan_domain_off_tb.sv b/tb/gate/scan_domain_off_tb.sv
 +
 +endmodule
 diff -ruN a/tb/gate/scan_shift_tb.sv b/tb/gate/scan_shift_tb.sv
---- a/tb/gate/scan_shift_tb.sv	2026-12-24 22:08:51.395571260 +0000
-+++ b/tb/gate/scan_shift_tb.sv	2026-12-24 22:09:21.876770443 +0000
+--- a/tb/gate/scan_shift_tb.sv	2026-12-24 22:59:36.182444812 +0000
++++ b/tb/gate/scan_shift_tb.sv	2026-12-24 22:59:36.194675264 +0000
 @@ -22,7 +22,9 @@
    logic        smp_valid     = 1'b0;
    logic [95:0] smp_data      = '0;
@@ -499,8 +691,8 @@ diff -ruN a/tb/gate/scan_shift_tb.sv b/tb/gate/scan_shift_tb.sv
    logic        scan_mode     = 1'b1;
    logic [7:0]  scan_in       = '0;
 diff -ruN a/tb/gate/secure_scan_tb.sv b/tb/gate/secure_scan_tb.sv
---- a/tb/gate/secure_scan_tb.sv	2026-12-24 22:00:50.514923442 +0000
-+++ b/tb/gate/secure_scan_tb.sv	2026-12-24 22:00:50.530274405 +0000
+--- a/tb/gate/secure_scan_tb.sv	2026-12-24 22:59:36.182615933 +0000
++++ b/tb/gate/secure_scan_tb.sv	2026-12-24 22:59:36.194950560 +0000
 @@ -20,7 +20,7 @@
    localparam logic [7:0]   REG_KEY0  = 8'h00;
    localparam logic [7:0]   REG_CTR0  = 8'h04;
