@@ -119,6 +119,8 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
 # Revision 0x04
 # ------------------------------------------------------------------------------
 
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
 include eco/clamp_hold/eco.mk
 
 # ------------------------------------------------------------------------------
@@ -223,7 +225,6 @@ signoff-sources-check: $(L)/pdn.odb
 # built, and 140 MHz. The project's own checks of the routed revision
 # follow, each also on its broken input. Every step runs, and the summary
 # gives the counts. The steps are defined with the revision (eco_STEP).
-SIGNOFF_DIR   ?= $(BUILD)/signoff
 case_end      := )
 
 .PHONY: signoff

@@ -205,12 +205,14 @@ eco_secure-watch       = $(MAKE) --no-print-directory -C $(ECO_SRC) secure-watch
 eco_secure-watch-bad   = $(MAKE) --no-print-directory -C $(ECO_SRC) secure-watch-bad
 eco_clamp-case         = $(MAKE) --no-print-directory eco-clamp-case
 eco_clamp-case-bad     = $(MAKE) --no-print-directory eco-clamp-case-bad
+eco_glitch-case        = $(MAKE) --no-print-directory eco-glitch-case
+eco_glitch-case-bad    = $(MAKE) --no-print-directory eco-glitch-case-bad
 
 ECO_STEPS := sources commands equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
              clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
              handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
              spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad \
-             clamp-case clamp-case-bad
+             clamp-case clamp-case-bad glitch-case glitch-case-bad
 
 # ----------------------------------------------------------------------------
 # Four-state case of the clamps
