@@ -657,7 +657,8 @@ def check(design, masters, cells, options, report):
             if switched[owner]:
                 continue
             crossings += 1
-            reason = clamp_fault(owner, pin, design, cells, clamp_cells, net_of, cone_value, options.clamp_value)
+            reason = clamp_fault(owner, pin, design, cells, clamp_cells, net_of, cone_value, options.clamp_value,
+                                 options.power_good)
             if reason:
                 report.violation("clamp", f"net {net} enters always-on {owner}/{pin} "
                                           f"({design.components[owner].master}): {reason}")
@@ -681,7 +682,7 @@ def check(design, masters, cells, options, report):
     return counts
 
 
-def clamp_fault(owner, pin, design, cells, clamp_cells, net_of, cone_value, clamp_value):
+def clamp_fault(owner, pin, design, cells, clamp_cells, net_of, cone_value, clamp_value, power_good_ports=()):
     if owner not in clamp_cells:
         return "the first always-on cell on the signal is not a clamp"
     cell = cells.get(design.components[owner].master)
@@ -708,12 +709,13 @@ def clamp_fault(owner, pin, design, cells, clamp_cells, net_of, cone_value, clam
     if closed == opened:
         return f"enable {enable} does not follow the isolation register"
     # A power-good input may only close the clamps, whatever the register
-    try:
-        lost = {cone_value(enable_net, iso, {}, power_good=0) for iso in (0, 1)}
-    except ValueError as error:
-        return f"enable {enable} cannot be read with power-good low ({error})"
-    if lost != {closed}:
-        return f"enable {enable} opens with power-good low"
+    if power_good_ports:
+        try:
+            lost = {cone_value(enable_net, iso, {}, power_good=0) for iso in (0, 1)}
+        except ValueError as error:
+            return f"enable {enable} cannot be read with power-good low ({error})"
+        if lost != {closed}:
+            return f"enable {enable} opens with power-good low"
     for data in (0, 1):
         if function.value({pin: data, enable: closed}) != clamp_value:
             return f"output is not {clamp_value} with the isolation register closed"
