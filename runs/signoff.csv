@@ -33,3 +33,37 @@ sts_top_160,setup_slack_ns,0.192229
 sts_top_160,synth_cells,36424
 sts_top_160,timed_endpoints,46432
 sts_top_160,wire_length_um,2.7455e+06
+sts_top_clamp_hold,bench_cycles,19712
+sts_top_clamp_hold,bench_sample_accept_permille,1000
+sts_top_clamp_hold,bench_tx_fill_end_ns,11667
+sts_top_clamp_hold,bench_tx_fill_start_ns,6639
+sts_top_clamp_hold,cell_area_um2,847601
+sts_top_clamp_hold,core_area_um2,2.62272e+06
+sts_top_clamp_hold,die_area_um2,2.69351e+06
+sts_top_clamp_hold,excepted_endpoints,24933
+sts_top_clamp_hold,exceptions,14
+sts_top_clamp_hold,hold_slack_ns,0.100421
+sts_top_clamp_hold,max_delays_ns,47.142
+sts_top_clamp_hold,period_ns,7.142
+sts_top_clamp_hold,power_mw,50.8185
+sts_top_clamp_hold,setup_slack_ns,1.0844
+sts_top_clamp_hold,synth_cells,36323
+sts_top_clamp_hold,timed_endpoints,46432
+sts_top_clamp_hold,wire_length_um,2.74596e+06
+sts_top_clamp_hold_160,bench_cycles,22463
+sts_top_clamp_hold_160,bench_sample_accept_permille,1000
+sts_top_clamp_hold_160,bench_tx_fill_end_ns,10273
+sts_top_clamp_hold_160,bench_tx_fill_start_ns,5867
+sts_top_clamp_hold_160,cell_area_um2,847601
+sts_top_clamp_hold_160,core_area_um2,2.62272e+06
+sts_top_clamp_hold_160,die_area_um2,2.69351e+06
+sts_top_clamp_hold_160,excepted_endpoints,24933
+sts_top_clamp_hold_160,exceptions,14
+sts_top_clamp_hold_160,hold_slack_ns,0.100421
+sts_top_clamp_hold_160,max_delays_ns,46.25
+sts_top_clamp_hold_160,period_ns,6.25
+sts_top_clamp_hold_160,power_mw,51.4782
+sts_top_clamp_hold_160,setup_slack_ns,0.192396
+sts_top_clamp_hold_160,synth_cells,36323
+sts_top_clamp_hold_160,timed_endpoints,46432
+sts_top_clamp_hold_160,wire_length_um,2.74596e+06
