@@ -588,10 +588,12 @@ T7    High      ``scan_out`` showed the last flop of  ``u_scan_gate`` takes ``te
                                                                                             ``chain_end_tie_high`` and
                                                                                             ``switched_chain_end_tie_high``)
 
-T8    Low       The sample enable synchronizer        The flag holds its stages in reset.   Not tested on its own. The gate
-                kept a loaded enable after the exit                                         watch runs every test with its
-                and passed up to two ``clk_smp``                                            sample stop watch
-                edges into a domain switching off.
+T8    Low       The sample enable synchronizer        The flag holds its stages in reset.   No port shows the hold, by the
+                kept a loaded enable after the exit                                         argument of the ECO record of
+                and passed up to two ``clk_smp``                                            revision 0x04, section 6; mutants
+                edges into a domain switching off.                                          22 and 23 caught. The gate watch
+                                                                                            runs every test with its sample
+                                                                                            stop watch
 
 T9    Medium    At the fall of ``scan_mode`` the      Each macro enable is gated by the     Secure watch (every macro enable
                 macro hold fell before the bypassed   second stage of the core              at every edge while held, fault

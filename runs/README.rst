@@ -164,6 +164,40 @@ record_1_4_140       sign-off      1.084     0         0.100     0 (6)     0    
 toolretry_rtl        sign-off      -         -         -         -         -      -          README, open items (register
                                                                                              check without the retimed
                                                                                              units, 1,322 mispaired)
+eco_try1             ECO route     -         -         -         0         0      -          ECO of revision 0x04, section
+                                                                                             3 (21 nets on Metal1 to
+                                                                                             Metal3, 1,805 um, 9 s)
+eco_try2             ECO route     -         -         -         -         -      -          ECO of revision 0x04, section
+                                                                                             3 (Metal2 lowest: no access
+                                                                                             point; Metal2 highest: no
+                                                                                             horizontal layer)
+e1_logic             sign-off      -         -         -         -         -      -          ECO of revision 0x04, section
+                                                                                             4 (frozen 12 of 12, 21 nets,
+                                                                                             crossings with the new
+                                                                                             entries)
+e2_160, e2_140       sign-off      0.192     0         0.100     -         0      -          ECO of revision 0x04, section
+                                                                                             4 (frozen failed on Via3 and
+                                                                                             Metal4; power stopped at the
+                                                                                             bench's old ID)
+s17_160, s17_140     sources       -         -         -         -         -      -          ECO of revision 0x04, section
+                                                                                             6 (bench, coverage, mutants
+                                                                                             24 of 30, same draw)
+s17_rev03_160,       sources       -         -         -         -         -      -          ECO of revision 0x04, section
+s17_rev03_140                                                                                6 (clamp_hold fails on
+                                                                                             revision 0x03)
+release_1_5          sign-off      0.192     0         0.100     0 (6)     0      1,445,465  ECO of revision 0x04 (make
+                                                                                             signoff at ebd012f; commands
+                                                                                             FAIL on mutants and on the
+                                                                                             missing record rows)
+record_1_5_160,      sign-off      0.192     0         0.100     0 (6)     0      1,445,465  ECO of revision 0x04, section
+record_1_5_140                                                                               8 (--record, OPEN on the
+                                                                                             mutant row)
+ci17                 CI            -         -         -         -         -      -          ECO of revision 0x04, section
+                                                                                             6 (clamp check failed on the
+                                                                                             release placement)
+release_1_5_bars     sign-off      0.192     0         0.100     0 (6)     0      1,445,465  ECO of revision 0x04, section
+                                                                                             8 (--release at 89c09f2,
+                                                                                             FAIL on mutants alone)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -216,6 +250,11 @@ Record                                             Content
                                                    lead after routing, the pins of release 1.2,
                                                    and release 1.2 beside release 1.3 at both
                                                    grades
+`ECO of revision 0x04 <eco_clamp_hold_48.rst>`_    The clamps held until power-good as a metal-only
+                                                   ECO: spare cells and nets, the held route, the
+                                                   masks, the frozen check, the new arcs, the tests,
+                                                   and release 1.4 beside release 1.5
+`Release history <release_history.rst>`_           The figures of releases 1.0 to 1.4 at both grades
 `Secure test mode <secure_test_48.rst>`_           Revision 0x03: plan and review, secure set and
                                                    clear, chains, tests and their broken inputs,
                                                    the surviving mutants, and release 1.4 beside
