@@ -49,7 +49,7 @@ Patch               Content
 ==================  =========================================================
 
 The testbench differs from that of a628837 only as follows. The ID value
-changes. ``clamp_hold``, its helpers and the ``tx_data`` port check are
+changes. ``clamp_hold``, its tasks and the ``tx_data`` port check are
 additions. No existing test changed: with only the ID changed, the bench
 of release 1.4 passes its 12 runs on the revision's RTL at both periods,
 because ``scan_entry`` and ``secure_entry``, which raise ``scan_mode`` with
