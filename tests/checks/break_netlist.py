@@ -156,11 +156,71 @@ def tie_net(text, net, models, value):
     return "".join(pieces), drivers[0], loads
 
 
+def cut_power_good(path, models, clamp, enable_pin, port):
+    """Cone inputs of a clamp enable that carry the power-good port.
+
+    The cone is followed back from the clamp's enable pin to flops and ports.
+    A cone input counts when its net is the port's own or reaches it through
+    buffers and delay cells.
+    """
+    top = netlist.top_module(netlist.read_netlist(path))
+    cells = {cell.name: cell for cell in top.instances}
+    drivers = {}
+    loads = {}
+    for cell in top.instances:
+        for pin, bits in cell.pins.items():
+            for bit in bits:
+                if bit is netlist.CONSTANT:
+                    continue
+                if netlist.pin_direction(models, cell, pin) == "output":
+                    drivers[bit] = cell
+                else:
+                    loads.setdefault(bit, []).append(cell)
+
+    def signal_bits(cell, direction):
+        return [bit for pin, bits in cell.pins.items() if netlist.pin_direction(models, cell, pin) == direction
+                for bit in bits if bit is not netlist.CONSTANT]
+
+    carried = {bit for bit in loads if str(bit) == port}
+    if not carried:
+        sys.exit(f"break_netlist: port {port} has no load")
+    pending = list(carried)
+    while pending:
+        for cell in loads.get(pending.pop(), []):
+            outputs = signal_bits(cell, "output")
+            if re.search(r"buf|dly", cell.master) and len(signal_bits(cell, "input")) == 1 and len(outputs) == 1:
+                if outputs[0] not in carried:
+                    carried.add(outputs[0])
+                    pending.append(outputs[0])
+
+    if clamp not in cells:
+        sys.exit(f"break_netlist: no instance {clamp}")
+    cut = []
+    seen = set()
+    pending = [(cells[clamp], enable_pin)]
+    while pending:
+        cell, pin = pending.pop()
+        bits = [bit for bit in cell.pins.get(pin, []) if bit is not netlist.CONSTANT]
+        if len(bits) != 1:
+            continue
+        if bits[0] in carried:
+            cut.append((cell.name, pin))
+            continue
+        driver = drivers.get(bits[0])
+        if driver is None or driver.name in seen or models[driver.master].sequential:
+            continue
+        seen.add(driver.name)
+        pending.extend((driver, name) for name in driver.pins if netlist.pin_direction(models, driver, name) == "input")
+    if not cut:
+        sys.exit(f"break_netlist: {port} does not reach the enable of {clamp}")
+    return cut
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a gate netlist copy with one fault.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fault", required=True, choices=["bypass", "cut", "reset", "scan", "clear"])
+    parser.add_argument("--fault", required=True, choices=["bypass", "cut", "reset", "scan", "clear", "power-good"])
     parser.add_argument("--cell", help="clamp or flop instance")
     parser.add_argument("--buffer", default="sg13g2_buf_1")
     parser.add_argument("--chains")
@@ -168,6 +228,8 @@ def main():
     parser.add_argument("--position", type=int, default=500)
     parser.add_argument("--flop", help="name start of the flops whose only reset is the secure clear")
     parser.add_argument("--flag", default="u_test.test_flag", help="net that the clear is made from")
+    parser.add_argument("--port", default="pwr_good", help="power-good port of the clamp enable")
+    parser.add_argument("--enable-pin", default="B")
     parser.add_argument("--models", nargs="+", help="cell models, for the pin directions")
     options = parser.parse_args()
 
@@ -186,6 +248,15 @@ def main():
     elif options.fault == "scan":
         text, flop = skip_scan_link(text, options.chains, options.chain, options.position)
         what = f"chain {options.chain} skips the flop before {flop}"
+    elif options.fault == "power-good":
+        if not options.models or not options.cell:
+            sys.exit("break_netlist: the power-good fault needs --models and --cell")
+        cut = cut_power_good(options.netlist, netlist.read_models(options.models), options.cell,
+                             options.enable_pin, options.port)
+        for name, pin in cut:
+            text = set_pin(text, name, pin, "1'b1")
+        what = f"{options.port} cut from the enable of {options.cell}, " + \
+            ", ".join(f"{name}/{pin}" for name, pin in cut) + " tied high"
     else:
         if not options.models or not options.flop:
             sys.exit("break_netlist: the clear fault needs --models and --flop")
