@@ -385,10 +385,33 @@ foreach clock {clk_core clk_smp} {
 # Named arcs
 # ----------------------------------------------------------------------------
 # PATH_REPORT_ARCS lists arcs as LABEL=FROM>THROUGH>TO, with '-' for an end
-# left open and '+' between several points that a path must pass, such as the new arcs of a metal-only ECO. Each is reported as
-# timed with its worst slack, or as untimed where case analysis or the
-# constraints leave no path in this mode.
+# left open and '+' between several points that a path must pass. Each is
+# reported as timed with its worst slack, or as untimed where case analysis
+# or the constraints leave no path in this mode. The point @clamp_enable
+# stands for the output of the gate that forms the clamp enable.
 set arcs [setting_from_env PATH_REPORT_ARCS ""]
+
+# Synthesis gives the enable gate a generated name, and the layout buffers
+# its net. It is found from the enable pin of one clamp, back through the
+# buffers and inverters of the enable tree to the first cell with more than
+# one input.
+proc clamp_enable_gate {clamp_pin} {
+    set pin [get_pins -quiet $clamp_pin]
+    for {set depth 0} {$depth < 16 && [llength $pin] == 1} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] > 1} {
+            say "clamp enable: [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+            return $driver
+        }
+        set pin $inputs
+    }
+    say "clamp enable: no gate found behind $clamp_pin"
+    exit 1
+}
 if {$arcs ne ""} {
     title "Named arcs (mode $mode, corner $corner)"
     foreach arc $arcs {
@@ -397,6 +420,13 @@ if {$arcs ne ""} {
         set options {}
         foreach {flag names} [list -from $from -through $through -to $to] {
             foreach name [expr {$names eq "-" ? {} : [split $names +]}] {
+                if {$name eq "@clamp_enable"} {
+                    if {![info exists enable_gate]} {
+                        set enable_gate [clamp_enable_gate {u_iso_tx.g_bit[0].u_and/B}]
+                    }
+                    lappend options $flag $enable_gate
+                    continue
+                }
                 set objects [get_pins -quiet $name]
                 if {[llength $objects] == 0} {
                     set objects [get_ports -quiet $name]
