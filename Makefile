@@ -96,6 +96,7 @@ include scripts/gating.mk
 include scripts/pins.mk
 include scripts/spares.mk
 include tb/secure.mk
+include scripts/clamp_cases.mk
 
 # ------------------------------------------------------------------------------
 # Speed grades
@@ -116,14 +117,6 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py FORCE
 	$(PYTHON) scripts/grade_design.py --period $(GRADE_PERIOD) design.json $@
 
 # ------------------------------------------------------------------------------
-# Revision 0x04
-# ------------------------------------------------------------------------------
-
-SIGNOFF_DIR ?= $(BUILD)/signoff
-
-include eco/clamp_hold/eco.mk
-
-# ------------------------------------------------------------------------------
 # Tests, as continuous integration runs them
 # ------------------------------------------------------------------------------
 
@@ -133,8 +126,8 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function function-140 eco-function eco-function-140 gate-watch secure-watch place-check \
-            place-equivalence placed-timing early floorplan floorplan-bad spares spares-bad checks taps
+CI_STEPS := model function function-140 gate-watch secure-watch place-check place-equivalence placed-timing \
+            early floorplan floorplan-bad spares spares-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
@@ -142,9 +135,6 @@ ci_model         = python3 -m unittest discover -s model -q
 ci_function      = $(MAKE) --no-print-directory design-160 \
                    && $(SIGNOFF) run $(GRADE_CFG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 ci_function-140  = $(SIGNOFF) run $(SIGNOFF_CFG) --only design,bench --out $(CI_DIR)/function_140
-ci_eco-function  = $(MAKE) --no-print-directory eco-sources \
-                   && $(SIGNOFF) run $(ECO_CFG_160) --only design,bench --out $(CI_DIR)/eco_function
-ci_eco-function-140 = $(SIGNOFF) run $(ECO_CFG) --only design,bench --out $(CI_DIR)/eco_function_140
 ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
 ci_secure-watch  = $(MAKE) --no-print-directory secure-watch SECURE_DIR=$(CI_DIR)/secure
 ci_spares        = $(CI_LAYOUT) spare-check SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
@@ -167,8 +157,6 @@ test:
 	        model)              command='$(ci_model)' ;; \
 	        function)           command='$(ci_function)' ;; \
 	        function-140)       command='$(ci_function-140)' ;; \
-	        eco-function)       command='$(ci_eco-function)' ;; \
-	        eco-function-140)   command='$(ci_eco-function-140)' ;; \
 	        gate-watch)         command='$(ci_gate-watch)' ;; \
 	        secure-watch)       command='$(ci_secure-watch)' ;; \
 	        spares)             command='$(ci_spares)' ;; \
@@ -219,21 +207,71 @@ signoff-sources-check: $(L)/pdn.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The release 1.4 layout is rebuilt as far as the GDS, and the revision 0x04
-# ECO is laid on it. The sign-off command judges the revision under the
-# release bars at both grades side by side: 160 MHz, for which the layout is
-# built, and 140 MHz. The project's own checks of the routed revision
+# The layout is rebuilt as far as the GDS, and the sign-off command judges it
+# under the release bars at both grades side by side: 160 MHz, for which it
+# is built, and 140 MHz. The project's own checks of the routed design
 # follow, each also on its broken input. Every step runs, and the summary
-# gives the counts. The steps are defined with the revision (eco_STEP).
-case_end      := )
+# gives the counts.
+SIGNOFF_DIR     ?= $(BUILD)/signoff
+SIGNOFF_OUT      = $(SIGNOFF_DIR)/$(TOP)
+SIGNOFF_OUT_160  = $(SIGNOFF_DIR)/$(TOP)_160
+SIGNOFF_STEPS   := sources commands equivalence cell-report checks checks-bad power-cycle power-cycle-bad \
+                   clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
+                   handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
+                   spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad \
+                   clamp-case clamp-case-bad glitch-case glitch-case-bad
+
+so_sources            = $(MAKE) --no-print-directory signoff-sources-check
+so_commands           = $(SIGNOFF) run $(GRADE_CFG) --release --out $(SIGNOFF_OUT_160) \
+                            > $(SIGNOFF_DIR)/command-160.log 2>&1 & grade=$$!; \
+                        $(SIGNOFF) run $(SIGNOFF_CFG) --release --out $(SIGNOFF_OUT) > $(SIGNOFF_DIR)/command.log 2>&1; \
+                        base=$$?; wait $$grade; grade=$$?; \
+                        tail -n 3 $(SIGNOFF_DIR)/command-160.log $(SIGNOFF_DIR)/command.log; \
+                        test $$grade -eq 0 -a $$base -eq 0
+so_equivalence        = $(MAKE) --no-print-directory routed-equivalence
+so_cell-report        = $(MAKE) --no-print-directory cell-report
+so_checks             = $(MAKE) --no-print-directory checks CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_checks-bad         = $(MAKE) --no-print-directory checks-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_power-cycle        = $(MAKE) --no-print-directory sim-power-cycle CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_power-cycle-bad    = $(MAKE) --no-print-directory sim-power-cycle-bad CHECK_DEF=$(L)/final.def CHECKS_DIR=$(SIGNOFF_DIR)/checks
+so_clock-report       = $(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=eco
+so_clock-report-bad   = $(MAKE) --no-print-directory clock-report-bad CLOCK_REPORT_STAGE=eco
+so_floorplan          = $(MAKE) --no-print-directory floorplan-check
+so_floorplan-bad      = $(MAKE) --no-print-directory floorplan-check-bad
+so_path-report-160    = for mode in func shift off; do \
+                            $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT_160) \
+                                PATH_REPORT_DIR=$(BUILD)/paths/160 PATH_REPORT_MODE=$$mode CORE_PERIOD=$(GRADE_PERIOD) || exit 1; \
+                        done
+so_path-report        = $(MAKE) --no-print-directory path-report PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT) \
+                            PATH_REPORT_DIR=$(BUILD)/paths/140 CORE_PERIOD=7.142
+so_handoff            = $(MAKE) --no-print-directory handoff IR_FROM=$(SIGNOFF_OUT_160)
+so_handoff-bad        = $(MAKE) --no-print-directory handoff-check-bad IR_FROM=$(SIGNOFF_OUT_160)
+so_abstract-trial     = $(MAKE) --no-print-directory abstract-trial IR_FROM=$(SIGNOFF_OUT_160)
+so_abstract-trial-bad = $(MAKE) --no-print-directory abstract-trial-bad IR_FROM=$(SIGNOFF_OUT_160)
+so_gate-watch         = $(MAKE) --no-print-directory gate-watch
+so_gate-watch-bad     = $(MAKE) --no-print-directory gate-watch-bad
+so_spare-check        = $(MAKE) --no-print-directory spare-check
+so_spare-check-bad    = $(MAKE) --no-print-directory spare-check-bad
+so_secure-clear       = $(MAKE) --no-print-directory secure-clear PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT_160)
+so_secure-clear-bad   = $(MAKE) --no-print-directory secure-clear-bad PATH_REPORT_SIGNOFF=$(SIGNOFF_OUT_160)
+so_secure-watch       = $(MAKE) --no-print-directory secure-watch
+so_secure-watch-bad   = $(MAKE) --no-print-directory secure-watch-bad
+so_clamp-case         = $(MAKE) --no-print-directory clamp-case CLAMP_CASE_DIR=$(SIGNOFF_DIR)/checks/clamp_case
+so_clamp-case-bad     = $(MAKE) --no-print-directory clamp-case-bad CLAMP_CASE_DIR=$(SIGNOFF_DIR)/checks/clamp_case
+so_glitch-case        = $(MAKE) --no-print-directory glitch-case GLITCH_CASE_DIR=$(SIGNOFF_DIR)/checks/enable_glitch \
+                            GLITCH_CASE_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef
+so_glitch-case-bad    = $(MAKE) --no-print-directory glitch-case-bad GLITCH_CASE_DIR=$(SIGNOFF_DIR)/checks/enable_glitch \
+                            GLITCH_CASE_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef
+
+case_end := )
 
 .PHONY: signoff
-signoff: final eco-timing design-160 eco-sources eco-synth eco-layout $(ECO_SPARES_USED)
+signoff: final eco-timing design-160
 	@mkdir -p $(SIGNOFF_DIR)
 	@passed=0; failed=0; failures=""; \
-	for step in $(ECO_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	    case $$step in \
-	        $(foreach step,$(ECO_STEPS),$(step)$(case_end) command='$(eco_$(step))' ;;) \
+	        $(foreach step,$(SIGNOFF_STEPS),$(step)$(case_end) command='$(so_$(step))' ;;) \
 	    esac; \
 	    start=$$(date +%s); \
 	    if bash -c "$$command" > $(SIGNOFF_DIR)/$$step.log 2>&1; then \

@@ -66,7 +66,7 @@
       "+test=rx_errors",
       "+test=abort_overflow",
       "+test=tx_rules,key_refused",
-      "+test=off_sequence,scan_entry,smp_stop",
+      "+test=off_sequence,scan_entry,smp_stop,clamp_hold",
       "+test=attack,secure_exit"
     ]
   },

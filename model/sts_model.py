@@ -26,7 +26,7 @@ CIR_BITS         = 20
 MAGNITUDE_BITS   = 20
 
 RESET_THRESHOLDS = 0x03101840
-REVISION         = 0x03
+REVISION         = 0x04
 
 OP_WRITE         = 0x01
 OP_COMMAND       = 0x02

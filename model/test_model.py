@@ -214,8 +214,8 @@ class RegisterTest(unittest.TestCase):
         return registers
 
     def test_id_word(self):
-        self.assertEqual(sts_model.id_word(48), 0x53540330)
-        self.assertEqual(sts_model.id_word(72), 0x53540348)
+        self.assertEqual(sts_model.id_word(48), 0x53540430)
+        self.assertEqual(sts_model.id_word(72), 0x53540448)
 
     def test_power_down_clears_key(self):
         registers = self.written()

@@ -327,7 +327,7 @@ module cfg_regs #(
       ADDR_THRESHOLDS: read_data = cfg_thresholds;
       ADDR_TIMEOUT:    read_data = {8'h00, cfg_timeout};
       ADDR_STATUS:     read_data = status_word;
-      ADDR_ID:         read_data = {8'h53, 8'h54, 8'h03, ID_TAPS};
+      ADDR_ID:         read_data = {8'h53, 8'h54, 8'h04, ID_TAPS};
       ADDR_RX_WORDS:   read_data = {8'h00, rx_words};
       ADDR_RX_STALLS:  read_data = {8'h00, rx_stalls};
       default:         read_data = '0;

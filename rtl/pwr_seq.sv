@@ -236,8 +236,16 @@ module pwr_seq (
   // request power-off or reset the switched chains. The switched reset is an
   // AND-OR rather than a multiplexer, so that a change of scan_mode cannot
   // glitch it.
+  //
+  // The clamps open in test mode only while pwr_good is high, and close at
+  // once on a loss of pwr_good in either mode, so that they never pass the
+  // floating outputs of an unpowered domain. In functional operation
+  // pwr_good is high whenever iso_n_q is, so the enable follows iso_n_q.
+  // The form keeps pwr_good & iso_n_q, the consensus term of the
+  // multiplexer form, so that a change of scan_mode with both high cannot
+  // glitch the enable.
   assign pwr_off_req = off_req_q & ~scan_mode;
-  assign iso_n       = iso_n_q | scan_mode;
+  assign iso_n       = pwr_good & (iso_n_q | scan_mode);
   assign clk_core_en = core_en_q | scan_mode;
   assign clk_smp_en  = smp_en_sync | scan_mode;
   assign sw_rst_n    = rst_n & (sw_rst_n_q | scan_mode);

@@ -12,7 +12,7 @@ CHECK_UPF        ?= upf/$(TOP).upf
 CHECK_THREADS    ?= 2
 CHECK_TIMEOUT_S  ?= 600
 CHECK_SEEDS      ?= 1 2 3
-CHECK_CLAMP_OPTIONS ?=
+CHECK_CLAMP_OPTIONS ?= --power-good=pwr_good
 CHECK_PYTHON     ?= python3
 CHECK_OPENROAD   ?= $(or $(OPENROAD),openroad)
 
@@ -36,6 +36,7 @@ CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 
 BAD_BYPASS_CLAMP = u_iso_tx.g_bit[0].u_and
 BAD_ENABLE_CLAMP = u_iso_status.g_bit[2].u_and
+BAD_GOOD_CLAMP   = u_iso_tx.g_bit[0].u_and
 BAD_REGION_CELL  = u_cfg_regs.busy_q$$_DFF_PP0_
 BAD_RAIL_CELL    = u_pkt_tx.pkt_out_last$$_DFFE_PP0P_
 BAD_REMOVED      = u_iso_rd.g_bit[33].u_and

@@ -8,7 +8,19 @@ PATH_REPORT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 PATH_REPORT_MODE    ?= func
 PATH_REPORT_THREADS ?= 2
 PATH_REPORT_STA     ?= $(or $(OPENROAD),openroad)
-PATH_REPORT_ARCS    ?=
+
+# Arcs of the clamp enable and of the ID word, timed by name in each mode:
+# the enable from each of its inputs, on to the scan and transmit pins, and
+# the address decode into the ID bits that revision 0x04 changed. The gate
+# that forms the enable has no stable name, so the report finds it.
+PATH_REPORT_ARCS    ?= enable_from_pwr_good=pwr_good>@clamp_enable>- \
+                       enable_from_iso_n_q=->u_pwr_seq.iso_n_q+@clamp_enable>- \
+                       enable_from_scan_mode=scan_mode>@clamp_enable>- \
+                       scan_out_from_pwr_good=pwr_good>@clamp_enable>scan_out* \
+                       tx_from_pwr_good=pwr_good>@clamp_enable>tx_* \
+                       id_bit_8=->u_pkt_rx.req_addr[*]>u_pkt_tx.rsp_word1[8]$$*/D \
+                       id_bit_9=->u_pkt_rx.req_addr[*]>u_pkt_tx.rsp_word1[9]$$*/D \
+                       id_bit_10=->u_pkt_rx.req_addr[*]>u_pkt_tx.rsp_word1[10]$$*/D
 
 # Corner and the sign-off parasitics that it is timed with
 PATH_REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -36,7 +48,7 @@ path-report:
 	    text=$(PATH_REPORT_DIR)/$(PATH_REPORT_MODE)_$$corner.txt; \
 	    grep -h -e '^mode ' $$text; \
 	    sed -n '/^Worst slack by path group/,/^$$/p' $$text; \
-	    grep -h -e ': slack ' -e '^gating ' -e '^SRAM read ' -e 'clock_skew_ns counts' -e '^arc ' $$text; \
+	    grep -h -e ': slack ' -e '^gating ' -e '^SRAM read ' -e 'clock_skew_ns counts' -e '^clamp enable' -e '^arc ' $$text; \
 	done; \
 	echo "path report: $$(( $$(date +%s) - start )) s, $(PATH_REPORT_DIR)"
 
