@@ -621,10 +621,10 @@ T12   None      Entry in each state: idle, mid-fill,  None needed.              
                 ``scan_mode``.
 
 T13   Low       Raising ``scan_mode`` with ``PD_SW``  Revision 0x04 forms the enable as     Four-state gate-level case ``make
-                off opens the clamps on an unpowered  ``pwr_good`` AND (``iso_n_q`` OR      eco-clamp-case`` on the routed
+                off opens the clamps on an unpowered  ``pwr_good`` AND (``iso_n_q`` OR      clamp-case`` on the routed
                 domain, so outputs are unknown until  ``scan_mode``), so the clamps open    netlist of revision 0x04, which
-                it powers up.                         in test mode only while ``pwr_good``  fails on the netlist of release
-                                                      is high (block specification,         1.4 (``make eco-clamp-case-bad``),
+                it powers up.                         in test mode only while ``pwr_good``  fails on a copy with the enable of
+                                                      is high (block specification,         revision 0x03 (``make clamp-case-bad``),
                                                       sections 7.2 and 10.3). Parts of      bench ``test=clamp_hold`` of
                                                       revision 0x03 keep the rule of the    revision 0x04 at both periods,
                                                       integration notes, section 5.         which fails on revision 0x03
@@ -662,7 +662,7 @@ The findings are listed in the following table.
 ID    Severity  Failing case                          Fix                                   Covered by
 ====  ========  ====================================  ====================================  ==================================
 E1    High      With the domain off, the last chain   ``pwr_good`` qualifies the enable in  Exit phase of ``make
-                0 load of a session leaves            both modes, so no clamp opens at any  eco-clamp-case``
+                0 load of a session leaves            both modes, so no clamp opens at any  clamp-case``
                 ``iso_n_q`` high, and ``scan_mode``   point of the exit (block
                 falls with ``pwr_good`` low. A form   specification, section 8.2).
                 that gives the enable back to
@@ -673,7 +673,7 @@ E1    High      With the domain off, the last chain   ``pwr_good`` qualifies the
 
 E2    Low       The plan said that a change of        The rule applies to a change of       Bench ``test=secure_exit`` on the
                 ``scan_mode`` with ``pwr_good`` and   ``scan_mode`` with the test flag      revision's RTL, exit phase of
-                the enable high opens or closes       clear. An exit after a session        ``make eco-clamp-case``
+                the enable high opens or closes       clear. An exit after a session        ``make clamp-case``
                 nothing. The exit of a session        closes the clamps through its reset,
                 contradicts it, because it resets     as in revision 0x03 (block
                 the sequencer to OFF_WAIT and closes  specification, section 8.4).
@@ -682,14 +682,14 @@ E2    Low       The plan said that a change of        The rule applies to a chan
 
 E3    Medium    The crossing of ``pwr_good`` in       The test program changes              Crossing check of the revision's
                 shift was listed as static, held by   ``pwr_good`` only with ``scan_en``    sign-off at both grades, ``make
-                the tester, but revision 0x04 lets    high, at least two shift edges        eco-clamp-case``
+                the tester, but revision 0x04 lets    high, at least two shift edges        clamp-case``
                 it open the clamps in test mode. A    before the next capture edge
                 rise inside the setup window of a     (integration notes, section 5). The
                 capture edge feeds 74 clamp outputs   crossing's reason says so, and the
                 to AON capture flops while they       gate-level case drives ``pwr_good``
                 change.                               so.
 
-E4    Medium    After a power-up in test mode no      The known check of the gate-level     ``make eco-clamp-case`` (known
+E4    Medium    After a power-up in test mode no      The known check of the gate-level     ``make clamp-case`` (known
                 switched flop is reset, so            case runs in every cycle, the off     check in every cycle), integration
                 ``tx_valid``, ``tx_data`` and         phase included. After a power-up the  notes, section 5
                 ``scan_out[7:1]`` are unknown from    chains are loaded for more edges
@@ -698,7 +698,7 @@ E4    Medium    After a power-up in test mode no      The known check of the gat
                 the domain off leaves chains 1 to 7   program's rules require that flush.
                 unflushed.
 
-E5    Medium    ``scan_mode`` is a case constant in   Section 8.4 of the block              ``make eco-glitch-case`` with
+E5    Medium    ``scan_mode`` is a case constant in   Section 8.4 of the block              ``make glitch-case`` with
                 every mode's constraints, and the     specification lists the arcs as safe  cell delays, ECO record of
                 equivalence check holds it at 0, so   by construction and names the         revision 0x04
                 no sign-off check times its new arcs  consensus term. The ECO record of
@@ -719,8 +719,8 @@ ID    Severity  Failing case                          Fix                       
 ====  ========  ====================================  ====================================  ==================================
 V1    None      The edit list of the ECO against the  None needed.                          Equivalence of the routed netlist
                 netlist of release 1.4. The                                                 with the patched RTL (``make
-                ``o21ai_1`` of ``spare_08`` takes                                           eco-equivalence``, ``scan_mode``
-                ``u_pwr_seq.iso_n_q`` and the                                               at 0), ``make eco-clamp-case`` for
+                ``o21ai_1`` of ``spare_08`` takes                                           routed-equivalence``, ``scan_mode``
+                ``u_pwr_seq.iso_n_q`` and the                                               at 0), ``make clamp-case`` for
                 buffered ``scan_mode`` on its OR                                            ``scan_mode`` high
                 inputs and the input buffer of
                 ``pwr_good`` on B1, its ``inv_4``
@@ -729,16 +729,16 @@ V1    None      The edit list of the ECO against the  None needed.              
                 inputs.
 
 V2    None      ``scan_mode`` rises with the domain   None needed.                          Off phase of ``make
-                off and ``pwr_good`` low. Revision                                          eco-clamp-case``, which fails on
-                0x03 opens all 74 clamps on floating                                        the netlist of release 1.4 (``make
-                inputs. In revision 0x04 the enable                                         eco-clamp-case-bad``)
+                off and ``pwr_good`` low. Revision                                          clamp-case``, which fails on
+                0x03 opens all 74 clamps on floating                                        a copy with the enable of revision 0x03
+                inputs. In revision 0x04 the enable                                         (``make clamp-case-bad``)
                 stays low, and chain 0 shifts and
                 captures with every clamp output at
                 0.
 
 V3    Medium    ``scan_mode`` rises in the off        The interface document, section 8.3,  Not tested on its own. The
                 sequence, after ``pwr_off_req`` has   requires ``pwr_good`` low whenever    power-down phase of ``make
-                risen. Scan mode withdraws the        ``VDD_SW`` is out of its range, so    eco-clamp-case`` closes the clamps
+                risen. Scan mode withdraws the        ``VDD_SW`` is out of its range, so    clamp-case`` closes the clamps
                 request, releases the switched reset  the clamps close before the supply    on the fall of ``pwr_good``.
                 with ``rst_n`` and opens the clamps   fails. The integration notes,
                 while ``pwr_good`` is high. A power   section 5, refer to it for test
@@ -760,7 +760,7 @@ V4    Low       ``scan_mode`` rises in the on         None needed beyond the flu
                 reset are still unknown.
 
 V5    Medium    The power manager raises              Rows E3 and E4. ``pwr_good`` changes  Power-up phase of ``make
-                ``pwr_good`` during a session. The    only in shift, two shift edges        eco-clamp-case``
+                ``pwr_good`` during a session. The    only in shift, two shift edges        clamp-case``
                 clamps open at once, without the      before the next capture, and chains
                 synchronizer, and no switched flop    1 to 7 are loaded for more than 972
                 is reset, so the clamp outputs and    edges before any unload is compared.
@@ -769,7 +769,7 @@ V5    Medium    The power manager raises              Rows E3 and E4. ``pwr_good
                 loaded.
 
 V6    None      The power manager lowers              None needed beyond the rule of row    Power-down phase of ``make
-                ``pwr_good`` during a session. The    V3.                                   eco-clamp-case``, known check in
+                ``pwr_good`` during a session. The    V3.                                   clamp-case``, known check in
                 clamps close at once, and chain 0,                                          every cycle
                 the transmit pins and
                 ``scan_out[7:1]`` stay known.
@@ -778,7 +778,7 @@ V6    None      The power manager lowers              None needed beyond the rul
                 its synchronizer.
 
 V7    None      A session ends with the domain off.   None needed (row E1).                 Exit phase of ``make
-                ``scan_mode`` falls with                                                    eco-clamp-case``
+                ``scan_mode`` falls with                                                    clamp-case``
                 ``pwr_good`` low and ``iso_n_q``
                 perhaps loaded high. The enable
                 stays low throughout, and the exit's
@@ -813,7 +813,7 @@ V10   Low       ``pwr_good`` falls in functional      Stated in the block specif
                 returns the clamps open on switched
                 flops that have lost their state.
 
-V11   None      A READ of ID. The ``spare_07`` cells  None needed.                          ``make eco-equivalence``, the
+V11   None      A READ of ID. The ``spare_07`` cells  None needed.                          ``make routed-equivalence``, the
                 take bits 8 and 9 of the read data                                          bench's ID reads on the revision's
                 to 0 and bit 10 to 1 at the ID                                              RTL at both periods
                 address, which turns revision 0x03

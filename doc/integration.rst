@@ -11,15 +11,18 @@ Crabapple-STS integration notes
 ========
 
 ``make handoff`` writes the views of the routed block into the ``handoff``
-folder of the layout (``build/layout/handoff``) and reads each of them back.
-The views of release 1.5 are those of revision 0x04, which ``make signoff``
-writes from the layout of the metal-only ECO
-(``build/eco/clamp_hold/layout/handoff``). They serve both grades: the
-layout is built for 160 MHz, and its constraints are given at 160 MHz and
-at 140 MHz. The chip must take the views of one release together, because
-netlist, timing, masks and ID differ between releases while the abstract,
-pins and grid of releases 1.2 to 1.5 do not. The spare table among the
-views marks the six spare cells that revision 0x04 uses.
+folder of the layout (``build/layout/handoff``) and reads each of them
+back. The views of release 1.5 are those of revision 0x04, which
+``make signoff`` at commit 89c09f2 writes from the layout of the metal-only
+ECO (``build/eco/clamp_hold/layout/handoff``). On main, revision 0x04 is
+laid out anew and its views are written into ``build/layout/handoff``,
+where the spare table lists no spare cell as used. The views serve both
+grades: the layout is built for 160 MHz, and its constraints are given at
+160 MHz and at 140 MHz. The chip must take the views of one release
+together, because netlist, timing, masks and ID differ between releases
+while the abstract, pins and grid of releases 1.2 to 1.5 do not. The spare
+table among the views of release 1.5 marks the six spare cells that its ECO
+uses.
 Every timing view is written in a session that loads one corner only,
 because with both corners loaded the fast view takes the slow
 clock-to-output and hides hold misses at the chip. The read-back check

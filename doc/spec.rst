@@ -1219,12 +1219,14 @@ other behaviour is that of revision 0x03, and the interface document gives
 both revisions.
 
 Release 1.5 is revision 0x04, made as a metal-only ECO on the routed layout
-of release 1.4. The RTL, testbench and scripts of the release stay
-unchanged, and the change is a patch that the build applies to a copy. The
-new logic is taken from spare cells of two AON groups (section 9.6),
-``spare_08`` of ``u_pwr_seq`` and ``spare_07``, one of the groups of
-``u_cfg_regs``. No cell is added, removed, moved or resized, and only the
-nets of the change are routed again. The spare cells used are listed below.
+of release 1.4, whose build applied the change as a patch to a copy of the
+release 1.4 sources. From the next release on, revision 0x04 is the RTL of
+the design and is laid out anew, so the spare cells below are used in
+release 1.5 alone. The new logic is taken from spare cells of two AON
+groups (section 9.6), ``spare_08`` of ``u_pwr_seq`` and ``spare_07``, one
+of the groups of ``u_cfg_regs``. No cell is added, removed, moved or
+resized, and only the nets of the change are routed again. The spare cells
+used are listed below.
 
 ============  ==================  ======================================================
 Group         Cell                Use
