@@ -18,9 +18,9 @@ PATH_REPORT_ARCS    ?= enable_from_pwr_good=pwr_good>@clamp_enable>- \
                        enable_from_scan_mode=scan_mode>@clamp_enable>- \
                        scan_out_from_pwr_good=pwr_good>@clamp_enable>scan_out* \
                        tx_from_pwr_good=pwr_good>@clamp_enable>tx_* \
-                       id_bit_8=->u_pkt_rx.req_addr[*]>u_pkt_tx.rsp_word1[8]$$*/D \
-                       id_bit_9=->u_pkt_rx.req_addr[*]>u_pkt_tx.rsp_word1[9]$$*/D \
-                       id_bit_10=->u_pkt_rx.req_addr[*]>u_pkt_tx.rsp_word1[10]$$*/D
+                       id_bit_8=->u_pkt_rx.req_addr?*?>u_pkt_tx.rsp_word1[8]$$*/D \
+                       id_bit_9=->u_pkt_rx.req_addr?*?>u_pkt_tx.rsp_word1[9]$$*/D \
+                       id_bit_10=->u_pkt_rx.req_addr?*?>u_pkt_tx.rsp_word1[10]$$*/D
 
 # Corner and the sign-off parasitics that it is timed with
 PATH_REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
