@@ -189,6 +189,9 @@ checks-bad: $(CHECK_SYNTH) $(CHECKS_DIR)/placed.v $(CHECKS_DIR)/domain/domain_pr
 	$(call must_fail,clamp bypassed,$(call clamp_check,$(BAD)/clamp_bypass.def,$(BAD)/clamp_bypass.txt),$(BAD)/clamp_bypass.txt,\(without a clamp\|is not a clamp\)) && \
 	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/clamp_enable.def --fault enable --cell '$(BAD_ENABLE_CLAMP)' && \
 	$(call must_fail,clamp enable from scan_mode,$(call clamp_check,$(BAD)/clamp_enable.def,$(BAD)/clamp_enable.txt),$(BAD)/clamp_enable.txt,does not follow the isolation register) && \
+	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/clamp_power_good.def --fault power-good \
+	    --cell '$(BAD_GOOD_CLAMP)' --port pwr_good --lef $(CHECK_LEFS) && \
+	$(call must_fail,clamp enable of revision 0x03,$(call clamp_check,$(BAD)/clamp_power_good.def,$(BAD)/clamp_power_good.txt),$(BAD)/clamp_power_good.txt,opens with power-good low) && \
 	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/aon_region.def --fault region --cell '$(BAD_REGION_CELL)' && \
 	$(call must_fail,always-on cell in PD_SW,$(call clamp_check,$(BAD)/aon_region.def,$(BAD)/aon_region.txt),$(BAD)/aon_region.txt,always-on cell .* is inside PD_SW) && \
 	$(CHECK_PYTHON) tests/checks/break_def.py --def $(CHECK_DEF) --out $(BAD)/aon_rail.def --fault rail --cell '$(BAD_RAIL_CELL)' && \
