@@ -382,6 +382,20 @@ proc connect_supplies {} {
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
+# Keep-out of an SRAM in DBU: the full halo but for the back edge (top in
+# R0, bottom in MX), which keeps its own.
+proc macro_keepout {inst} {
+    set box  [$inst getBBox]
+    set back [um $::macro_back_halo]
+    set halo [um $::macro_halo]
+    if {[$inst getOrient] eq "MX"} {
+        return [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $back}] \
+                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    return [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $back}]]
+}
+
 # Regions of the tree: the always-on column, the switched rows west of the
 # macros, and the channels between the macros. The strip between the
 # polarity and CIR zones is split at its middle, each half going with the

@@ -69,12 +69,11 @@ set pol_width   [dbu_to_um [$pol_master getWidth]]
 set pol_height  [dbu_to_um [$pol_master getHeight]]
 set cir_width   [dbu_to_um [$cir_master getWidth]]
 set cir_height  [dbu_to_um [$cir_master getHeight]]
-set pair_gap    [expr {ceil(2 * $macro_halo / $track_pitch_x) * $track_pitch_x}]
 set cir_pair    [expr {2 * $cir_height + $cir_channel}]
 set pol_pair    [expr {2 * $pol_height + $pol_channel}]
-set cir_zone    [expr {2 * $cir_pair + $pair_gap}]
-set pol_zone    [expr {2 * $pol_pair + $pair_gap}]
-set zone_height [expr {$cir_zone + $pol_zone + 2 * $macro_halo + $macro_strip_min}]
+set cir_zone    [expr {2 * $cir_pair + $macro_back_gap}]
+set pol_zone    [expr {2 * $pol_pair + $macro_back_gap}]
+set zone_height [expr {$cir_zone + $pol_zone + 2 * $macro_back_halo + $macro_strip_min}]
 
 # The macro column sets the least core height; the width then keeps the area.
 if {$core_height < $zone_height} {
@@ -173,8 +172,13 @@ proc place_bank {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    set back [um $::macro_back_halo]
     set halo [um $::macro_halo]
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    if {$orient eq "MX"} {
+        odb::dbBox_create $inst $halo $back $halo $halo
+    } else {
+        odb::dbBox_create $inst $halo $halo $halo $back
+    }
     puts [format "  %-40s %-4s %9.3f %9.3f" [$inst getName] $orient [dbu_to_um $x] [dbu_to_um $y]]
 }
 
@@ -194,16 +198,17 @@ if {[dict size $pol_banks] != 8 || [dict size $cir_banks] != 4} {
 puts "macro placement (lower left, um)"
 set cir_x [expr {$core_x1 - $cir_width}]
 foreach pair {0 1} {
-    set top [expr {$core_y1 - $pair * ($cir_pair + $pair_gap)}]
+    set top [expr {$core_y1 - $pair * ($cir_pair + $macro_back_gap)}]
     place_bank [dict get $cir_banks [expr {2 * $pair + 1}]] $cir_x [expr {$top - $cir_height}] R0
     place_bank [dict get $cir_banks [expr {2 * $pair}]]     $cir_x [expr {$top - $cir_pair}]   MX
 }
 
 set pol_x_east [expr {$core_x1 - $pol_width}]
-set pol_x_west [expr {$pol_x_east - $pair_gap - $pol_width}]
+set column_gap [expr {ceil(2 * $macro_halo / $track_pitch_x) * $track_pitch_x}]
+set pol_x_west [expr {$pol_x_east - $column_gap - $pol_width}]
 foreach column {0 1} x [list $pol_x_west $pol_x_east] {
     foreach pair {0 1} {
-        set bottom [expr {$core_y0 + (1 - $pair) * ($pol_pair + $pair_gap)}]
+        set bottom [expr {$core_y0 + (1 - $pair) * ($pol_pair + $macro_back_gap)}]
         set first  [expr {4 * $column + 2 * $pair}]
         place_bank [dict get $pol_banks $first]              $x $bottom MX
         place_bank [dict get $pol_banks [expr {$first + 1}]] $x [expr {$bottom + $pol_height + $pol_channel}] R0
@@ -213,11 +218,65 @@ foreach column {0 1} x [list $pol_x_west $pol_x_east] {
 set strip_y0 [expr {$core_y0 + $pol_zone}]
 set strip_y1 [expr {$core_y1 - $cir_zone}]
 puts [format "  logic strip between zones  y %.2f to %.2f (%.1f um, %.1f um of rows)" \
-          $strip_y0 $strip_y1 [expr {$strip_y1 - $strip_y0}] [expr {$strip_y1 - $strip_y0 - 2 * $macro_halo}]]
+          $strip_y0 $strip_y1 [expr {$strip_y1 - $strip_y0}] [expr {$strip_y1 - $strip_y0 - 2 * $macro_back_halo}]]
 puts [format "  logic west of the macros   x %.2f to %.2f (CIR) and %.2f (polarity)" \
           $aon_x1 [expr {$cir_x - $macro_halo}] [expr {$pol_x_west - $macro_halo}]]
+if {$strip_y1 - $strip_y0 - 2 * $macro_back_halo < $macro_strip_min} {
+    error [format "logic strip has %.1f um of rows, below %.1f" \
+               [expr {$strip_y1 - $strip_y0 - 2 * $macro_back_halo}] $macro_strip_min]
+}
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut around each keep-out rather than by one halo, so that the
+# back edges give up only their own halo.
+set site_dbu [$row_site getWidth]
+set keepouts [lmap inst $macros {macro_keepout $inst}]
+set cut 0
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$ky0 >= [$box yMax] || $ky1 <= [$box yMin]} {
+            continue
+        }
+        set left {}
+        foreach span $spans {
+            lassign $span sx0 sx1
+            if {$kx1 <= $sx0 || $kx0 >= $sx1} {
+                lappend left $span
+                continue
+            }
+            if {$kx0 > $sx0} {
+                lappend left [list $sx0 $kx0]
+            }
+            if {$kx1 < $sx1} {
+                lappend left [list $kx1 $sx1]
+            }
+        }
+        set spans $left
+    }
+    if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} {
+        continue
+    }
+    set name   [$row getName]
+    set origin [$box xMin]
+    set y      [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    incr cut
+    set index 0
+    foreach span $spans {
+        lassign $span sx0 sx1
+        set first [expr {$origin + int(ceil(double($sx0 - $origin) / $site_dbu)) * $site_dbu}]
+        set count [expr {($sx1 - $first) / $site_dbu}]
+        if {$count * $site_dbu < [um $macro_back_halo]} {
+            continue
+        }
+        odb::dbRow_create $block ${name}_$index $row_site $first $y $orient HORIZONTAL $count $site_dbu
+        incr index
+    }
+}
+puts "  rows cut around the macro keep-outs: $cut"
 
 # ----------------------------------------------------------------------------
 # Pins

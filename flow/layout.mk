@@ -93,17 +93,22 @@ $(L)/placed.png: $(L)/picture.sum
 	QT_QPA_PLATFORM=offscreen LAYOUT_STAGE=place LAYOUT_IMAGE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(L)/picture.log 2>&1 || { tail -20 $(L)/picture.log; exit 1; }
 
+# The outline's own pin table holds every position; release 1.2's holds the
+# edges and the order along each edge, which the derivative keeps.
+PIN_ORDER_TABLE ?= flow/pins_release_1_2.tsv
+LAYOUT_PIN_TABLE ?= flow/pins_release_1_6.tsv
+
 $(L)/floorplan_check.pass: $(L)/place.odb scripts/check_floorplan.py scripts/pin_table.py flow/settings.tcl \
-                          flow/pins_release_1_2.tsv
+                          $(LAYOUT_PIN_TABLE) $(PIN_ORDER_TABLE)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --floorplan $(L)/scan.def --placed $(L)/place.def --chains $(L)/scan_chains.tsv \
-	    --pins flow/pins_release_1_2.tsv --sources $(L)/power_sources.toml \
+	    --pins $(LAYOUT_PIN_TABLE) --order $(PIN_ORDER_TABLE) --sources $(L)/power_sources.toml \
 	    > $(L)/floorplan_check.txt || { cat $(L)/floorplan_check.txt; exit 1; }
 	cat $(L)/floorplan_check.txt
 	touch $@
 
 # The check must also be seen to fail: a broken copy of the placed DEF.
 floorplan-check-bad: $(L)/place.odb
-	$(PYTHON) tests/floorplan/bad_floorplan.py --layout-dir $(L) --pins flow/pins_release_1_2.tsv
+	$(PYTHON) tests/floorplan/bad_floorplan.py --layout-dir $(L) --pins $(LAYOUT_PIN_TABLE) --order $(PIN_ORDER_TABLE)
 include flow/route.mk
 include flow/handoff.mk

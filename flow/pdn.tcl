@@ -23,6 +23,19 @@ connect_supplies
 set_voltage_domain -name CORE  -power VDD_AON -ground VSS
 set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
 
+# The generator rejects the SRAM halos, which are wider at the pin edge than
+# at the back edge, against the strip rows beside a back edge (PDN-0008).
+# The rows are already cut around each keep-out, so the halos are taken off
+# while the grids are built and put back after.
+set sram_halos {}
+foreach inst [$block getInsts] {
+    set halo [$inst getHalo]
+    if {[[$inst getMaster] isBlock] && $halo ne "NULL"} {
+        lappend sram_halos [list $inst [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+        odb::dbBox_destroy $halo
+    }
+}
+
 # Metal5 is kept free over the SRAMs while the domain grids are built, so
 # that their straps leave room for the denser SRAM straps.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
@@ -75,6 +88,10 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width $macro_strap_width -pitch $m
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
+
+foreach entry $sram_halos {
+    odb::dbBox_create {*}$entry
+}
 
 # ----------------------------------------------------------------------------
 # VSS across the domain gap

@@ -115,7 +115,6 @@ record [expr {[llength $open_ends] == 0}] "no unconstrained endpoint" \
 # ----------------------------------------------------------------------------
 set core   [$block getCoreArea]
 set grid   [[ord::get_db_tech] getManufacturingGrid]
-set halo   [um $macro_halo]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -147,8 +146,8 @@ foreach inst $macros {
             continue
         }
         set near [$other getBBox]
-        if {[$box xMin] < [$near xMax] + $halo && [$near xMin] < [$box xMax] + $halo \
-                && [$box yMin] < [$near yMax] + $halo && [$near yMin] < [$box yMax] + $halo} {
+        lassign [macro_keepout $other] kx0 ky0 kx1 ky1
+        if {[$box xMin] < $kx1 && $kx0 < [$box xMax] && [$box yMin] < $ky1 && $ky0 < [$box yMax]} {
             lappend faults "$name within the halo of [$other getName]"
         }
     }

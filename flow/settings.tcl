@@ -52,16 +52,28 @@ set dont_use            {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 set target_utilization  0.53
 set core_aspect         1.5
 
-# Outline frozen with the RTL: 1,982.40 x 1,323.00 um of core, derived from
-# the netlist at 48 taps at 53% and 3:2
-set frozen_core_sites   4130
-set frozen_core_rows    350
+# Outline of the derivative of release 1.6: 1,833.12 x 1,213.38 um of core
+# in a die of 1,852.32 x 1,236.06 um (2,289,578 um2), derived in the block
+# specification with its utilization at the floorplan and the density of the
+# logic region. The outline of releases 1.2 to 1.5 was 4130 x 350 at 53%.
+set frozen_core_sites   3819
+set frozen_core_rows    321
+set outline_utilization 0.61
+set logic_density_max   0.70
 set core_margin_x       9.60
 set core_margin_y       11.34
-set aon_width           150.0
+set aon_width           96.0
 set domain_gap          2.88
+
+# The SRAM pins all lie on one long edge, the bottom one in R0. The halo
+# keeps 20 um free at that edge for the pin escapes and at the sides, where
+# the channels open and nets pass between the polarity columns, but only
+# 5 um at the back edge, which has no pins. Back edges face each other
+# across a gap free of rows.
 set macro_halo          20.0
-set cir_channel         100.0
+set macro_back_halo     5.0
+set macro_back_gap      10.08
+set cir_channel         90.0
 set pol_channel         80.0
 set macro_strip_min     60.0
 set channel_density_max 0.85
@@ -219,7 +231,6 @@ set spare_units {
     u_sw.u_round_ctrl.*     100
     u_sw.u_tx_stream.*      100
 }
-set spare_reach         380.0
+set spare_group_count   {PD_AON 10 PD_SW 22}
 set spare_grid          30.24
 set spare_row_width     24.0
-set spare_aon_min       4

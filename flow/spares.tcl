@@ -250,8 +250,8 @@ foreach {pattern cells_per_group} $spare_units {
 # ----------------------------------------------------------------------------
 # Groups over the rest of each domain
 # ----------------------------------------------------------------------------
-# The free site farthest from every group takes the next one, until no site
-# of the domain lies beyond reach.
+# The free site farthest from every group takes the next one, until the
+# domain holds its count of groups.
 foreach domain {PD_AON PD_SW} {
     set distances {}
     foreach site $sites {
@@ -275,7 +275,7 @@ foreach domain {PD_AON PD_SW} {
         }
         set farthest [lindex [lsort -real -decreasing -indices $distances] 0]
         set distance [lindex $distances $farthest]
-        if {$distance < 0 || ($distance <= $spare_reach && ($domain ne "PD_AON" || $count >= $spare_aon_min))} {
+        if {$distance < 0 || $count >= [dict get $spare_group_count $domain]} {
             break
         }
         place_group $farthest "spread ([format %.0f $distance] um from the nearest)"

@@ -250,7 +250,6 @@ def check_utilization(floorplan, settings, lef, macros, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     cells, blocks = split_area(floorplan["components"], lef, macros)
     utilization = 100 * (cells + blocks) / core_area
-    target = 100 * float(settings["target_utilization"])
 
     # The outline was sized at the target from the netlist frozen with the
     # RTL and stays fixed after that. A later, smaller netlist starts below
@@ -260,8 +259,12 @@ def check_utilization(floorplan, settings, lef, macros, report):
     size = (core[2] - core[0], core[3] - core[1])
     report.check(all(abs(a - b) < 1 for a, b in zip(size, frozen)), "core is the outline frozen with the RTL",
                  f"{size[0] / dbu:.2f} x {size[1] / dbu:.2f} um, frozen {frozen[0] / dbu:.2f} x {frozen[1] / dbu:.2f} um")
-    report.check(utilization <= target + 1.0, f"utilization at the floorplan at most {target + 1.0:.0f} % on that outline",
+    stated = 100 * float(settings["outline_utilization"])
+    report.check(utilization <= stated + 1.0, f"utilization at the floorplan at most {stated + 1.0:.0f} % on that outline",
                  f"{utilization:.2f} %, cells {cells:.0f} um2, macros {blocks:.0f} um2, core {core_area:.0f} um2")
+    die = floorplan["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    report.check(True, "die area", f"{(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {die_area:.0f} um2")
     ratio = (core[2] - core[0]) / (core[3] - core[1])
     report.check(abs(ratio - float(settings["core_aspect"])) <= 0.15, "core about 3:2",
                  f"{(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um, ratio {ratio:.3f}")
@@ -271,6 +274,11 @@ def check_macros(layout, settings, lef, macros, grid, report):
     dbu = layout["dbu"]
     core = core_box(layout, lef, settings["site"])
     halo = round(float(settings["macro_halo"]) * dbu)
+    back = round(float(settings["macro_back_halo"]) * dbu)
+
+    def keepout_sides(orient):
+        return (halo, back, halo, halo) if orient == "FS" else (halo, halo, halo, back)
+
     region = layout["regions"].get(SWITCHED, {"boxes": [(core[0], core[1], core[2], core[3])]})["boxes"][0]
     banks = {"pol": {}, "cir": {}}
     for name, component in layout["components"].items():
@@ -292,8 +300,10 @@ def check_macros(layout, settings, lef, macros, grid, report):
             report.check(component["orient"] in ("N", "FS"), f"{name} in R0 or MX", component["orient"])
             report.check(component["x"] % grid == 0 and component["y"] % grid == 0,
                          f"{name} on the manufacturing grid", f"{component['x']} {component['y']}")
-            report.check(component["halo"] is not None and min(component["halo"]) >= halo,
-                         f"{name} halo of {halo / dbu:.0f} um", str(component["halo"]))
+            report.check(component["halo"] is not None
+                         and all(have >= want for have, want in zip(component["halo"], keepout_sides(component["orient"]))),
+                         f"{name} halo of {halo / dbu:.0f} um, {back / dbu:.0f} um at the back edge",
+                         str(component["halo"]))
             report.check(box[0] >= region[0] + halo and inside(box, core), f"{name} inside the switched region east of the column")
             expected = "FS" if index % 2 == 0 else "N"
             report.check(component["orient"] == expected, f"{name} is the {'lower, mirrored' if expected == 'FS' else 'upper'} macro of its pair",
@@ -319,6 +329,17 @@ def check_macros(layout, settings, lef, macros, grid, report):
     cir_bottom = min(boxes[("cir", index)][1] for index in range(4))
     report.check(cir_bottom - pol_top >= 2 * halo, "CIR zone north of the polarity zone with a logic strip between",
                  f"strip {(cir_bottom - pol_top) / dbu:.1f} um")
+    strip_rows = [(y, y + lef["_sites"][settings["site"]][1]) for x, y, *_rest in layout["rows"]
+                  if pol_top <= y and y + lef["_sites"][settings["site"]][1] <= cir_bottom]
+    strip_height = (max(top for _y, top in strip_rows) - min(y for y, _top in strip_rows)) if strip_rows else 0
+    report.check(strip_height >= round(float(settings["macro_strip_min"]) * dbu),
+                 f"rows in the logic strip over at least {float(settings['macro_strip_min']):.0f} um",
+                 f"{len(set(strip_rows))} rows, {strip_height / dbu:.2f} um")
+    back_gap = round(float(settings["macro_back_gap"]) * dbu)
+    for kind, below, above in (("cir", 3, 0), ("pol", 3, 0), ("pol", 7, 4)):
+        gap = boxes[(kind, above)][1] - boxes[(kind, below)][3]
+        report.check(abs(gap - back_gap) <= grid, f"{kind} pairs stand {back_gap / dbu:.2f} um apart back to back",
+                     f"{gap / dbu:.3f} um")
     for kind, channel_name, pairs in (("cir", "cir_channel", ((0, 1), (2, 3))),
                                        ("pol", "pol_channel", ((0, 1), (2, 3), (4, 5), (6, 7)))):
         channel = round(float(settings[channel_name]) * dbu)
@@ -331,11 +352,13 @@ def check_macros(layout, settings, lef, macros, grid, report):
     cells = [(name, component_box(component, lef, dbu)) for name, component in layout["components"].items()
              if component["master"] not in macros and component["x"] is not None]
     limit = float(settings["channel_density_max"])
+    channels = []
     # A polarity channel runs through both columns, from the west column on.
     for kind, pairs in (("cir", ((0, 1), (2, 3))), ("pol", ((0, 1), (2, 3)))):
         for lower, upper in pairs:
             x0 = boxes[(kind, lower)][0]
             channel = (x0, boxes[(kind, lower)][3] + halo, core[2], boxes[(kind, upper)][1] - halo)
+            channels.append(channel)
             free = (channel[2] - channel[0]) * (channel[3] - channel[1])
             used = 0
             for _name, box in cells:
@@ -346,9 +369,32 @@ def check_macros(layout, settings, lef, macros, grid, report):
             report.check(density <= limit, f"{kind} channel {lower}/{upper} density at most {limit:.0%}",
                          f"{density:.1%} of {(channel[3] - channel[1]) / dbu:.0f} um of rows")
 
+    # logic region: the switched rows outside the channels
+    site_width, site_height = lef["_sites"][settings["site"]]
+
+    def in_channel(x, y):
+        return any(channel[0] <= x < channel[2] and channel[1] <= y < channel[3] for channel in channels)
+
+    rows_area = 0
+    for x, y, _orient, count_x, _count_y, step_x, _step_y in layout["rows"]:
+        if x >= region[0] and not in_channel(x + count_x * step_x // 2, y + site_height // 2):
+            rows_area += count_x * step_x * site_height
+    used = 0
+    for _name, box in cells:
+        centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+        if region[0] <= centre[0] < region[2] and not in_channel(*centre):
+            used += (box[2] - box[0]) * (box[3] - box[1])
+    density = used / rows_area if rows_area else 1.0
+    limit = float(settings["logic_density_max"])
+    report.check(density <= limit, f"switched logic region outside the channels at most {limit:.0%} full",
+                 f"{density:.1%}: {used / dbu / dbu:.0f} um2 of cells on {rows_area / dbu / dbu:.0f} um2 of rows")
+
     # keep-outs
     intruders = []
-    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
+    keepouts = []
+    for (kind, index), box in boxes.items():
+        left, bottom, right, top = keepout_sides(banks[kind][index][1]["orient"])
+        keepouts.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
     for name, component in layout["components"].items():
         if component["master"] in macros or component["x"] is None:
             continue
@@ -416,9 +462,10 @@ def box_text(box, dbu):
     return "(" + " ".join(pin_table.um(value, dbu) for value in box) + ")"
 
 
-def check_pin_table(placed_path, table_path, sources_path, report):
+def check_pin_table(placed_path, table_path, order_path, sources_path, report):
     dbu, placed, _digest = pin_table.read_layout(placed_path)
     table = pin_table.read_table(table_path, dbu)
+    order_table = pin_table.read_table(order_path, dbu) if order_path else table
 
     def kind(records, name):
         return [record for record in records if record["record"] == name]
@@ -461,7 +508,7 @@ def check_pin_table(placed_path, table_path, sources_path, report):
 
     # A pin that changed edge is named once, and the order is then held over
     # the pins that an edge holds in both, so that it does not shift the rest.
-    wanted, actual = order(table), order(placed)
+    wanted, actual = order(order_table), order(placed)
     table_edge = {name: edge for edge, names in wanted.items() for name in names}
     placed_edge = {name: edge for edge, names in actual.items() for name in names}
     for name in sorted(set(table_edge) & set(placed_edge)):
@@ -668,6 +715,8 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--chains", required=True, help="chain plan written by the scan stage")
     parser.add_argument("--pins", help="pin table of the frozen outline, pins and supply taps")
+    parser.add_argument("--order", help="pin table whose edges and order along each edge are held, "
+                                        "where the outline has changed since (default: --pins)")
     parser.add_argument("--sources", help="sign-off taps written by the power grid stage, held to --pins")
     args = parser.parse_args()
     if args.sources and not args.pins:
@@ -691,7 +740,7 @@ def main():
         check_transmit(placed, settings, lef, report)
         check_chains(placed, settings, lef, args.chains, report)
         if args.pins:
-            check_pin_table(args.placed, args.pins, args.sources, report)
+            check_pin_table(args.placed, args.pins, args.order, args.sources, report)
     except Exception as error:  # a check that cannot run fails
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         return 1

@@ -179,8 +179,10 @@ def check_spares(spares, settings, plan, used, report):
              if any(counts[master] < count for master, count in mix.items())]
     report.check(not short, "every spare group holds the whole mix", first(short))
     by_domain = Counter(spares.wanted_domain(group) for group in groups)
-    minimum = int(settings["spare_aon_min"])
-    report.check(by_domain[ALWAYS_ON] >= minimum, f"at least {minimum} always-on spare groups",
+    planned = dict(zip(split(settings["spare_group_count"])[0::2],
+                       (int(count) for count in split(settings["spare_group_count"])[1::2])))
+    report.check(by_domain[ALWAYS_ON] == planned[ALWAYS_ON] and by_domain[SWITCHED] == planned[SWITCHED],
+                 f"{planned[ALWAYS_ON]} always-on and {planned[SWITCHED]} switched spare groups",
                  f"{by_domain[ALWAYS_ON]} always-on, {by_domain[SWITCHED]} switched")
 
     # spares that a metal-only ECO wired

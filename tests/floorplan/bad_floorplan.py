@@ -13,6 +13,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import check_floorplan
 import pin_table
 
 MOVED_PIN = "pkt_in_data[5]"
@@ -84,6 +85,31 @@ def grow_die(text, table):
     return text
 
 
+# Every row between the polarity and CIR zones is taken out.
+def strip_without_rows(text, table):
+    settings = check_floorplan.read_settings(str(ROOT / "flow" / "settings.tcl"))
+    split = settings["_split"]
+    lef = check_floorplan.read_lef_macros(split(settings["macro_lefs"]))
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    macros = [(kind, master, y) for kind, master, y in
+              re.findall(r"- \S*u_(pol|cir)_bank\d+\S* (\S+) \+ (?:FIXED|PLACED|FIRM) \( -?\d+ (-?\d+) \)", text)
+              if master in lef]
+    pol_top = max(int(y) + round(lef[master]["size"][1] * dbu) for kind, master, y in macros if kind == "pol")
+    cir_bottom = min(int(y) for kind, master, y in macros if kind == "cir")
+    cut = []
+
+    def drop(match):
+        if pol_top <= int(match.group(1)) < cir_bottom:
+            cut.append(match.group(0))
+            return ""
+        return match.group(0)
+
+    text = re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) [^\n]*\n", drop, text, flags=re.M)
+    if not cut:
+        raise SystemExit("could not find the rows of the logic strip")
+    return text
+
+
 def order_line(name):
     return lambda line: "pin order on the west edge" in line and f"table {name}," in line
 
@@ -107,18 +133,21 @@ CASES = [
     ("die area grown", grow_die, {
         "grown die area": lambda line: "die area as in the pin table" in line,
     }),
+    ("logic strip without rows", strip_without_rows, {
+        "strip without rows": lambda line: "rows in the logic strip" in line,
+    }),
 ]
 
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-def run_check(layout, placed, pins):
+def run_check(layout, placed, pins, order):
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
          "--settings", str(ROOT / "flow" / "settings.tcl"),
          "--floorplan", str(layout / "scan.def"), "--placed", str(placed),
-         "--chains", str(layout / "scan_chains.tsv"), "--pins", str(pins)],
+         "--chains", str(layout / "scan_chains.tsv"), "--pins", str(pins), "--order", str(order)],
         capture_output=True, text=True)
     return result.returncode, [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
 
@@ -126,7 +155,8 @@ def run_check(layout, placed, pins):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout-dir", default=str(ROOT / "build" / "layout"))
-    parser.add_argument("--pins", default=str(ROOT / "flow" / "pins_release_1_2.tsv"))
+    parser.add_argument("--pins", default=str(ROOT / "flow" / "pins_release_1_6.tsv"))
+    parser.add_argument("--order", default=str(ROOT / "flow" / "pins_release_1_2.tsv"))
     args = parser.parse_args()
     layout = pathlib.Path(args.layout_dir)
     text = (layout / "place.def").read_text()
@@ -140,7 +170,7 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'}  {label}")
 
     # The unbroken DEF must show none of the faults that the cases expect.
-    _code, good = run_check(layout, layout / "place.def", args.pins)
+    _code, good = run_check(layout, layout / "place.def", args.pins, args.order)
     for case, _breaker, expected in CASES:
         for label, seen in expected.items():
             verdict(not any(seen(line) for line in good), f"unbroken DEF: no {label}")
@@ -148,7 +178,7 @@ def main():
     bad = layout / "place_bad.def"
     for case, breaker, expected in CASES:
         bad.write_text(breaker(text, table))
-        code, failures = run_check(layout, bad, args.pins)
+        code, failures = run_check(layout, bad, args.pins, args.order)
         for label, seen in expected.items():
             verdict(any(seen(line) for line in failures), f"{case}: check reports the {label}")
         verdict(code == 1, f"{case}: check exits 1 (exit {code})")
