@@ -30,3 +30,17 @@ sdc  = ["constraints/shift.sdc"]
 name = "off"
 sdc  = ["constraints/off.sdc"]
 vars = { CORE_PERIOD = "7.142" }
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.6
+# ----------------------------------------------------------------------------
+# The derivative's outline is held to 15% below that of releases 1.2 to 1.5,
+# and the denser layout may spend no power beyond release 1.5's at 140 MHz.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2290000
+
+[[goal]]
+figure = "power_mw"
+max    = 50.82
