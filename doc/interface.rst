@@ -660,6 +660,15 @@ loss, and STATUS bit 0 stays set. When ``pwr_good`` returns the clamps open
 again on switched registers that have lost their state, so the block must
 then be reset with ``rst_n``.
 
+The clamp enable is combinational from the port, so ``pwr_good`` must be
+a clean level. A low pulse of any length, even one that the synchronizer
+never samples, closes all 74 clamps for as long as it lasts, in a round
+too. ``tx_valid`` and ``tx_data`` then read 0, and a read on the packet
+port returns clamped switched status, while the sequencer and STATUS take
+no notice. The power manager must drive ``pwr_good`` from a register and
+never pulse it low while ``VDD_SW`` is in range. It falls only after
+``pwr_off_req`` has risen or on a real loss of the supply.
+
 9  Test mode
 ============
 
