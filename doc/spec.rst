@@ -768,6 +768,8 @@ about 108,000 um2 for 7,445 flops. With 597,865 um2 of macros the core at
 (ratio 1.50, 52.9% after the swap) inside a die of 2,001.60 x 1,345.68 um.
 The region extents below are those of the first estimate, and the
 floorplan stage derives the measured ones from the macros and the core.
+This outline serves releases 1.2 to 1.5. Release 1.6 has a smaller outline
+of its own (section 9.7).
 
 9.2  Regions
 ------------
@@ -934,6 +936,11 @@ The free site farthest from every group takes the next group, until every
 site lies within 380 um of a group, counted as the sum of the distances in
 x and y, and the always-on column holds at least four groups.
 
+From release 1.6 the second step goes on until each domain holds the
+groups of release 1.4, 10 always-on and 22 switched, so that the smaller
+outline keeps the count and mix of each region. On it the last group
+placed stands 363 um from its nearest neighbour (run dev16).
+
 The groups of each unit and domain are listed below, as placed in the trial
 layout spares_rel13 on the RTL of release 1.3. The layout of release 1.4
 places 32 groups by the same rules, 10 always-on and 22 switched.
@@ -990,6 +997,124 @@ switched spare moved into the always-on column.
   one in the always-on column.
 * Every spare that the placement stage made is still there, at its size,
   and there is no other.
+
+9.7  Derivative outline of release 1.6
+--------------------------------------
+
+Release 1.6 lays out revision 0x04 again on a die of at most 2,290,000 um2,
+15% below the outline of releases 1.2 to 1.5, at about 3:2. Area is the one
+cost that no earlier release worked on, and the release 1.4 layout ended at
+55.1% with rows north and south of the logic nearly empty. The 53% of
+section 9.1 remains the figure of the outline of releases 1.2 to 1.5, which
+those releases keep. The derivative's outline, regions and densities are
+its own and are derived below from measured figures.
+
+The figures that size the outline are listed in the following table.
+
+=============================================  ==============  ===========================================
+Figure                                         Value           Source
+=============================================  ==============  ===========================================
+Macros, 8 polarity and 4 CIR banks             597,865 um2     SRAM LEF views
+Cells of revision 0x04 after the scan swap     751,096 um2     Floorplan check, run dev16 (642,994
+                                                               synthesized, 108,298 of scan growth)
+Spare cells and their ties, 32 groups          about 8,000     Release 1.4 (6,971 and 987 um2)
+Clock tree and repair                          about 94,400    Release 1.4, 51.5% to 55.1% of its core
+Always-on cells                                67,296 um2      Floorplan stage, run dev16
+=============================================  ==============  ===========================================
+
+At 3:2 and 2,290,000 um2 the die is about 1,853 x 1,236 um. With the core
+margins of section 9.1 the core is 3,819 sites by 321 rows, 1,833.12 x
+1,213.38 um (ratio 1.51), in a die of 1,852.32 x 1,236.06 um (2,289,579
+um2). Cells and macros fill (751,096 + 597,865) / 2,224,271 = 60.7% of it
+at the floorplan, and the growth measured in release 1.4 brings that to
+about 65.3% at the end. The routed layout of run dev16 ends at 65.1%
+(850,852 um2 of cells, fill aside).
+
+The always-on column is sized first, from its own cells. They grew by 16%
+from the floorplan to the end of run dev16 (67,296 to 78,360 um2). A column
+of 94.2 um keeps them below the 70% limit of the logic region at the end,
+which 200 sites round up to 96 um. It then starts at 59.6% and ends at
+69.4%. An 80 um column would have ended at 84%.
+
+The SRAM signal pins all lie on the bottom edge in R0, on Metal2: 186 on the
+416.64 um edge of a polarity bank, of which 79 carry signals, and 342 on the
+784.48 um edge of a CIR bank, of which 117 do. The others are BIST inputs
+tied off. The pin edge and both sides keep the 20 um halo of releases 1.2
+to 1.5, which routed without a violation. The channels open west through
+the side halo, and nets between the upper and lower polarity channels pass
+between the two polarity columns, 40.32 um apart. The back edge has no pin,
+so it keeps 5 um, and two back edges stand 10.08 um apart with no row
+between them. The height of the macro column follows in the next table.
+
+=======================================  ===========================================  ==========
+Part, south to north                     Make-up                                      Height, um
+=======================================  ===========================================  ==========
+Polarity zone                            4 x 118.78 + 2 x 80 + 10.08                  645.20
+Logic strip                              5 + 110.66 of rows + 5                       120.66
+CIR zone                                 4 x 64.36 + 2 x 90 + 10.08                   447.52
+Core                                                                                  1,213.38
+=======================================  ===========================================  ==========
+
+With the arrangement of releases 1.2 to 1.5 (20 um at every edge, 100 um
+CIR channels and at least 60 um of rows in the strip) the column needs
+1,273.2 um, 60 um more than the core. The height comes from the back edges
+(60.48 um in the two zones and 30 um at the strip) and from the CIR
+channels (20 um), and the strip keeps 110.66 um of rows, 29 rows, for the
+clock tap point, the SRAM clock root and the bank control.
+
+A channel holds the capture and write registers of the pins that face it.
+The routing demand of a channel is the set of its signal nets, which leave
+through its west mouth on Metal3 and Metal5. The global route keeps 60% of
+Metal3 and 85% of Metal5 for them, and the Metal5 straps take 7% of that
+layer. The channels are compared in the next table, with the fill of their
+rows as placed and at the end of run dev16.
+
+==========  =====  ================  =====================  ==================  ===================  =============
+Channel     Width  Macros and flops  Signal nets at the     Mouth tracks for    Fill, release 1.4    Fill, release
+                                     mouth                  signals                                  1.6 (placed,
+                                                                                                     end)
+==========  =====  ================  =====================  ==================  ===================  =============
+Polarity    80 um  4 banks, 296      220 (the 32 data nets  114 + 151 = 265     48 and 67% of 40 um  52 to 60%,
+                   flops             reach all four)                                                 54 to 66%
+CIR         90 um  2 banks, 272      234                    128 + 170 = 298     33 and 46% of 60 um  47 to 54%,
+                   flops                                                                             48 to 58%
+==========  =====  ================  =====================  ==================  ===================  =============
+
+The polarity channels cannot give up height, since their signal nets take
+83% of the mouth and their rows are the fullest. The CIR channels' cells
+fit 50 um of rows at less than 60%, and their nets take 79% of a 90 um
+mouth.
+
+The switched logic region, the rows of ``PD_SW`` outside the channels,
+holds 1,173,862 um2 of rows. Its density is limited to 70% at every stage,
+the end density at which the always-on column above routed. Run dev16 gives
+55.8% as placed and 58.7% at the end. The placement density setting is 0.62.
+Global placement needs a setting above the fill of each region, and the
+always-on column, with the placer's repair, fills 61.2% of its rows, while
+``PD_SW`` fills 51.8%. The least setting that the column allows spreads the
+switched cells widest.
+
+The global route of run dev16 has no gcell edge over its capacity. 45 edges
+exceed the detailed-routing reserve by 56 tracks in all (release 1.4: 15),
+at the mouths of the strip and the CIR channels, along the die margin east
+of CIR bank 2, and in the always-on column, and the tightest area is 94% of
+what detailed routing can fill. The routed layout has no router violation
+and no antenna violation.
+
+The outlines and arrangements that were tried are listed below. Both kept
+the outline and differed in the halos.
+
+=====  ==========================================  ============================================  ========
+Run    Arrangement                                 Figures at global route                       Decision
+=====  ==========================================  ============================================  ========
+t1     5 um at the back edges and the sides,       1,549 edges over the reserve by 2,626         Dropped
+       polarity columns 10.08 um apart             tracks, tightest area 133%, at the zone
+                                                   mouths and between the polarity columns;
+                                                   setup +0.06 ns after repair
+t2     5 um at the back edges, 20 um elsewhere,    45 edges over the reserve by 56 tracks,       Kept
+       polarity columns 40.32 um apart             tightest area 94%; setup +0.02 ns after
+                                                   repair, +0.112 ns routed (run dev16)
+=====  ==========================================  ============================================  ========
 
 10  Clock tree
 ==============

@@ -329,12 +329,14 @@ def check_macros(layout, settings, lef, macros, grid, report):
     cir_bottom = min(boxes[("cir", index)][1] for index in range(4))
     report.check(cir_bottom - pol_top >= 2 * halo, "CIR zone north of the polarity zone with a logic strip between",
                  f"strip {(cir_bottom - pol_top) / dbu:.1f} um")
-    strip_rows = [(y, y + lef["_sites"][settings["site"]][1]) for x, y, *_rest in layout["rows"]
-                  if pol_top <= y and y + lef["_sites"][settings["site"]][1] <= cir_bottom]
-    strip_height = (max(top for _y, top in strip_rows) - min(y for y, _top in strip_rows)) if strip_rows else 0
-    report.check(strip_height >= round(float(settings["macro_strip_min"]) * dbu),
+    # Rows of the strip reach under the macro column, east of the zones' west edge.
+    column_west = min(box[0] for box in boxes.values())
+    row_height = lef["_sites"][settings["site"]][1]
+    strip_rows = {y for x, y, _orient, count_x, _count_y, step_x, _step_y in layout["rows"]
+                  if pol_top <= y and y + row_height <= cir_bottom and x + count_x * step_x > column_west}
+    report.check(len(strip_rows) * row_height >= round(float(settings["macro_strip_min"]) * dbu),
                  f"rows in the logic strip over at least {float(settings['macro_strip_min']):.0f} um",
-                 f"{len(set(strip_rows))} rows, {strip_height / dbu:.2f} um")
+                 f"{len(strip_rows)} rows, {len(strip_rows) * row_height / dbu:.2f} um")
     back_gap = round(float(settings["macro_back_gap"]) * dbu)
     for kind, below, above in (("cir", 3, 0), ("pol", 3, 0), ("pol", 7, 4)):
         gap = boxes[(kind, above)][1] - boxes[(kind, below)][3]
