@@ -155,7 +155,7 @@ set aon_tap_band        300.0
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.62
+set place_density       0.78
 set timing_corner       slow
 set report_paths        10
 
