@@ -859,16 +859,16 @@ The findings are listed in the following table.
 ====  ========  ====================================  ====================================  ==================================
 ID    Severity  Failing case                          Fix                                   Covered by
 ====  ========  ====================================  ====================================  ==================================
-A1    High      Cells and macros fill 60.7% of a 3:2  The derivative's outline is its own,  Floorplan check of run dev16:
+A1    High      Cells and macros fill 60.7% of a 3:2  The derivative's outline is its own,  Floorplan check of run t4:   
                 core of about 1,834 x 1,213 um at     stated with its utilization at the    60.65% at the floorplan against
-                the floorplan and about 65% at the    floorplan (60.7%) and at the end      the stated 61% plus 1; 65.1% at
+                the floorplan and about 65% at the    floorplan (60.7%) and at the end      the stated 61% plus 1; 65.0% at
                 end, so the floorplan check's bound   (about 65%). The 53% stays the        the end (block specification,
                 of 54%, set from the 53% starting     figure of the outline of releases     section 9.7)
                 utilization, fails. At 53% the        1.2 to 1.5. The floorplan check
                 netlist needs a die of about          bounds the derivative by its own
                 2,617,000 um2, only 3% smaller.       stated utilization.
 
-A2    High      The macro column needs 1,273.2 um of  The height comes from the back        Floorplan check of run dev16 (29
+A2    High      The macro column needs 1,273.2 um of  The height comes from the back        Floorplan check of run t4 (29   
                 core height, and a 3:2 core of 321    edges, which carry no pins (5 um      rows in the strip),
                 rows has 1,213.38 um. The strip       halo, 10.08 um between two back       ``floorplan-check-bad`` (a strip
                 between the zones loses its rows      edges), and from CIR channels of 90   without rows fails)
@@ -876,18 +876,18 @@ A2    High      The macro column needs 1,273.2 um of  The height comes from the 
                 wider core gives a ratio of 1.37.     floorplan check requires at least
                                                       60 um of rows in the strip.
 
-A3    Medium    The rows open to switched cells       The always-on column is sized first   Floorplan check of run dev16
-                shrink by a quarter, global           from its own cells (96 um, 69.4% at   (logic region 55.8% as placed,
-                placement density rises from 44% to   the end). The logic region has a      58.7% at the end); global route
-                59% against a setting of 0.62, and    limit of 70%, which the floorplan     of runs t1 and t2 (1,549 and 45
-                release 1.4 already had 15            check holds. The setting of 0.62      edges over the reserve)
-                global-route edges over the reserve.  follows from the column's fill. Each
-                                                      arrangement was judged at global
-                                                      route.
+A3    Medium    The rows open to switched cells       The always-on column is sized first   Floorplan check of run t4 (logic
+                shrink by a quarter, global           from its own cells (96 um, 69.0% at   region 55.6% as placed, 58.5% at
+                placement density rises from 44% to   the end). The logic region has a      the end); global route of runs t1
+                59% against a setting of 0.62, and    limit of 70%, which the floorplan     to t4 (1,549, 45, 96 and 50 edges
+                release 1.4 already had 15            check holds. The placement setting    over the reserve)
+                global-route edges over the reserve.  of 0.78 follows from the power of
+                                                      runs t2 to t4. Each arrangement was
+                                                      judged at global route.
 
 A4    Medium    "Gives away no timing, power or IR    The sentence is dropped. The bars     Goals in both sign-off
                 margin" has no bar: the goals let     are the specification's limits, the   configurations, runs
-                setup fall to 0, fast hold to 0.05    goals of release 1.5 (fast hold       record16_160 and record16_140;
+                setup fall to 0, fast hold to 0.05    goals of release 1.5 (fast hold       record16b_160 and record16b_140;
                 ns and switched-rail IR to 0.60%.     0.05 ns, IR 0.60% on each rail) and   the table of release 1.5 against
                                                       power no higher than release 1.5's    1.6 in the run record of the area
                                                       at each grade, and the run record     recovery

@@ -939,7 +939,7 @@ x and y, and the always-on column holds at least four groups.
 From release 1.6 the second step goes on until each domain holds the
 groups of release 1.4, 10 always-on and 22 switched, so that the smaller
 outline keeps the count and mix of each region. On it the last group
-placed stands 363 um from its nearest neighbour (run dev16).
+placed stands 333 um from its nearest neighbour (run t4).
 
 The groups of each unit and domain are listed below, as placed in the trial
 layout spares_rel13 on the RTL of release 1.3. The layout of release 1.4
@@ -1015,11 +1015,11 @@ The figures that size the outline are listed in the following table.
 Figure                                         Value           Source
 =============================================  ==============  ===========================================
 Macros, 8 polarity and 4 CIR banks             597,865 um2     SRAM LEF views
-Cells of revision 0x04 after the scan swap     751,096 um2     Floorplan check, run dev16 (642,994
+Cells of revision 0x04 after the scan swap     751,096 um2     Floorplan check, run t4 (642,994
                                                                synthesized, 108,298 of scan growth)
 Spare cells and their ties, 32 groups          about 8,000     Release 1.4 (6,971 and 987 um2)
 Clock tree and repair                          about 94,400    Release 1.4, 51.5% to 55.1% of its core
-Always-on cells                                67,296 um2      Floorplan stage, run dev16
+Always-on cells                                67,296 um2      Floorplan stage, run t4
 =============================================  ==============  ===========================================
 
 At 3:2 and 2,290,000 um2 the die is about 1,853 x 1,236 um. With the core
@@ -1027,14 +1027,27 @@ margins of section 9.1 the core is 3,819 sites by 321 rows, 1,833.12 x
 1,213.38 um (ratio 1.51), in a die of 1,852.32 x 1,236.06 um (2,289,579
 um2). Cells and macros fill (751,096 + 597,865) / 2,224,271 = 60.7% of it
 at the floorplan, and the growth measured in release 1.4 brings that to
-about 65.3% at the end. The routed layout of run dev16 ends at 65.1%
-(850,852 um2 of cells, fill aside).
+about 65.3% at the end. The routed layout of run t4 ends at 65.0%
+(847,047 um2 of cells, fill aside).
 
 The always-on column is sized first, from its own cells. They grew by 16%
-from the floorplan to the end of run dev16 (67,296 to 78,360 um2). A column
-of 94.2 um keeps them below the 70% limit of the logic region at the end,
+from the floorplan to the end of run t4 (67,296 to 77,919 um2). A column of
+94.6 um keeps them below the 70% limit of the logic region at the end,
 which 200 sites round up to 96 um. It then starts at 59.6% and ends at
-69.4%. An 80 um column would have ended at 84%.
+69.0%. An 80 um column would have ended at 83%.
+
+The zones keep the places of releases 1.2 to 1.5, which the data flow sets.
+The pins are on the west edge and the macros need none, so both zones stand
+at the east edge. The CIR banks stand in the north-east, where the fold
+writes them and the readout reads them (in run t4 ``corr_fold`` sits at
+the mouths of the strip and the CIR channels, ``cir_readout`` west of the
+strip). The
+polarity banks stand in the south-east, nearest the DRBG that fills them
+(``drbg_aes`` in the south), the correlator window that reads them across
+the strip, and the transmit stream, which reads banks 4 to 7 and whose
+output flops stand at the transmit pins in the southern part of the west
+edge. The pairs face each other in R0 and MX, so that every pin edge opens
+onto a channel whose mouth faces that logic.
 
 The SRAM signal pins all lie on the bottom edge in R0, on Metal2: 186 on the
 416.64 um edge of a polarity bank, of which 79 carry signals, and 342 on the
@@ -1067,17 +1080,17 @@ The routing demand of a channel is the set of its signal nets, which leave
 through its west mouth on Metal3 and Metal5. The global route keeps 60% of
 Metal3 and 85% of Metal5 for them, and the Metal5 straps take 7% of that
 layer. The channels are compared in the next table, with the fill of their
-rows as placed and at the end of run dev16.
+rows as placed and at the end of run t4.
 
 ==========  =====  ================  =====================  ==================  ===================  =============
 Channel     Width  Macros and flops  Signal nets at the     Mouth tracks for    Fill, release 1.4    Fill, release
                                      mouth                  signals                                  1.6 (placed,
                                                                                                      end)
 ==========  =====  ================  =====================  ==================  ===================  =============
-Polarity    80 um  4 banks, 296      220 (the 32 data nets  114 + 151 = 265     48 and 67% of 40 um  52 to 60%,
-                   flops             reach all four)                                                 54 to 66%
-CIR         90 um  2 banks, 272      234                    128 + 170 = 298     33 and 46% of 60 um  47 to 54%,
-                   flops                                                                             48 to 58%
+Polarity    80 um  4 banks, 296      220 (the 32 data nets  114 + 151 = 265     48 and 67% of 40 um  47 to 76%,
+                   flops             reach all four)                                                 49 to 80%
+CIR         90 um  2 banks, 272      234                    128 + 170 = 298     33 and 46% of 60 um  35 to 56%,
+                   flops                                                                             36 to 60%
 ==========  =====  ================  =====================  ==================  ===================  =============
 
 The polarity channels cannot give up height, since their signal nets take
@@ -1086,34 +1099,52 @@ fit 50 um of rows at less than 60%, and their nets take 79% of a 90 um
 mouth.
 
 The switched logic region, the rows of ``PD_SW`` outside the channels,
-holds 1,173,862 um2 of rows. Its density is limited to 70% at every stage,
-the end density at which the always-on column above routed. Run dev16 gives
-55.8% as placed and 58.7% at the end. The placement density setting is 0.62.
-Global placement needs a setting above the fill of each region, and the
-always-on column, with the placer's repair, fills 61.2% of its rows, while
-``PD_SW`` fills 51.8%. The least setting that the column allows spreads the
-switched cells widest.
+holds 1,173,862 um2 of rows. Its fill, cells over rows, is limited to 70%
+at every stage, the end fill at which the always-on column above routed.
+Run t4 gives 55.6% as placed and 58.5% at the end.
 
-The global route of run dev16 has no gcell edge over its capacity. 45 edges
-exceed the detailed-routing reserve by 56 tracks in all (release 1.4: 15),
-at the mouths of the strip and the CIR channels, along the die margin east
-of CIR bank 2, and in the always-on column, and the tightest area is 94% of
-what detailed routing can fill. The routed layout has no router violation
-and no antenna violation.
+The placement density setting is the placer's target for the local density
+of each bin, not the fill of a region. It must lie above the fill of each
+region, and the always-on column, with the placer's repair, fills 61.2% of
+its rows, while ``PD_SW`` fills 51.8%. The least setting that the column
+allows, 0.62, spreads the switched cells over the whole region, and power
+sets the setting instead. At 0.62 (run t2) the routed layout drew 52.25 and
+51.53 mW at 160 and 140 MHz, above release 1.5's 51.48 and 50.82 mW, most
+of it in the clock tree of the free switched registers, whose wire the
+tree builder estimated at 52.5 mm against 46.0 mm in release 1.4. At 0.70
+(run t3) it drew 51.76 and 51.02 mW. At 0.78 (run t4) the placed wire is
+8% shorter than at 0.62 and the clock trees 13% shorter, and the layout
+draws 51.01 and 50.28 mW, so the setting is 0.78.
 
-The outlines and arrangements that were tried are listed below. Both kept
-the outline and differed in the halos.
+The global route of run t4 has no gcell edge over its capacity. 50 edges
+exceed the detailed-routing reserve by 52 tracks in all (release 1.4: 15),
+each by one or two tracks, most of them upright in the cipher logic of
+``drbg_aes``, which the denser placement packs, and a few in the always-on
+column and at the mouths of the strip and the CIR channels. The tightest
+area is 108% of what detailed routing can fill, and 0.0% of the die is
+above 100%. The routed layout has no router violation and no antenna
+violation.
+
+The outlines and arrangements that were tried are listed below. All kept
+the outline and differed in the halos or in the placement setting.
 
 =====  ==========================================  ============================================  ========
-Run    Arrangement                                 Figures at global route                       Decision
+Run    Arrangement                                 Figures                                       Decision
 =====  ==========================================  ============================================  ========
-t1     5 um at the back edges and the sides,       1,549 edges over the reserve by 2,626         Dropped
-       polarity columns 10.08 um apart             tracks, tightest area 133%, at the zone
-                                                   mouths and between the polarity columns;
-                                                   setup +0.06 ns after repair
-t2     5 um at the back edges, 20 um elsewhere,    45 edges over the reserve by 56 tracks,       Kept
-       polarity columns 40.32 um apart             tightest area 94%; setup +0.02 ns after
-                                                   repair, +0.112 ns routed (run dev16)
+t1     5 um at the back edges and the sides,       Global route: 1,549 edges over the reserve    Dropped
+       polarity columns 10.08 um apart, setting    by 2,626 tracks, tightest area 133%, at the
+       0.62                                        zone mouths and between the polarity
+                                                   columns; setup +0.06 ns after repair
+t2     5 um at the back edges, 20 um elsewhere,    Global route: 45 edges by 56 tracks,          Dropped
+       polarity columns 40.32 um apart, setting    tightest area 94%. Routed: setup +0.112 ns,
+       0.62                                        power 52.25 and 51.53 mW (record16_160,
+                                                   record16_140), above release 1.5's
+t3     As t2, setting 0.70                         Global route: 96 edges by 102 tracks,         Dropped
+                                                   tightest area 100%. Routed: setup +0.205
+                                                   ns, power 51.76 and 51.02 mW
+t4     As t2, setting 0.78                         Global route: 50 edges by 52 tracks,          Kept
+                                                   tightest area 108%. Routed: setup +0.170
+                                                   ns, power 51.01 and 50.28 mW
 =====  ==========================================  ============================================  ========
 
 10  Clock tree
