@@ -12,17 +12,19 @@ Crabapple-STS integration notes
 
 ``make handoff`` writes the views of the routed block into the ``handoff``
 folder of the layout (``build/layout/handoff``) and reads each of them
-back. The views of release 1.5 are those of revision 0x04, which
-``make signoff`` at commit 89c09f2 writes from the layout of the metal-only
-ECO (``build/eco/clamp_hold/layout/handoff``). On main, revision 0x04 is
-laid out anew and its views are written into ``build/layout/handoff``,
-where the spare table lists no spare cell as used. The views serve both
-grades: the layout is built for 160 MHz, and its constraints are given at
-160 MHz and at 140 MHz. The chip must take the views of one release
-together, because netlist, timing, masks and ID differ between releases
-while the abstract, pins and grid of releases 1.2 to 1.5 do not. The spare
-table among the views of release 1.5 marks the six spare cells that its ECO
-uses.
+back. The views of release 1.6 are those of revision 0x04 laid out again on
+the derivative outline of 1,852.32 x 1,236.06 um (block specification,
+section 9.7), and their spare table lists no spare cell as used. The views
+serve both grades: the layout is built for 160 MHz, and its constraints
+are given at 160 MHz and at 140 MHz. The chip must take the views of one
+release together. Netlist, timing, masks and ID differ between releases,
+and release 1.6 also has an outline, pin positions, supply straps and taps
+of its own, while releases 1.2 to 1.5 share those of release 1.2. The pins
+keep the edges and the order along each edge of release 1.2, and
+``flow/pins_release_1_6.tsv`` gives every position. The views of release
+1.5, which ``make signoff`` at commit 89c09f2 writes from the layout of its
+metal-only ECO, keep release 1.2's outline, and their spare table marks the
+six spare cells that the ECO uses.
 Every timing view is written in a session that loads one corner only,
 because with both corners loaded the fast view takes the slow
 clock-to-output and hides hold misses at the chip. The read-back check
@@ -270,7 +272,7 @@ The taps are single points, so their drop is not analysed here.
 
 ``scan_mode`` and ``scan_en`` are held low in functional operation. Shift
 runs at 25 MHz on eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of
-729 to 972 flops in the release 1.4 layout. Chain 0 is always-on, chain 1
+729 to 972 flops in the release 1.6 layout. Chain 0 is always-on, chain 1
 holds the ``clk_smp`` flops and chains 2 to 7 the switched ``clk_core``
 flops. The shift timing views hold ``scan_mode`` at 1 and time ``scan_en``
 (section 1.3).

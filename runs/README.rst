@@ -198,6 +198,21 @@ ci17                 CI            -         -         -         -         -    
 release_1_5_bars     sign-off      0.192     0         0.100     0 (6)     0      1,445,465  ECO of revision 0x04, section
                                                                                              8 (--release at 89c09f2,
                                                                                              FAIL on mutants alone)
+t1                   global route  0.06      0         0.09      0         -      -          Area recovery, section 2
+                                                                                             (1,549 edges over the
+                                                                                             reserve; dropped)
+t2                   ECO           0.112     0         0.101     0         0      1,448,717  Area recovery, section 2
+                                                                                             (setting 0.62)
+record16_160,        sign-off      0.112     0         0.101     0         0      1,448,717  Area recovery, section 2
+record16_140                                                                                 (t2: power over the goals at
+                                                                                             both grades)
+ci19                 CI            -         -         -         -         -      -          Area recovery (15 of 15 at
+                                                                                             834bd31)
+t3                   ECO           0.205     0         0.101     0         0      -          Area recovery, section 2
+                                                                                             (setting 0.70, power over
+                                                                                             the goals)
+t4                   ECO           0.170     0         0.101     0         0      1,444,912  Area recovery, section 3
+                                                                                             (setting 0.78, kept)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
