@@ -3,36 +3,36 @@ sts_top,bench_cycles,19712
 sts_top,bench_sample_accept_permille,1000
 sts_top,bench_tx_fill_end_ns,11667
 sts_top,bench_tx_fill_start_ns,6639
-sts_top,cell_area_um2,847601
-sts_top,core_area_um2,2.62272e+06
-sts_top,die_area_um2,2.69351e+06
-sts_top,excepted_endpoints,23143
+sts_top,cell_area_um2,847047
+sts_top,core_area_um2,2.22427e+06
+sts_top,die_area_um2,2.28958e+06
+sts_top,excepted_endpoints,24935
 sts_top,exceptions,14
-sts_top,hold_slack_ns,0.100421
+sts_top,hold_slack_ns,0.100191
 sts_top,max_delays_ns,47.142
 sts_top,period_ns,7.142
-sts_top,power_mw,50.8184
-sts_top,setup_slack_ns,1.08423
-sts_top,synth_cells,36424
-sts_top,timed_endpoints,46432
-sts_top,wire_length_um,2.7455e+06
+sts_top,power_mw,50.2755
+sts_top,setup_slack_ns,1.06055
+sts_top,synth_cells,36323
+sts_top,timed_endpoints,46434
+sts_top,wire_length_um,2.53908e+06
 sts_top_160,bench_cycles,22463
 sts_top_160,bench_sample_accept_permille,1000
 sts_top_160,bench_tx_fill_end_ns,10273
 sts_top_160,bench_tx_fill_start_ns,5867
-sts_top_160,cell_area_um2,847601
-sts_top_160,core_area_um2,2.62272e+06
-sts_top_160,die_area_um2,2.69351e+06
-sts_top_160,excepted_endpoints,23143
+sts_top_160,cell_area_um2,847047
+sts_top_160,core_area_um2,2.22427e+06
+sts_top_160,die_area_um2,2.28958e+06
+sts_top_160,excepted_endpoints,24935
 sts_top_160,exceptions,14
-sts_top_160,hold_slack_ns,0.100421
+sts_top_160,hold_slack_ns,0.100191
 sts_top_160,max_delays_ns,46.25
 sts_top_160,period_ns,6.25
-sts_top_160,power_mw,51.4781
-sts_top_160,setup_slack_ns,0.192229
-sts_top_160,synth_cells,36424
-sts_top_160,timed_endpoints,46432
-sts_top_160,wire_length_um,2.7455e+06
+sts_top_160,power_mw,51.0138
+sts_top_160,setup_slack_ns,0.168545
+sts_top_160,synth_cells,36323
+sts_top_160,timed_endpoints,46434
+sts_top_160,wire_length_um,2.53908e+06
 sts_top_clamp_hold,bench_cycles,19712
 sts_top_clamp_hold,bench_sample_accept_permille,1000
 sts_top_clamp_hold,bench_tx_fill_end_ns,11667
