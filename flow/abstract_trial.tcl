@@ -257,7 +257,13 @@ foreach net [$block getNets] {
             }
         }
     }
+    # The block stands in R0, so its pin shapes move by its origin alone. A
+    # diode that the router added is judged by its pin's box on Metal1.
     foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend pins [list Metal1 [box_rect [$iterm getBBox]]]
+            continue
+        }
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 lappend pins [list [[$box getTechLayer] getName] [box_rect $box [lindex $outline 0] [lindex $outline 1]]]
