@@ -219,7 +219,7 @@ SIGNOFF_STEPS   := sources commands equivalence cell-report checks checks-bad po
                    clock-report clock-report-bad floorplan floorplan-bad path-report-160 path-report \
                    handoff handoff-bad abstract-trial abstract-trial-bad gate-watch gate-watch-bad \
                    spare-check spare-check-bad secure-clear secure-clear-bad secure-watch secure-watch-bad \
-                   clamp-case clamp-case-bad glitch-case glitch-case-bad
+                   clamp-case clamp-case-bad glitch-case glitch-case-bad glitch-root-case glitch-root-case-bad
 
 so_sources            = $(MAKE) --no-print-directory signoff-sources-check
 so_commands           = $(SIGNOFF) run $(GRADE_CFG) --release --out $(SIGNOFF_OUT_160) \
@@ -261,6 +261,10 @@ so_clamp-case-bad     = $(MAKE) --no-print-directory clamp-case-bad CLAMP_CASE_D
 so_glitch-case        = $(MAKE) --no-print-directory glitch-case GLITCH_CASE_DIR=$(SIGNOFF_DIR)/checks/enable_glitch \
                             GLITCH_CASE_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef
 so_glitch-case-bad    = $(MAKE) --no-print-directory glitch-case-bad GLITCH_CASE_DIR=$(SIGNOFF_DIR)/checks/enable_glitch \
+                            GLITCH_CASE_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef
+so_glitch-root-case   = $(MAKE) --no-print-directory glitch-root-case GLITCH_CASE_DIR=$(SIGNOFF_DIR)/checks/enable_glitch \
+                            GLITCH_CASE_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef
+so_glitch-root-case-bad = $(MAKE) --no-print-directory glitch-root-case-bad GLITCH_CASE_DIR=$(SIGNOFF_DIR)/checks/enable_glitch \
                             GLITCH_CASE_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef
 
 case_end := )

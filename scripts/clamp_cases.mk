@@ -96,3 +96,40 @@ glitch-case-bad: $(GLITCH_CASE_SDF) $(GLITCH_CASE_DIR)/clamp_probes.svh
 	@start=$$(date +%s); \
 	$(call must_fail,scan_mode toggles with iso_n_q low,$(call gate_sim,enable_glitch_tb,$(GLITCH_CASE_DIR),$(CLAMP_CASE_NETLIST) +iso_low,1,$(GLITCH_CASE_BAD)),$(GLITCH_CASE_BAD),edges during the scan_mode toggles); \
 	$(call elapsed,glitch-case-bad,$$start)
+
+# ------------------------------------------------------------------------------
+# Stand-in of the glitch case
+# ------------------------------------------------------------------------------
+
+# The bench names the root of the enable tree by its net in the netlist of
+# release 1.5 (_0097_). In a netlist laid out anew that name falls on the
+# inverse of the enable, and repair may split the enable's inverter, so a
+# copy of the bench takes the common node of the enable's drivers, with its
+# polarity, from scripts/enable_root.py. The bench itself still runs as
+# glitch-case.
+GLITCH_ROOT_BENCH = $(GLITCH_CASE_DIR)/root_bench
+GLITCH_ROOT_LOG   = $(GLITCH_CASE_DIR)/enable_glitch_root.log
+GLITCH_ROOT_BAD   = $(GLITCH_CASE_DIR)/enable_glitch_root_iso_low.log
+
+$(GLITCH_ROOT_BENCH)/enable_glitch_tb.sv: $(CLAMP_CASE_NETLIST) tb/gate/enable_glitch_tb.sv scripts/enable_root.py
+	@mkdir -p $(@D)
+	cp tb/gate/*.sv tb/gate/*.svh $(@D)/
+	grep -q '^  wire enable = dut\._0097_;$$' tb/gate/enable_glitch_tb.sv
+	root=$$($(CHECK_PYTHON) scripts/enable_root.py --netlist $(CLAMP_CASE_NETLIST) --models $(CHECK_MODELS)) && \
+	    sed "s|^  wire enable = dut\._0097_;$$|  wire enable = $$root;|" tb/gate/enable_glitch_tb.sv > $@.new && \
+	    grep "^  wire enable = " $@.new && mv $@.new $@
+
+.PHONY: glitch-root-case glitch-root-case-bad
+glitch-root-case glitch-root-case-bad: CHECK_BENCH     = $(GLITCH_ROOT_BENCH)
+glitch-root-case glitch-root-case-bad: CHECK_TIMEOUT_S = $(CLAMP_CASE_TIMEOUT_S)
+glitch-root-case glitch-root-case-bad: GATE_SIM_FLAGS  = $(GATE_SIM_DELAY_FLAGS) $(call GATE_SIM_SDF,enable_glitch_tb.dut,$(GLITCH_CASE_SDF))
+
+glitch-root-case: $(GLITCH_CASE_SDF) $(GLITCH_CASE_DIR)/clamp_probes.svh $(GLITCH_ROOT_BENCH)/enable_glitch_tb.sv
+	@start=$$(date +%s); \
+	$(call must_pass,$(call gate_sim,enable_glitch_tb,$(GLITCH_CASE_DIR),$(CLAMP_CASE_NETLIST),1,$(GLITCH_ROOT_LOG)),$(GLITCH_ROOT_LOG),ENABLE GLITCH PASS,^enable glitch:); \
+	$(call elapsed,glitch-root-case,$$start)
+
+glitch-root-case-bad: $(GLITCH_CASE_SDF) $(GLITCH_CASE_DIR)/clamp_probes.svh $(GLITCH_ROOT_BENCH)/enable_glitch_tb.sv
+	@start=$$(date +%s); \
+	$(call must_fail,scan_mode toggles with iso_n_q low,$(call gate_sim,enable_glitch_tb,$(GLITCH_CASE_DIR),$(CLAMP_CASE_NETLIST) +iso_low,1,$(GLITCH_ROOT_BAD)),$(GLITCH_ROOT_BAD),edges during the scan_mode toggles); \
+	$(call elapsed,glitch-root-case-bad,$$start)
