@@ -1028,7 +1028,7 @@ margins of section 9.1 the core is 3,819 sites by 321 rows, 1,833.12 x
 um2). Cells and macros fill (751,096 + 597,865) / 2,224,271 = 60.7% of it
 at the floorplan, and the growth measured in release 1.4 brings that to
 about 65.3% at the end. The routed layout of run t4 ends at 65.0%
-(847,047 um2 of cells, fill aside).
+(847,050 um2 of cells, fill aside).
 
 The always-on column is sized first, from its own cells. They grew by 16%
 from the floorplan to the end of run t4 (67,296 to 77,919 um2). A column of

@@ -211,8 +211,23 @@ ci19                 CI            -         -         -         -         -    
 t3                   ECO           0.205     0         0.101     0         0      -          Area recovery, section 2
                                                                                              (setting 0.70, power over
                                                                                              the goals)
-t4                   ECO           0.170     0         0.101     0         0      1,444,912  Area recovery, section 3
+t4                   ECO           0.170     0         0.101     0         0      1,444,915  Area recovery, section 3
                                                                                              (setting 0.78, kept)
+record16b_160,       sign-off      0.169     0         0.100     0         0      1,444,915  Area recovery, section 4
+record16b_140                                                                                (--record on t4, OPEN on the
+                                                                                             mutant row)
+devcheck2            steps         -         -         -         -         -      -          Area recovery, section 5
+                                                                                             (abstract trial open net on a
+                                                                                             diode, glitch bench on
+                                                                                             _0097_)
+ci20                 CI            -         -         -         -         -      -          Area recovery, section 5
+                                                                                             (968715f beside the release
+                                                                                             run: secure watch timed out
+                                                                                             at 120 s; stopped)
+release_1_6          sign-off      0.169     0         0.100     0         0      1,444,915  Area recovery, section 5
+                                                                                             (make signoff at 968715f:
+                                                                                             FAIL on mutants, 30 of 32
+                                                                                             steps, glitch-case listed)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.

@@ -107,11 +107,24 @@ channels, each by one or two tracks.
 .. image:: ../doc/images/congestion_1_6.png
    :width: 463
 
+The entries of the congestion report are listed below by place. The global
+router counts 50 edges over the reserve by 52 tracks, and its report lists
+45 entries.
+
+==============================================================  =======  ======
+Place                                                           Entries  Tracks
+==============================================================  =======  ======
+``drbg_aes`` cipher logic, x 300 to 425 um, y 230 to 390 um     27       33
+Mouths of the strip and CIR channels, x 920 to 1,060 um         8        9
+Always-on column                                                6        6
+Logic at x 310 to 340 um, y 750 to 810 um                       4        4
+==============================================================  =======  ======
+
 3  Layout
 =========
 
 The placement of run t4 fills 60.7% of the core at the floorplan and 65.0%
-at the end (847,047 um2 of cells, fill aside). The always-on column ends at
+at the end (847,050 um2 of cells, fill aside). The always-on column ends at
 69.0%, the logic region outside the channels at 58.5% (55.6% as placed),
 and the channels at 36 to 80%, the fullest being polarity channel 0/1. The
 ten always-on and 22 switched spare groups were placed by count. Detailed
@@ -137,3 +150,106 @@ clock lead is held as in release 1.4: the lead of every SRAM lies between
 0.20 and 0.12 ns.
 
 The layout picture of run t4 is the one at the head of the README.
+
+4  Release 1.5 against release 1.6
+==================================
+
+The figures of both releases at both grades are listed below. Release
+1.5's come from release_1_5 and its path reports, release 1.6's from
+record16b_160 and record16b_140, the project's path and clock reports on
+the same layout, and the cell report of run t4. Slack is at the slow corner
+for setup and at the fast corner for hold.
+
+=================================  ======================  ======================  ======================  ======================
+Figure                             Release 1.5, 160 MHz    Release 1.6, 160 MHz    Release 1.5, 140 MHz    Release 1.6, 140 MHz
+=================================  ======================  ======================  ======================  ======================
+Die area                           2,693,513 um2           2,289,579 um2           as at 160 MHz           as at 160 MHz
+Core utilization, floorplan, end   51.5%, 55.1%            60.7%, 65.0%
+Logic region fill at the end       44.8%                   58.5%
+Always-on column at the end        39.3% (150 um)          69.0% (96 um)
+Channels at the end                34 to 67%               36 to 80%
+Wire length (sign-off)             2.746 m                 2.539 m
+Cells, spares aside                45,442 (841,774 um2)    45,928 (845,621 um2)
+Repair and port buffers            5,746 (41,278 um2)      5,848 (41,903 um2)
+Hold buffers                       820 (8,364 um2)         1,139 (8,713 um2)
+Clock tree cells                   1,510 (29,092 um2)      1,603 (30,738 um2)
+Scan enable tree                   1,488 (15,742 um2)      1,517 (16,052 um2)
+Power                              51.48 mW                51.01 mW                50.82 mW                50.28 mW
+Power: clock, registers            9.44, 27.89 mW          9.19, 27.77 mW          8.75, 27.05 mW          8.52, 26.91 mW
+Power: logic, macros               9.37, 4.77 mW           9.29, 4.77 mW           9.73, 5.29 mW           9.56, 5.29 mW
+Setup: clk_core (func)             +0.192 ns               +0.169 ns               +1.084 ns               +1.061 ns
+Setup: clk_smp, asynchronous       +3.579, +1.096 ns       +3.266, +1.031 ns       +3.579, +1.988 ns       +3.266, +1.923 ns
+Setup: path delay                  +1.149 ns               +1.593 ns               +2.041 ns               +2.485 ns
+Setup: gating, SRAM read           +0.229, +0.419 ns       +0.169, +0.348 ns       +1.121, +1.311 ns       +1.061, +1.240 ns
+Hold: clk_core, clk_smp (fast)     +0.100, +0.101 ns       +0.101, +0.101 ns       as at 160 MHz           as at 160 MHz
+Hold: asynchronous (fast)          +0.227 ns               +0.126 ns
+Insertion, skew of clk_core        2.248, 0.466 ns         2.194, 0.419 ns
+IR: VDD_AON, VDD_SW, VSS           0.07, 0.33, 0.20%       0.12, 0.30, 0.22%       0.06, 0.31, 0.18%       0.10, 0.29, 0.21%
+Global route: over capacity        0                       0
+Global route: over the reserve     15 edges, 16 tracks     50 edges, 52 tracks
+DRC, LVS                           0, clean                0, clean                0, clean                0, clean
+Mutants, control                   24 of 30, 16 of 20      24 of 30, 16 of 20      24 of 30, 16 of 20      24 of 30, 16 of 20
+=================================  ======================  ======================  ======================  ======================
+
+The denser layout spent margin in three places. The clock gating check of
+the packet port's read gate (``pkt_out_ready`` through the request decode
+to ``u_pkt_tx.u_cg_read``) is now the worst setup path, at +0.169 ns
+against +0.229 ns; its cause was not analysed beyond the path report. The
+SRAM read of CIR bank 3 is +0.348 ns against +0.419 ns at CIR bank 2 in
+release 1.5. The path report gives the SRAM clock lead on the mean of the
+switched registers as 0.217 to 0.342 ns slow against 0.294 to 0.370 ns,
+and a smaller lead leaves the read less time. The always-on rail drops
+0.12% against 0.07%, because the 96 um column holds two TopMetal1 straps of
+``VDD_AON`` where the 150 um one held four (the pin tables of both
+outlines). Fast hold, the drop on ``VDD_SW``, the wire and the power are no
+worse, and the repair added 319 more hold buffers.
+
+5  Checks
+=========
+
+``make signoff`` in a clean worktree of the release commit 968715f (run
+release_1_6, 78 minutes) rebuilt the layout from synthesis, whose DEF came
+out byte for byte equal to that of run t4, on which record16b_160 and
+record16b_140 were run at 02b2f32. The command under the release bars gave
+SIGNOFF FAIL at both grades with 29 checks passed and the mutant check
+failed (24 of 30 against 26), the record and goals passing. The steps gave
+30 passed and 2 failed, as listed below.
+
+====================================  =====================================================
+Steps                                 Result in release_1_6
+====================================  =====================================================
+commands                              FAIL on the mutant check alone, at both grades
+equivalence, cell report              PASS
+checks and checks-bad                 PASS, every broken input failing
+power cycle and its broken input      PASS
+clock report and its broken inputs    PASS (insertion 2.194 ns, skew 0.419 ns)
+floorplan and floorplan-bad           PASS, a strip without rows among the broken inputs
+path reports at 160 and 140 MHz       PASS
+hand-off and its broken copy          PASS
+abstract trial and its broken input   PASS
+gate watch, secure clear and watch    PASS, with their broken inputs
+spare check and its broken inputs     PASS
+clamp case and clamp-case-bad         PASS; the copy with revision 0x03's enable fails
+glitch-case                           FAIL, the locked bench's probe (below)
+glitch-case-bad                       PASS
+glitch-root-case and its broken run   PASS; the +iso_low run fails with 170 enable edges
+====================================  =====================================================
+
+Two project checks failed on this layout before the release run (run
+devcheck2). The abstract trial read the router's diode on ``smp_valid`` as
+an open net, because its open-net check took every instance pin at the
+block's origin. The check now takes any other pin at its own box, and the
+trial passes. The locked bench of the clamp enable names the root of the
+enable tree by the net ``_0097_`` of the release 1.5 netlist. Here that net
+is the o21ai output, the inverse of the enable, and repair split the
+enable's inverter into 14, so three of the bench's checks fail on the
+polarity while its checks of the 74 enable pins and the clamp outputs pass.
+The bench is held as it is and the miss is listed in signoff/pending, and
+the stand-in runs a copy of the bench on the common node of the enable's
+drivers (``~_0097_``).
+
+Not run or not checked: the global route's edges over the reserve are
+listed, not judged, and no DRC deck checks metal density. The placement
+setting was chosen from three routed layouts and no other. The power of
+runs t3 and t4 was measured with ``--only power,goals``, that of t2 by its
+whole run.
