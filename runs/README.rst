@@ -228,6 +228,8 @@ release_1_6          sign-off      0.169     0         0.100     0         0    
                                                                                              (make signoff at 968715f:
                                                                                              FAIL on mutants, 30 of 32
                                                                                              steps, glitch-case listed)
+ci21                 CI            -         -         -         -         -      -          Area recovery (15 of 15 at
+                                                                                             ad975bd, 14 min alone)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
