@@ -33,7 +33,7 @@ The design has one parameter, which is listed below.
 =============  =======  ==========================================================
 Parameter      Default  Description
 =============  =======  ==========================================================
-``NUM_TAPS``   64       CIR taps per segment, 48 to 72. The ID register reports it.
+``NUM_TAPS``   48       CIR taps per segment, 48 to 72. The ID register reports it.
 =============  =======  ==========================================================
 
 2  Ports
@@ -144,7 +144,8 @@ have no response packet. A READ is answered with READ_RSP.
 A packet whose ``pkt_in_last`` is not on its expected last word has a bad
 length. It is dropped whole, which means that every word up to and including
 the one with ``pkt_in_last`` is accepted and discarded, and an ERROR packet
-with code 2 is returned. A packet with an unknown opcode is dropped whole in
+with code 2 is returned. A COMMAND or READ of bad length is answered with
+ERROR code 2, whatever its code or address. A packet with an unknown opcode is dropped whole in
 the same way and answered with ERROR code 1. A dropped packet has no other
 effect.
 
@@ -180,8 +181,9 @@ key cannot be read.
 A round is running from the cycle in which it starts until the last word of
 its verdict packet is taken (STATUS bit 1). A round start is pending while a
 ROUND_START waits for the domain to power up (STATUS bit 3). A transmit
-sequence is pending while ``tx_stream`` holds filled transmit banks with
-transfers not yet taken (STATUS bit 2).
+sequence is pending from the start of its transmit fill until its last
+transfer is taken (STATUS bit 2). After an early end the round's transmit
+fill still runs, and a POWER_DOWN accepted before it begins drops it.
 
 3.3  Output packets
 -------------------
@@ -203,7 +205,8 @@ Opcode  Name      Words               Header bits [23:0]
 ======  ========  ==================  ============================================
 
 Every output packet is sent contiguously on ``pkt_out`` and ends with
-``pkt_out_last`` high on its final word. For example, a refused ROUND_START
+``pkt_out_last`` high on its final word. No other packet's words come inside
+a packet, and ``pkt_out_valid`` can be low between its words. For example, a refused ROUND_START
 is answered with the single word 0xEE000203.
 
 3.4  CIR packet
@@ -356,7 +359,8 @@ Bits       Field
 [0]        Domain on. Set at the end of the on sequence, cleared at the start of
            the off sequence.
 [1]        Round busy, from the round start to the last word of the verdict
-[2]        Transmit sequence pending
+[2]        Transmit sequence pending, from the start of its transmit fill until
+           its last transfer is taken
 [3]        Round start pending during power-up
 [11:8]     Status of the last round that ended (section 3.6). It survives
            power-off.
@@ -492,7 +496,8 @@ A round starts when a ROUND_START is accepted with the domain on, or at the
 end of the on sequence when the domain was off (section 8.1). At the start
 the configuration registers are latched, every receive filled flag (banks 0
 to 3) is cleared, and any transmit fill still waiting from an earlier round
-is cancelled. The DRBG then fills banks 0 to n-1 and after them banks 4 to
+is cancelled. A transmit fill begins only after ``tx_stream`` has sent every
+earlier sequence, and until then it is waiting. The DRBG then fills banks 0 to n-1 and after them banks 4 to
 4+n-1, with n = SEGMENTS. The switched domain latches the configuration
 within 4 ``clk_core`` cycles after the ROUND_START word is accepted with the
 domain on, and at the end of the on sequence otherwise. The MAC must
@@ -658,7 +663,8 @@ An unexpected loss of ``pwr_good`` with the domain on closes the clamps at
 once, and the clamped outputs read 0. The sequencer does not act on the
 loss, and STATUS bit 0 stays set. When ``pwr_good`` returns the clamps open
 again on switched registers that have lost their state, so the block must
-then be reset with ``rst_n``.
+then be reset with ``rst_n``. After such a loss ``pkt_out`` can stop inside a
+round packet, and responses wait behind it, until ``rst_n``.
 
 The clamp enable is combinational from the port, so ``pwr_good`` must be
 a clean level. A low pulse of any length, even one that the synchronizer
