@@ -16,6 +16,7 @@ module secure_banks_tb;
   localparam real   DRIVE_SKEW     = 1.0;
   localparam real   WATCHDOG_NS    = 1.0e6;
   localparam real   POWER_DELAY_NS = 200.0;
+  localparam real   RESET_MIN_NS   = 40.0;
   localparam int    RESPONSE_LIMIT = 400;
   localparam int    MAX_WORDS      = 1 << 17;
   localparam string CASE_DIR       = "tests/cases/four_seg/";
@@ -405,8 +406,9 @@ module secure_banks_tb;
 
     load_case();
 
-    // Reset, domain off
-    step(4);
+    // Reset at its minimum length, domain off
+    #(RESET_MIN_NS);
+    step();
     rst_n = 1'b1;
     step(8);
     reg_read(REG_ID, value);
