@@ -150,8 +150,8 @@ Mutant  Change                            Reason no port shows it
                                           clears the filled flags. After a ``scan_en`` pulse
                                           over one edge, the round goes on with a cleared key
                                           and cipher, and the bench has no reference for its
-                                          results. The secure watch catches the hold removed
-                                          on every bank.
+                                          results. The secure watch catches its patch in the
+                                          directed test ``secure_banks`` (section 7).
 ======  ================================  ==================================================
 
 The command left 5, 15, 17 and 19 open because its model takes the kit
@@ -235,8 +235,9 @@ changes were not analysed beyond the reports.
 
 The survivors of section 4 are argued from the RTL; none was proved by a
 formal tool, and the mutant check simulates without the RTL assertions.
-The patch of mutant 24 (the bank 3 hold) did not build in the watch and
-was left out; the hold fault on every bank stands for it. The correlation
+The patch of mutant 24 (the bank 3 hold) is caught by the directed test
+of section 7, and the mutant check, which runs without the watch, still
+counts 24 as a survivor. The correlation
 results of a receive before a test entry can still be unloaded (design
 review, row T6), the clamps at a rise of ``scan_mode`` with ``PD_SW`` off (row T13)
 have no test, and the flag's hold of the sample enable synchronizer (row
@@ -246,3 +247,54 @@ form; this was not examined further, and it may be why ``secure_entry`` met
 the macro hold fault in lay14_b's runs and not in release_1_4a. Two
 ``--record`` runs on release_1_4a's worktree were stopped before their end
 once the bench changed, and decided nothing.
+
+7  Bank 3 macro hold
+====================
+
+Section 3 first listed the patch of mutant 24 (``bank3_hold_removed``,
+the hold input of polarity bank 3 tied to 0) as a patch that did not build
+in the watch, and said that the hold fault on every bank stood for it.
+Applied again to main, the patch builds with the watch, and its named run
+``secure_entry`` passes at 7.142 ns, so ``secure-fault-bank3_hold_removed``
+reported "FAIL, the run passed". No test of the testbench requests
+polarity bank 3 at a test entry or while the hold is on: under the hold the
+testbench's requests reach only banks 0 and 4. The fault on every bank is
+caught through bank 0 and says nothing of bank 3.
+
+The directed bench ``tb/secure_banks_tb.sv`` (test ``secure_banks``) runs
+the round of ``four_seg`` with ``scan_mode`` high and pulses ``scan_en``
+over single ``clk_core`` edges while each polarity bank is filled (64
+pulses from 32 cycles into each fill, with STATUS showing the bank still
+unfilled afterwards), while ``tx_stream`` reads banks 4 to 7 (two trains of
+24 pulses, one on each edge parity) and while the correlator reads banks 0
+to 3 (eight groups of 16 pulses a segment). The watch counts, for each
+bank, the edges at which the bank was requested with the hold on, and
+``secure-watch`` fails unless every bank shows one. The bench draws no
+random numbers, and seeds 5, 7, 9 and 123 with each random reset mode gave
+the same pulse cycles and counts. Each run takes about 4 s.
+
+The table lists the held requests by bank in run watch39, on main before
+the port rule mends.
+
+============  ====  ====  ====  ====  ====  ====  ====  ====
+Period        0     1     2     3     4     5     6     7
+============  ====  ====  ====  ====  ====  ====  ====  ====
+7.142 ns      30    27    27    26    48    48    47    46
+6.25 ns       32    25    28    27    47    46    48    47
+============  ====  ====  ====  ====  ====  ====  ====  ====
+
+The watch's broken inputs then gave 17 of 17 caught, the bank 3 patch among
+them at both periods:
+
+.. code-block:: text
+
+   secure fault bank3_hold_removed (secure_banks at 7.142 ns): caught, ... secure watch: macro enable 008 just after test entry
+   secure fault bank3_hold_removed (secure_banks at 6.25 ns): caught, ... secure watch: macro enable 008 just after test entry
+
+On the testbench the patch still passes ``secure_entry`` and
+``reset_sw,secure_entry,secure_fill`` at both periods. With its error limit
+raised, ``secure_banks`` also catches the hold removed on every bank
+through bank 3 alone, 21 to 23 times in its fill and 4 times in its
+correlator read. The sign-off mutant check runs only the testbench, without
+the watch, so mutant 24 stays a survivor there and the count stays at 24 of
+30.
