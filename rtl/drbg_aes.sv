@@ -201,8 +201,8 @@ module drbg_aes (
   assign pair_end     = running && (phase == 5'd21);
   assign last_rx_pair = (mode == MODE_RX) && (pair[6:5] == rx_last_bank) && (pair[4:0] == 5'd31);
   assign last_tx_pair = (mode == MODE_TX) && (pair[6:5] == tx_last_bank) && (pair[4:0] == 5'd31);
-  assign tx_start     = (mode == MODE_TX_WAIT) && !tx_busy && !round_start;
-  assign tx_stop      = tx_discard && (mode == MODE_TX);
+  assign tx_start     = (mode == MODE_TX_WAIT) && !tx_busy && !round_start && !tx_discard;
+  assign tx_stop      = tx_discard && (mode == MODE_TX || mode == MODE_TX_WAIT);
   assign fill_key     = (mode == MODE_TX) ? tx_key : key;
   assign fill_counter = (mode == MODE_TX) ? tx_counter : counter;
 
@@ -210,9 +210,9 @@ module drbg_aes (
   // fill in progress is paused at its current pair and resumed with its own
   // key and counter after the receive fill, so that its sequence continues
   // unchanged. The new round's transmit fill then waits until the
-  // transmitter is idle. A discard drops a running or paused transmit fill,
-  // while a fill still waiting is kept, since the discard frees the banks
-  // for it.
+  // transmitter is idle. A discard cancels every transmit fill of the rounds
+  // before it, whether running, paused, waiting for the transmitter or due
+  // after a receive fill, so no stale sequence reaches the banks afterwards.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode    <= MODE_IDLE;
@@ -225,7 +225,7 @@ module drbg_aes (
       phase   <= PHASE_SPARE;
       pair    <= '0;
     end else if (tx_stop) begin
-      mode    <= tx_due ? MODE_TX_WAIT : MODE_IDLE;
+      mode    <= MODE_IDLE;
       running <= 1'b0;
       phase   <= '0;
     end else if (tx_start) begin
@@ -240,7 +240,7 @@ module drbg_aes (
         phase <= PHASE_SPARE;
         pair  <= resume_pair;
       end else if (last_rx_pair) begin
-        mode    <= MODE_TX_WAIT;
+        mode    <= (tx_due && !tx_discard) ? MODE_TX_WAIT : MODE_IDLE;
         running <= 1'b0;
       end else if (last_tx_pair) begin
         mode    <= tx_due ? MODE_TX_WAIT : MODE_IDLE;
@@ -265,6 +265,8 @@ module drbg_aes (
       end else if (tx_start) begin
         tx_due       <= 1'b0;
         tx_last_bank <= rx_last_bank;
+      end else if (tx_discard) begin
+        tx_due <= 1'b0;
       end
 
       if (round_start && mode == MODE_TX) begin
