@@ -29,6 +29,9 @@ module cfg_regs #(
 
   input  logic         domain_on,
   input  logic         start_pending,
+  input  logic         round_begin,
+  input  logic         supply_lost,
+  input  logic         verdict_taken,
   output logic         start_request,
   output logic         power_down_request,
 
@@ -41,7 +44,6 @@ module cfg_regs #(
   output logic         cmd_abort,
   output logic         cmd_discard,
 
-  input  logic         st_round_busy,
   input  logic         st_tx_pending,
   input  logic [3:0]   st_last_status,
   input  logic [7:0]   st_bank_filled,
@@ -136,10 +138,12 @@ module cfg_regs #(
   logic command_known;
   logic command_allowed;
 
-  assign start_allowed      = ~st_round_busy & ~start_pending;
-  assign abort_allowed      = st_round_busy;
-  assign power_down_allowed = ~st_round_busy & ~start_pending & ~st_tx_pending;
-  assign discard_allowed    = ~st_round_busy;
+  logic busy_q;
+
+  assign start_allowed      = ~busy_q & ~start_pending;
+  assign abort_allowed      = busy_q;
+  assign power_down_allowed = ~busy_q & ~start_pending & ~st_tx_pending;
+  assign discard_allowed    = ~busy_q;
 
   always_comb begin
     command_known   = 1'b1;
@@ -243,7 +247,7 @@ module cfg_regs #(
   // --------------------------------------------------------------------------
 
   // DISCARD is accepted with the domain off but reaches u_sw only while it
-  // is on. ABORT needs st_round_busy, which the clamps hold low while off.
+  // is on. ABORT needs a running round, so the domain is on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_abort   <= 1'b0;
@@ -255,28 +259,25 @@ module cfg_regs #(
   end
 
   // --------------------------------------------------------------------------
-  // Last round status
+  // Round busy and last status
   // --------------------------------------------------------------------------
 
-  // The status is sampled in the cycle the falling st_round_busy is seen and
-  // once more a cycle later. This tolerates a st_last_status that settles one
-  // cycle after busy. Nothing is sampled once the clamps have closed.
-  logic       busy_q;
-  logic       capture_again;
-  logic       round_ended;
+  // A round is busy from its start until the last word of its verdict is
+  // taken on pkt_out, by which time round_ctrl can be idle again. The status
+  // is sampled at that edge, after round_ctrl has held it for a cycle. A
+  // loss of pwr_good also ends the round, since its verdict can never come.
+  logic       round_end;
   logic [3:0] last_status;
 
-  assign round_ended = busy_q & ~st_round_busy & domain_on;
+  assign round_end = busy_q & verdict_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q        <= 1'b0;
-      capture_again <= 1'b0;
-      last_status   <= '0;
+      busy_q      <= 1'b0;
+      last_status <= '0;
     end else begin
-      busy_q        <= st_round_busy;
-      capture_again <= round_ended;
-      if ((round_ended || capture_again) && domain_on) begin
+      busy_q <= round_begin | (busy_q & ~verdict_taken & ~supply_lost);
+      if (round_end) begin
         last_status <= st_last_status;
       end
     end
@@ -314,7 +315,7 @@ module cfg_regs #(
   logic [31:0] read_data;
 
   assign status_word = {8'h00, st_bank_filled, 4'h0, last_status,
-                        4'h0, start_pending, st_tx_pending, st_round_busy, domain_on};
+                        4'h0, start_pending, st_tx_pending, busy_q, domain_on};
 
   always_comb begin
     unique case (req_addr)

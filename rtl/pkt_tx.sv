@@ -21,8 +21,12 @@ module pkt_tx (
   output logic        pkt_out_valid,
   input  logic        pkt_out_ready,
   output logic [31:0] pkt_out_data,
-  output logic        pkt_out_last
+  output logic        pkt_out_last,
+
+  output logic        verdict_taken
 );
+
+  localparam logic [7:0] OP_VERDICT = 8'h82;
 
   // --------------------------------------------------------------------------
   // Readout skid buffer
@@ -165,6 +169,7 @@ module pkt_tx (
   logic in_rd_packet;
   logic in_rsp_packet;
   logic last_was_rsp;
+  logic rd_verdict;
   logic pick_rsp;
   logic pick_rd;
   logic output_load;
@@ -186,6 +191,7 @@ module pkt_tx (
       in_rd_packet  <= 1'b0;
       in_rsp_packet <= 1'b0;
       last_was_rsp  <= 1'b0;
+      rd_verdict    <= 1'b0;
       pkt_out_valid <= 1'b0;
       pkt_out_last  <= 1'b0;
     end else if (advance) begin
@@ -203,11 +209,17 @@ module pkt_tx (
         pkt_out_last  <= rd_main_word[32];
         in_rd_packet  <= ~rd_main_word[32];
         last_was_rsp  <= 1'b0;
+        if (!in_rd_packet) begin
+          rd_verdict <= (rd_main_word[31:24] == OP_VERDICT);
+        end
       end else begin
         pkt_out_valid <= 1'b0;
       end
     end
   end
+
+  // The round ends when the last word of its verdict is taken
+  assign verdict_taken = pkt_out_valid & pkt_out_ready & pkt_out_last & ~last_was_rsp & rd_verdict;
 
   // Output data
   logic output_clk;

@@ -15,6 +15,8 @@ module pwr_seq (
   input  logic start_request,
   input  logic power_down_request,
   output logic start_pending,
+  output logic round_begin,
+  output logic supply_lost,
   output logic domain_on,
   output logic cmd_round_start,
 
@@ -203,30 +205,32 @@ module pwr_seq (
   // Round start
   // --------------------------------------------------------------------------
 
-  // A round start stays pending for three cycles after its pulse. A second
-  // ROUND_START is refused in the gap before st_round_busy rises.
-  logic       pending_q;
-  logic [2:0] start_issue;
-  logic       start_fire;
+  // A round begins when its ROUND_START executes with the domain on, or at
+  // the edge that ends the on sequence, where a held start and one executed
+  // in that last cycle both take effect. Only a start that waits for
+  // power-up is pending. cmd_round_start follows a cycle later, so an ABORT
+  // executed in the next cycle already finds round_ctrl out of IDLE.
+  logic pending_q;
+  logic on_entry;
+  logic round_start_q;
 
-  assign start_fire = pending_q & domain_on & (start_issue == 3'b000);
+  assign on_entry    = (state == RESET_RELEASE) && count_done;
+  assign round_begin = (start_request | pending_q) & (domain_on | on_entry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_q   <= 1'b0;
-      start_issue <= '0;
+      pending_q     <= 1'b0;
+      round_start_q <= 1'b0;
     end else begin
-      start_issue <= {start_issue[1:0], start_fire};
-      if (start_request) begin
-        pending_q <= 1'b1;
-      end else if (start_issue[2]) begin
-        pending_q <= 1'b0;
-      end
+      pending_q     <= (start_request | pending_q) & ~round_begin;
+      round_start_q <= round_begin;
     end
   end
 
   assign start_pending   = pending_q;
-  assign cmd_round_start = start_issue[0];
+  assign cmd_round_start = round_start_q;
+
+  assign supply_lost = domain_on & ~power_good;
 
   // --------------------------------------------------------------------------
   // Scan mode overrides

@@ -41,7 +41,6 @@ module round_ctrl (
   output logic [3:0]   readout_status,
   input  logic         readout_done,
 
-  output logic         st_round_busy,
   output logic [3:0]   st_last_status
 );
 
@@ -90,7 +89,7 @@ module round_ctrl (
   /* verilator lint_off SYNCASYNCNET */
 
   // The configuration is taken only by a command that finds no round running
-  assert property (@(posedge clk) !rst_n || !round_start || (cmd_round_start && !st_round_busy && !armed));
+  assert property (@(posedge clk) !rst_n || !round_start || (cmd_round_start && !armed));
   /* verilator lint_on SYNCASYNCNET */
 
   // Key and counter are datapath only and go without reset. The key copy
@@ -206,7 +205,5 @@ module round_ctrl (
       endcase
     end
   end
-
-  assign st_round_busy = (state != IDLE);
 
 endmodule

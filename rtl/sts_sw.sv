@@ -41,7 +41,6 @@ module sts_sw #(
   output logic         rd_last,
   input  logic         rd_ready,
 
-  output logic         st_round_busy,
   output logic         st_tx_pending,
   output logic [3:0]   st_last_status,
   output logic [7:0]   st_bank_filled,
@@ -139,7 +138,6 @@ module sts_sw #(
     .readout_start   (readout_start),
     .readout_status  (readout_status),
     .readout_done    (readout_done),
-    .st_round_busy   (st_round_busy),
     .st_last_status  (st_last_status)
   );
 

@@ -121,6 +121,9 @@ module sts_top #(
 
   logic         domain_on;
   logic         start_pending;
+  logic         round_begin;
+  logic         supply_lost;
+  logic         verdict_taken;
   logic         start_request;
   logic         power_down_request;
 
@@ -134,7 +137,6 @@ module sts_top #(
   logic         cmd_abort;
   logic         cmd_discard;
 
-  logic         iso_st_round_busy;
   logic         iso_st_tx_pending;
   logic [3:0]   iso_st_last_status;
   logic [7:0]   iso_st_bank_filled;
@@ -165,6 +167,9 @@ module sts_top #(
     .rsp_data           (rsp_data),
     .domain_on          (domain_on),
     .start_pending      (start_pending),
+    .round_begin        (round_begin),
+    .supply_lost        (supply_lost),
+    .verdict_taken      (verdict_taken),
     .start_request      (start_request),
     .power_down_request (power_down_request),
     .cfg_key            (cfg_key),
@@ -175,7 +180,6 @@ module sts_top #(
     .cfg_timeout        (cfg_timeout),
     .cmd_abort          (cmd_abort),
     .cmd_discard        (cmd_discard),
-    .st_round_busy      (iso_st_round_busy),
     .st_tx_pending      (iso_st_tx_pending),
     .st_last_status     (iso_st_last_status),
     .st_bank_filled     (iso_st_bank_filled),
@@ -208,7 +212,8 @@ module sts_top #(
     .pkt_out_valid (pkt_out_valid),
     .pkt_out_ready (pkt_out_ready),
     .pkt_out_data  (pkt_out_data),
-    .pkt_out_last  (pkt_out_last)
+    .pkt_out_last  (pkt_out_last),
+    .verdict_taken (verdict_taken)
   );
 
   // --------------------------------------------------------------------------
@@ -237,6 +242,8 @@ module sts_top #(
     .start_request      (start_request),
     .power_down_request (power_down_request),
     .start_pending      (start_pending),
+    .round_begin        (round_begin),
+    .supply_lost        (supply_lost),
     .domain_on          (domain_on),
     .cmd_round_start    (cmd_round_start),
     .iso_n              (iso_n),
@@ -275,7 +282,6 @@ module sts_top #(
   logic        sw_rd_valid;
   logic [31:0] sw_rd_data;
   logic        sw_rd_last;
-  logic        sw_st_round_busy;
   logic        sw_st_tx_pending;
   logic [3:0]  sw_st_last_status;
   logic [7:0]  sw_st_bank_filled;
@@ -314,7 +320,6 @@ module sts_top #(
     .rd_data         (sw_rd_data),
     .rd_last         (sw_rd_last),
     .rd_ready        (rd_ready),
-    .st_round_busy   (sw_st_round_busy),
     .st_tx_pending   (sw_st_tx_pending),
     .st_last_status  (sw_st_last_status),
     .st_bank_filled  (sw_st_bank_filled),
@@ -345,12 +350,12 @@ module sts_top #(
   );
 
   iso_clamp #(
-    .WIDTH (16)
+    .WIDTH (15)
   ) u_iso_status (
     .iso_n (iso_n),
-    .d     ({sw_st_round_busy, sw_st_tx_pending, sw_st_last_status,
+    .d     ({sw_st_tx_pending, sw_st_last_status,
              sw_st_bank_filled, sw_st_rx_take, sw_st_rx_stall}),
-    .q     ({iso_st_round_busy, iso_st_tx_pending, iso_st_last_status,
+    .q     ({iso_st_tx_pending, iso_st_last_status,
              iso_st_bank_filled, iso_st_rx_take, iso_st_rx_stall})
   );
 
