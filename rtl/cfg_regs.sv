@@ -97,7 +97,9 @@ module cfg_regs #(
   // --------------------------------------------------------------------------
 
   // A request is taken only while the response slot of pkt_tx is free and is
-  // executed in that cycle. No response ever waits inside cfg_regs.
+  // executed in that cycle. No response ever waits inside cfg_regs. pkt_rx
+  // accepts the last word of a request only once the slot is sure to be free
+  // for it.
   logic execute;
 
   assign req_ready = rsp_ready;

@@ -38,6 +38,12 @@ module pkt_rx (
 
   // pkt_in_ready comes straight from a flop that resets low. No word is taken
   // while the AON reset is asserted.
+  //
+  // The last word of a packet forms a request, which executes two cycles
+  // after its acceptance and may then need the response slot. pkt_in_ready
+  // therefore falls after a last word until its request has executed, and
+  // stays low while a response holds the slot, because the next word may be
+  // a last one.
   logic        ready_q;
   logic        main_valid;
   logic [32:0] main_word;
@@ -48,6 +54,7 @@ module pkt_rx (
   logic        pop;
   logic        main_free;
   logic        word_load;
+  logic        request_clear;
 
   assign pkt_in_ready = ready_q;
   assign accept       = pkt_in_valid & ready_q;
@@ -55,13 +62,16 @@ module pkt_rx (
   assign main_free    = pop | ~main_valid;
   assign word_load    = (main_free & skid_valid) | accept;
 
+  assign request_clear = req_ready & ~req_valid & ~skid_valid
+                       & ~(main_valid & main_word[32]) & ~(accept & pkt_in_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      ready_q <= ~(~main_free & (skid_valid | accept));
+      ready_q <= ~(~main_free & (skid_valid | accept)) & request_clear;
 
       if (main_free) begin
         if (skid_valid) begin
