@@ -218,7 +218,7 @@ carry. ``clk_smp`` enters on the west edge with the sample port and is
 asynchronous to ``clk_core``. ``rst_n`` and ``pwr_good`` are asynchronous
 inputs. ``rst_n`` is synchronized inside the block. ``pwr_good`` is
 synchronized for the sequencer, but since revision 0x04 it also drives the
-enable of all 74 clamps without a synchronizer, in every mode, so a low
+enable of all 73 clamps without a synchronizer, in every mode, so a low
 pulse closes them for its length, in a round too. The chip must therefore
 drive ``pwr_good`` from a register and never pulse it while ``VDD_SW`` is
 in range (interface document, section 8.3). The port budgets of the

@@ -98,9 +98,10 @@ high on its final word.
 
 ``pkt_in_ready`` is low while ``rst_n`` is low and stays low until the
 always-on reset synchronizer has released, within four ``clk_core`` cycles
-after ``rst_n`` rises. It can also fall while a response packet cannot be
-queued because ``pkt_out`` is blocked. No word is accepted while
-``pkt_in_ready`` is low. ``pkt_out_valid`` and ``tx_valid`` are low in reset.
+after ``rst_n`` rises. After the last word of a packet it is low for three
+cycles, in which the request executes, and it stays low while a response
+waits for a blocked ``pkt_out``. No word is accepted while ``pkt_in_ready``
+is low. ``pkt_out_valid`` and ``tx_valid`` are low in reset.
 
 2.3  Sample input
 -----------------
@@ -145,9 +146,10 @@ A packet whose ``pkt_in_last`` is not on its expected last word has a bad
 length. It is dropped whole, which means that every word up to and including
 the one with ``pkt_in_last`` is accepted and discarded, and an ERROR packet
 with code 2 is returned. A COMMAND or READ of bad length is answered with
-ERROR code 2, whatever its code or address. A packet with an unknown opcode is dropped whole in
-the same way and answered with ERROR code 1. A dropped packet has no other
-effect.
+ERROR code 2, whatever its code or address. A packet with an unknown opcode
+is dropped whole in the same way and answered with ERROR code 1. A dropped
+packet has no other effect. Every request executes two ``clk_core`` cycles
+after its last word is accepted.
 
 3.2  Commands
 -------------
@@ -350,7 +352,7 @@ Bits     Field         Unit   Use                                    Reset
 4.3  STATUS
 -----------
 
-The STATUS register has the fields below. Bits 1, 2 and [23:16] come from
+The STATUS register has the fields below. Bits 2 and [23:16] come from
 ``PD_SW`` and read 0 while the domain is off.
 
 =========  ======================================================================
@@ -358,12 +360,13 @@ Bits       Field
 =========  ======================================================================
 [0]        Domain on. Set at the end of the on sequence, cleared at the start of
            the off sequence.
-[1]        Round busy, from the round start to the last word of the verdict
+[1]        Round busy, from the round start until the last word of the verdict
+           is taken
 [2]        Transmit sequence pending, from the start of its transmit fill until
            its last transfer is taken
 [3]        Round start pending during power-up
-[11:8]     Status of the last round that ended (section 3.6). It survives
-           power-off.
+[11:8]     Status of the last round that ended (section 3.6), updated as the
+           last word of its verdict is taken. It survives power-off.
 [23:16]    Filled flags of banks 7 to 0, bit 16 + b for bank b
 =========  ======================================================================
 
@@ -502,8 +505,9 @@ earlier sequence, and until then it is waiting. The DRBG then fills banks 0 to n
 within 4 ``clk_core`` cycles after the ROUND_START word is accepted with the
 domain on, and at the end of the on sequence otherwise. The MAC must
 therefore write the configuration of a round before its ROUND_START. A WRITE
-accepted between the ROUND_START and the latch can apply to either round, and
-one accepted later applies to the next round. A transmit fill of an earlier round that is still running at the round
+accepted after a ROUND_START that found the domain on applies to the next
+round, and one accepted while the start waits for power-up can apply to the
+held round. A transmit fill of an earlier round that is still running at the round
 start pauses, keeps its own key and counter, and resumes after the receive
 fill of the new round.
 
@@ -597,8 +601,10 @@ next ROUND_START starts a normal round.
 7.5  DISCARD
 ------------
 
-DISCARD clears the filled flags of banks 4 to 7 and returns ``tx_stream`` to
-the start of its sequence, so no transmit sequence is pending afterwards. If
+DISCARD cancels every transmit fill of the rounds started before it, whether
+running, paused, waiting for ``tx_stream`` or due after a receive fill. It
+clears the filled flags of banks 4 to 7 and returns ``tx_stream`` to the
+start of its sequence, so no transmit sequence is pending afterwards. If
 ``tx_valid`` was high, it falls without a transfer. The next round's
 transmit sequence is then sent from its first transfer. While the domain is
 off, powering up or powering down, DISCARD is accepted and has no effect,
@@ -661,17 +667,20 @@ before the supply does.
 
 An unexpected loss of ``pwr_good`` with the domain on closes the clamps at
 once, and the clamped outputs read 0. The sequencer does not act on the
-loss, and STATUS bit 0 stays set. When ``pwr_good`` returns the clamps open
-again on switched registers that have lost their state, so the block must
-then be reset with ``rst_n``. After such a loss ``pkt_out`` can stop inside a
-round packet, and responses wait behind it, until ``rst_n``.
+loss, and STATUS bit 0 stays set. A running round ends once the
+synchronizer has seen the loss, without a verdict, so STATUS bit 1 clears
+and bits [11:8] keep the status of the round before. When ``pwr_good``
+returns the clamps open again on switched registers that have lost their
+state, so the block must then be reset with ``rst_n``. After such a loss
+``pkt_out`` can stop inside a round packet, and responses wait behind it,
+until ``rst_n``.
 
 The clamp enable is combinational from the port, so ``pwr_good`` must be
 a clean level. A low pulse of any length, even one that the synchronizer
-never samples, closes all 74 clamps for as long as it lasts, in a round
+never samples, closes all 73 clamps for as long as it lasts, in a round
 too. ``tx_valid`` and ``tx_data`` then read 0, and a read on the packet
-port returns clamped switched status, while the sequencer and STATUS take
-no notice. The power manager must drive ``pwr_good`` from a register and
+port returns clamped switched status, while the sequencer takes no notice.
+A pulse that the synchronizer samples also ends a running round, as above. The power manager must drive ``pwr_good`` from a register and
 never pulse it low while ``VDD_SW`` is in range. It falls only after
 ``pwr_off_req`` has risen or on a real loss of the supply.
 
@@ -843,9 +852,12 @@ Burst running when the domain powers up        Ignored. NO_BURST at the timeout 
 Second burst in a round                        Ignored
 Sample word finds the FIFO full in a receive   Word dropped, round ends with OVERFLOW
 ``pkt_out_ready`` held low during readout      The stream waits without loss. The round stays
-                                               running, so ROUND_START and POWER_DOWN are refused.
-Response that cannot be queued                 ``pkt_in_ready`` falls until it can be queued
-``pwr_good`` falls with the domain on          Clamps closed at once, STATUS bit 0 stays set. ``rst_n``
-                                               is needed after ``pwr_good`` returns (section 8.3).
+                                               running until the verdict's last word is taken, so
+                                               ROUND_START, POWER_DOWN and DISCARD are refused and
+                                               ABORT has no effect.
+Response that cannot be queued                 ``pkt_in_ready`` stays low until it is queued
+``pwr_good`` falls with the domain on          Clamps closed at once, STATUS bit 0 stays set, a
+                                               running round ends without a verdict. ``rst_n`` is
+                                               needed after ``pwr_good`` returns (section 8.3).
 ``rst_n`` in mid-traffic                       Section 10.2
 =============================================  ======================================================

@@ -52,7 +52,7 @@ Unit                             Domain  Clock       Function                   
 ``cfg_regs``                     AON     clk_core    Registers, status, sample counters              900
 ``pwr_seq``                      AON     clk_core    Isolation, switched clocks and reset, power     250
                                                      handshake
-``iso_clamp``                    AON                 74 clamps to 0 on the outputs of ``u_sw``       74
+``iso_clamp``                    AON                 73 clamps to 0 on the outputs of ``u_sw``       73
 ``smp_fifo``                     SW      both        Asynchronous FIFO, 8 x 97 bits, Gray pointers   1,800
 ``corr_align``                   SW      clk_core    Shift by WINDOW modulo 8 samples                900
 ``corr_window``                  SW      clk_core    Lag window, pulse strobe, polarity prefetch     1,300
@@ -275,10 +275,13 @@ block returns one CIR packet per segment and the verdict packet.
 A round also ends on ABORT, on the receive timeout, on a falling
 ``smp_valid`` before the last window is complete, on a late bank and on a
 FIFO overflow. It then returns a short verdict whose status names the cause.
+For the always-on side a round runs from the execution of its ROUND_START
+with the domain on, or from the end of the on sequence, until the last word
+of its verdict is taken on ``pkt_out``, and commands are judged by that.
 POWER_DOWN is accepted only between rounds, with no round start pending and
 ``tx_stream`` idle, so the domain never loses power with a transmit sequence
-unsent. DISCARD empties the transmit banks between rounds so that power-down
-can follow.
+unsent. DISCARD cancels every transmit fill of the rounds before it and
+empties the transmit banks between rounds so that power-down can follow.
 
 5  Clocks
 =========
@@ -419,7 +422,7 @@ the chip's load switch, which the power manager controls.
 Every output of ``u_sw`` passes an ``iso_clamp`` in ``PD_AON``, one
 ``sg13g2_and2_1`` per bit with the sequencer's ``iso_n`` as second input.
 The clamped signals are the transmit port (17), the readout stream (34), the
-status outputs (16) and the scan outputs of chains 1 to 7 (7), 74 in all.
+status outputs (15) and the scan outputs of chains 1 to 7 (7), 73 in all.
 Inputs into ``PD_SW`` need no clamp, because ``PD_AON`` is on whenever
 ``PD_SW`` is. With the domain off no block output and no AON flop is
 unknown. ``tx_valid`` and ``tx_data`` leave switched flops at the west edge
@@ -688,7 +691,7 @@ enables
 ===============================================  ==========================================
 
 The clamp enable (section 7.2) has arcs from ``pwr_good``, ``iso_n_q`` and
-``scan_mode``. The arcs of ``pwr_good`` through the enable and the 74
+``scan_mode``. The arcs of ``pwr_good`` through the enable and the 73
 clamps to the AON flops, the transmit pins and ``scan_out[7:1]`` are timed
 in every mode under the constraints' maximum delay from the asynchronous
 inputs, one core period (40 ns in shift). The arcs of ``iso_n_q`` are timed
