@@ -96,6 +96,7 @@ include scripts/gating.mk
 include scripts/pins.mk
 include scripts/spares.mk
 include tb/secure.mk
+include tb/port_rules.mk
 include scripts/clamp_cases.mk
 
 # ------------------------------------------------------------------------------
