@@ -53,7 +53,7 @@ port-rules:
 	@failed=0; \
 	for period in $(PORT_RULES_PERIODS); do \
 	    for test in $(PORT_RULES_TESTS); do \
-	        result=$$($(call port_rules_run,$(PORT_RULES_DIR)/rtl,$$test,$$period)); \
+	        result=$$($(call port_rules_run,$(PORT_RULES_DIR)/rtl,$${test},$${period})); \
 	        echo "port rules $$test at $$period ns: $$result"; \
 	        if [ $$result != PASS ]; then \
 	            grep -m 2 -h -E 'check failed|%Error|Assertion' $(PORT_RULES_DIR)/rtl/$${test}_$$period.log | cut -c1-200; \
@@ -77,7 +77,7 @@ port-rules-bad:
 	$(call port_rules_build,$(PORT_RULES_DIR)/bad,$(PORT_RULES_DIR)/bad/src)
 	@for period in $(PORT_RULES_PERIODS); do \
 	    for test in $(PORT_RULES_TESTS); do \
-	        result=$$($(call port_rules_run,$(PORT_RULES_DIR)/bad,$$test,$$period)); \
+	        result=$$($(call port_rules_run,$(PORT_RULES_DIR)/bad,$${test},$${period})); \
 	        log=$(PORT_RULES_DIR)/bad/$${test}_$$period.log; \
 	        reason=$$(grep -m 1 -h 'check failed' $$log | cut -c1-200); \
 	        if [ $$result = PASS ]; then echo "port rules fault $$test at $$period ns: FAIL, the run passed"; exit 1; fi; \
