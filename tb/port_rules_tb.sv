@@ -114,8 +114,8 @@ module port_rules_tb;
   // Power manager
   // ==========================================================================
 
-  real power_rise_ns = 500.0;
-
+  // pwr_good falls 300 ns after pwr_off_req rises and returns 500 ns after it
+  // falls, so the supply is never restored inside an off sequence
   initial begin
     forever begin
       @(posedge clk_core);
@@ -123,7 +123,7 @@ module port_rules_tb;
         #(300.0);
         if (pwr_off_req === 1'b1) pwr_good = 1'b0;
       end else if (pwr_off_req === 1'b0 && pwr_good === 1'b0) begin
-        #(power_rise_ns);
+        #(500.0);
         if (pwr_off_req === 1'b0) pwr_good = 1'b1;
       end
     end
@@ -720,15 +720,20 @@ module port_rules_tb;
   // Round start
   // ==========================================================================
 
-  // ROUND_START and a second request taken 1 + gap cycles later
+  // ROUND_START and a second request offered 1 + gap cycles after it is
+  // accepted. The block may hold pkt_in_ready low for a while after a last
+  // word, and the second request is then taken at the first edge it allows.
+  int pair_distance = 0;
+
   task automatic start_pair(logic [31:0] second, int gap, output int index);
     int first;
     queue_command(CMD_ROUND_START, first);
     queue_gap(gap);
     queue_packet('{second}, index);
     wait_taken(index, RESPONSE_LIMIT, "request after ROUND_START");
-    if (in_cycle[index] - in_cycle[first] != gap + 1)
-      fail($sformatf("bench: second request taken %0d cycles after ROUND_START", in_cycle[index] - in_cycle[first]));
+    pair_distance = int'(in_cycle[index] - in_cycle[first]);
+    if (pair_distance < gap + 1) fail($sformatf("bench: second request taken %0d cycles after ROUND_START", pair_distance));
+    $display("[%0.3f ns] %08h taken %0d cycles after ROUND_START", $realtime, second, pair_distance);
   endtask
 
   task automatic test_start_abort();
@@ -738,7 +743,7 @@ module port_rules_tb;
       expect_case_tx();
       expect_verdict(RS_ABORT, 1);
       start_pair(header(OP_COMMAND, {16'h0, CMD_ABORT}), gap, index);
-      wait_round_output(400, 1'b0, $sformatf("the round aborted %0d cycles after its ROUND_START", gap + 1));
+      wait_round_output(400, 1'b0, $sformatf("the round aborted %0d cycles after its ROUND_START", pair_distance));
       expect_no_response("ABORT");
       check_round_end(RS_ABORT);
       wait_tx_done();
@@ -752,7 +757,7 @@ module port_rules_tb;
     for (int gap = 0; gap < 2; gap++) begin
       expect_case_tx();
       start_pair(header(OP_COMMAND, {16'h0, CMD_DISCARD}), gap, index);
-      expect_refused($sformatf("DISCARD %0d cycles after ROUND_START", gap + 1));
+      expect_refused($sformatf("DISCARD taken %0d cycles after ROUND_START", pair_distance));
       step(12);
       abort_round(1, "the round");
       wait_tx_done();
@@ -770,40 +775,45 @@ module port_rules_tb;
       if (first !== header(OP_READ_RSP, {16'h0, REG_STATUS}))
         fail($sformatf("READ of STATUS answered with %08h", first));
       if (value[3:0] !== 4'b0011 && value[3:0] !== 4'b0111)
-        fail($sformatf("STATUS %08h read %0d cycles after ROUND_START", value, gap + 1));
+        fail($sformatf("STATUS %08h read %0d cycles after ROUND_START", value, pair_distance));
       step(12);
       abort_round(1, "the round");
       wait_tx_done();
     end
   endtask
 
-  // STATUS read back to back through each on sequence of a held start. A
-  // different lead each time moves the reads against the end of the sequence.
-  // POWER_DOWN clears the key, so every round writes its configuration again.
+  // STATUS read back to back, four READs at a time, through each on sequence
+  // of a held start. The lead grows by a cycle each time, which moves the
+  // reads against the end of the sequence. POWER_DOWN clears the key, so
+  // every round writes its configuration again.
   task automatic test_start_held();
     logic [31:0] first, value;
     int          index;
     int          after;
     int          polls;
     load_case("one_seg");
-    for (int lead = 0; lead < 6; lead++) begin
+    for (int lead = 0; lead < 8; lead++) begin
       send_config();
       expect_case_tx();
-      power_rise_ns = 500.0 + (lead / 3) * core_period_ns / 2.0;
       queue_command(CMD_ROUND_START, index);
-      queue_gap(lead % 3);
+      queue_gap(lead);
       after = -1;
       polls = 0;
       while (after < 8) begin
-        reg_read(REG_STATUS, value);
-        if (++polls > 400) fail("domain did not power up");
-        if (value[ST_BUSY] && value[ST_PENDING])
-          fail($sformatf("STATUS %08h shows the round busy and its start pending", value));
-        if (value[ST_DOMAIN_ON] && (!value[ST_BUSY] || value[ST_PENDING]))
-          fail($sformatf("STATUS %08h with the domain on after a held start", value));
-        if (!value[ST_DOMAIN_ON] && (value[ST_BUSY] || !value[ST_PENDING]))
-          fail($sformatf("STATUS %08h during the power-up of a held start", value));
-        if (value[ST_DOMAIN_ON] || after >= 0) after++;
+        for (int i = 0; i < 4; i++) queue_packet('{header(OP_READ, {16'h0, REG_STATUS})}, index);
+        for (int i = 0; i < 4; i++) begin
+          next_response(first, value, "READ of STATUS");
+          if (first !== header(OP_READ_RSP, {16'h0, REG_STATUS}))
+            fail($sformatf("READ of STATUS answered with %08h", first));
+          if (value[ST_BUSY] && value[ST_PENDING])
+            fail($sformatf("STATUS %08h shows the round busy and its start pending", value));
+          if (value[ST_DOMAIN_ON] && (!value[ST_BUSY] || value[ST_PENDING]))
+            fail($sformatf("STATUS %08h with the domain on after a held start", value));
+          if (!value[ST_DOMAIN_ON] && (value[ST_BUSY] || !value[ST_PENDING]))
+            fail($sformatf("STATUS %08h during the power-up of a held start", value));
+          if (value[ST_DOMAIN_ON] || after >= 0) after++;
+        end
+        if (++polls > 200) fail("domain did not power up");
       end
       step(12);
       abort_round(1, "the held round");
@@ -972,7 +982,6 @@ module port_rules_tb;
     tx_deadline    = 0;
     off_req_barred = 1'b0;
     burst_active   = 1'b0;
-    power_rise_ns  = 500.0;
     outputs_armed  = 1'b0;
 
     // scan_mode is high over the first fall of rst_n, so that the switched
