@@ -127,8 +127,8 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function function-140 gate-watch secure-watch port-rules place-check place-equivalence \
-            placed-timing early floorplan floorplan-bad spares spares-bad checks taps
+CI_STEPS := model function function-140 gate-watch secure-watch port-rules port-rules-bad place-check \
+            place-equivalence placed-timing early floorplan floorplan-bad spares spares-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
                        LAYOUT_NETLIST=$(CI_DIR)/synth/$(TOP).v
@@ -139,6 +139,7 @@ ci_function-140  = $(SIGNOFF) run $(SIGNOFF_CFG) --only design,bench --out $(CI_
 ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
 ci_secure-watch  = $(MAKE) --no-print-directory secure-watch SECURE_DIR=$(CI_DIR)/secure
 ci_port-rules    = $(MAKE) --no-print-directory port-rules PORT_RULES_DIR=$(CI_DIR)/port_rules
+ci_port-rules-bad = $(MAKE) --no-print-directory port-rules-bad PORT_RULES_DIR=$(CI_DIR)/port_rules
 ci_spares        = $(CI_LAYOUT) spare-check SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
 ci_spares-bad    = $(CI_LAYOUT) spare-check-bad SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
 ci_place-check   = $(CI_LAYOUT) place-check
@@ -162,6 +163,7 @@ test:
 	        gate-watch)         command='$(ci_gate-watch)' ;; \
 	        secure-watch)       command='$(ci_secure-watch)' ;; \
 	        port-rules)         command='$(ci_port-rules)' ;; \
+	        port-rules-bad)     command='$(ci_port-rules-bad)' ;; \
 	        spares)             command='$(ci_spares)' ;; \
 	        spares-bad)         command='$(ci_spares-bad)' ;; \
 	        place-check)        command='$(ci_place-check)' ;; \
