@@ -20,6 +20,12 @@ set aon_chain_start     12
 set leaf_cluster_size   8
 set tree_skew_limit     0.20
 
+# Leaves aim at a slew of 0.110 ns at the slow corner, not the libraries'
+# 0.084 ns. The sharper aim sized the tree of the free switched registers
+# up by 0.75 mW with no gain in timing. Sign-off holds clock pins to 150 ps
+# at the typical corner.
+set tree_slew_aim       0.110
+
 # Each root of the register gates drives seven of them, within the fanout
 # limit of eight.
 set gate_root_buffer    sg13g2_buf_8
