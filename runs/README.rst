@@ -230,6 +230,22 @@ release_1_6          sign-off      0.169     0         0.100     0         0    
                                                                                              steps, glitch-case listed)
 ci21                 CI            -         -         -         -         -      -          Area recovery (15 of 15 at
                                                                                              ad975bd, 14 min alone)
+watch39              steps         -         -         -         -         -      -          Secure test mode, section 7
+                                                                                             (bank 3 hold caught by
+                                                                                             secure_banks, 17 of 17)
+pr_before            steps         -         -         -         -         -      -          Port rules, section 3 (36 of
+                                                                                             36 runs fail on 247dfc0)
+pr_main              steps         -         -         -         -         -      -          Port rules, section 3 (36 of
+                                                                                             36 pass on main)
+record38_160,        sign-off      0.418     0         0.100     0         0      1,440,195  Port rules, section 4 (l1:
+record38_140                                                                                 power over the goals)
+t4_again             sign-off      -         -         -         -         -      -          Port rules, section 4 (t4
+                                                                                             power alone, 51.01 mW)
+tA                   ECO           0.364     0         0.089     0         0      1,439,383  Port rules, section 4 (clock
+                                                                                             slew aim 0.110 ns)
+record38b_160,       sign-off      0.364     0         0.089     0         0      1,439,383  Port rules, sections 4 and 5
+record38b_140                                                                                (--record on l2, gate-level
+                                                                                             miss and mutant row)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -291,4 +307,8 @@ Record                                             Content
                                                    clear, chains, tests and their broken inputs,
                                                    the surviving mutants, and release 1.4 beside
                                                    release 1.3 at both grades
+`Port rules <port_rules_48.rst>`_                  Four port rule faults of revision 0x04, their
+                                                   mends and tests, the layout of release 1.7 with
+                                                   the clock slew aim, and the gate-level miss of
+                                                   the test session
 =================================================  ===================================================
