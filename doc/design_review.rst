@@ -925,3 +925,44 @@ and total area, the SRAM read path (5.15 to 5.46 ns against 6.93 ns), the
 stalls, the scan chain lengths, the pin counts, the transmit port budget,
 the accumulate loop and AES half-round times, and the step from 2% at 1.25
 times the power to 1.6%.
+
+10  Derivative B review
+=======================
+
+The plan of derivative B (the block of release 1.6 with the eight polarity
+banks and four CIR banks mapped onto five 256x64 macros, block
+architecture, section 12) was reviewed against the requirements, the block
+specification, the interface document, the RTL of revision 0x04 and the
+macros' views, with the round's phases worked and the budgets recomputed.
+Derivative B is not built in this repository yet: it has no memory-plan
+parameter, layout or sign-off configuration beyond its locked limits, so no
+row below has a test or run. Each is to be covered when it is built.
+
+====  ========  ====================================  ====================================  ==================================
+ID    Severity  Failing case                          Fix                                   Covered by
+====  ========  ====================================  ====================================  ==================================
+B1    High      The power estimate puts derivative B  The estimate is made at the typical   Open: the power record of the
+                at 51.51 mW (160 MHz) and 50.84 mW    corner from the workload window's     derivative, measured beside the
+                (140 MHz), over the goals, and reads  own access counts (about +0.4 mW,     estimate
+                the slow-corner write-enable idle     50.68 mW at 140 MHz), and the record
+                energy where the wrappers' idle       compares the macros' measured share
+                state and the typical corner apply.   with it.
+
+B2    High      The example outline (1,766 x 1,178    The outline is sized in sites and     Open: the floorplan check of the
+                um) is 2,080,348 um2, over the goal   rows with the specification's core    derivative's first layout
+                of 2,080,000, and the always-on       margins (for example 3,625 sites by
+                column of 96 um ends at about 72.4%   306 rows, 2,074,730 um2), and the
+                against its 70% limit.                column is sized again from its cells
+                                                      (about 99.36 um).
+
+B3    Medium    The planned assertion "no fold        The assertion checks the real         Open: the RTL assertion and the
+                access while a flush runs" fires on   hazard, no CIR access to a row of     rounds at 48, 64 and 72 taps on
+                correct rounds at 64 and 72 taps,     segment s+1 before the flush of       the derivative
+                where word 63 folds on the last       segment s is done.
+                pulse while the flush has started.
+====  ========  ====================================  ====================================  ==================================
+
+The review also corrected the readers' word rate (a 32-bit word every 2
+transfers or 32 pulses), so the DRBG's second row waits up to 4 cycles
+inside its 22-cycle pair period, and the secure set grows from 1,698 to
+1,730 flops with the 64-bit bank write data.
