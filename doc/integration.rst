@@ -76,22 +76,21 @@ View                            Use                                 Corner, mode
 1.2  Read-back figures
 ----------------------
 
-The arrivals that the read-back check found in the hand-off of release 1.6
-(the layout of run t4, with the parasitics of record16b_160) are listed
-below, in ns. The late arrival at ``tx_valid`` is 0.302 ns (slow) and 0.115
-ns (fast) earlier than in release 1.5, whose enable passed two spare cells.
+The arrivals that the read-back check found in the hand-off of release 1.7
+(run release_1_7, with the parasitics of its 160 MHz sign-off run) are
+listed below, in ns.
 
 ======  ===============  =============  ==============  ==============
 Mode    Output           Arrival        Slow view       Fast view
 ======  ===============  =============  ==============  ==============
-func    ``tx_valid``     late / early   3.301 / 3.021   1.388 / 1.289
-shift   ``scan_out[2]``  late / early   3.402 / 2.789   1.451 / 1.202
+func    ``tx_valid``     late / early   3.385 / 2.933   1.398 / 1.279
+shift   ``scan_out[2]``  late / early   3.148 / 2.870   1.382 / 1.213
 ======  ===============  =============  ==============  ==============
 
 In the shift views the setup of ``scan_in[2]`` against ``clk_core`` is
--1.109 ns (slow) and -0.549 ns (fast), and its hold 1.477 ns and 0.704 ns,
+-0.791 ns (slow) and -0.448 ns (fast), and its hold 1.173 ns and 0.606 ns,
 since the clock reaches the first flop through the tree. The slow SPEF
-carries 449.8 pF of wire and the fast one 353.4 pF. The views include the
+carries 449.5 pF of wire and the fast one 353.2 pF. The views include the
 spare table of the layout (``sts_top_spares.tsv``), which lists each spare
 cell with its group and supply for metal-only changes at the chip level.
 
@@ -248,16 +247,15 @@ touches another net's. ``make abstract-trial-bad`` runs it on a copy of the
 abstract without its Metal1 to Metal5 obstructions and passes only when the
 trial fails there on the keep-out.
 
-The results on the abstract of release 1.6 (run devcheck2, the layout of
-run t4) are listed below. The router put an antenna diode beside the
-block on ``smp_valid``, and the open-net check takes the diode at its own
-pin.
+The results on the abstract of release 1.7 (run release_1_7) are listed
+below. The router put one antenna diode beside the block, and the
+open-net check takes the diode at its own pin.
 
 =======================================  =============================  ===================================
 Figure                                   Abstract                       Abstract without obstructions
 =======================================  =============================  ===================================
 Signal nets routed                       12                             12
-Wire length, vias                        4,584 um, 24 vias              4,299 um, 20 vias
+Wire length, vias                        4,584 um, 22 vias              4,299 um, 18 vias
 Router violations                        0                              0
 Open nets                                0                              0
 Shapes over the block off its pins       0                              13 (``pkt_in_data0`` on Metal4,
