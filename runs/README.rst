@@ -246,6 +246,10 @@ tA                   ECO           0.364     0         0.089     0         0    
 record38b_160,       sign-off      0.364     0         0.089     0         0      1,439,383  Port rules, sections 4 and 5
 record38b_140                                                                                (--record on l2, gate-level
                                                                                              miss and mutant row)
+release_1_7          sign-off      0.364     0         0.089     0         0      1,439,383  Port rules (make signoff at
+                                                                                             889aad0: FAIL on the mutant
+                                                                                             and gate-level rows; 30 of
+                                                                                             32 steps)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
