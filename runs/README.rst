@@ -250,6 +250,8 @@ release_1_7          sign-off      0.364     0         0.089     0         0    
                                                                                              889aad0: FAIL on the mutant
                                                                                              and gate-level rows; 30 of
                                                                                              32 steps)
+ci22                 CI            -         -         -         -         -      -          Port rules (17 of 17 at
+                                                                                             af5c1ae, 11 min alone)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
