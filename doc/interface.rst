@@ -99,9 +99,10 @@ high on its final word.
 ``pkt_in_ready`` is low while ``rst_n`` is low and stays low until the
 always-on reset synchronizer has released, within four ``clk_core`` cycles
 after ``rst_n`` rises. After the last word of a packet it is low for three
-cycles, in which the request executes, and it stays low while a response
-waits for a blocked ``pkt_out``. No word is accepted while ``pkt_in_ready``
-is low. ``pkt_out_valid`` and ``tx_valid`` are low in reset.
+cycles, in which the request executes, and then until one cycle after the
+last word of its response, if it has one, is on ``pkt_out``: four cycles
+in all after an ERROR and five after a READ when ``pkt_out`` takes every
+word. No word is accepted while ``pkt_in_ready`` is low. ``pkt_out_valid`` and ``tx_valid`` are low in reset.
 
 2.3  Sample input
 -----------------

@@ -55,8 +55,9 @@ Fault  Seen at the ports                           Cause
   opcode of the packet's first word. ``round_ctrl`` loses its busy output,
   and with it one clamp (73 remain).
 * ``pkt_rx``: ``pkt_in_ready`` falls for three cycles after a packet's last
-  word, in which the request executes, and stays low while a response
-  waits for a blocked ``pkt_out``.
+  word, in which the request executes, and stays low until one cycle after
+  the last word of the request's response, if it has one, is on
+  ``pkt_out``.
 
 3  Tests
 ========
