@@ -964,5 +964,5 @@ B3    Medium    The planned assertion "no fold        The assertion checks the r
 
 The review also corrected the readers' word rate (a 32-bit word every 2
 transfers or 32 pulses), so the DRBG's second row waits up to 4 cycles
-inside its 22-cycle pair period, and the secure set grows from 1,698 to
-1,730 flops with the 64-bit bank write data.
+inside its 22-cycle pair period, and the secure set grows from 1,665 to
+1,697 flops with the 64-bit bank write data.

@@ -47,7 +47,7 @@ only through the wrappers ``sync_2ff``, ``rst_sync``, ``cg_icg``,
 ===============================  ======  ==========  ==============================================  ======
 Unit                             Domain  Clock       Function                                        Cells
 ===============================  ======  ==========  ==============================================  ======
-``pkt_rx``, ``pkt_tx``           AON     clk_core    Packet parsing, skid buffers, output            1,200
+``pkt_rx``, ``pkt_tx``           AON     clk_core    Packet parsing, readout skid buffer, output     1,200
                                                      arbitration
 ``cfg_regs``                     AON     clk_core    Registers, status, sample counters              900
 ``pwr_seq``                      AON     clk_core    Isolation, switched clocks and reset, power     250
@@ -638,8 +638,8 @@ listed below.
 Unit                            Registers                             Flops  Holds
 ==============================  ====================================  =====  ==========================
 ``u_cfg_regs``                  ``cfg_key``                           128    KEY0 to KEY3
-``u_pkt_rx``                    ``main_word``, ``skid_word``,         98     Every write word, KEY
-                                ``req_data``                                 writes included
+``u_pkt_rx``                    ``main_word``, ``req_data``           65     Every write word, KEY
+                                                                             writes included
 ``u_sw.u_round_ctrl``           ``key``                               128    Round key copy
 ``u_sw.u_drbg_aes``             ``tx_key``                            128    Transmit key copy
 ``u_sw.u_drbg_aes``             ``round_key``, ``key_sub_word``       160    Key schedule
@@ -653,8 +653,8 @@ Unit                            Registers                             Flops  Hol
 ``u_sw.u_corr_taps``            ``tap_pol``, ``extra_pol``            48     Polarity of each tap
 ==============================  ====================================  =====  ==========================
 
-These are 1,698 flops in the RTL. Synthesis removes ``pol_word[0]``, which
-the pulse strobe never selects, so the netlist holds 1,697. ``wr_data`` is
+These are 1,665 flops in the RTL. Synthesis removes ``pol_word[0]``, which
+the pulse strobe never selects, so the netlist holds 1,664. ``wr_data`` is
 the only data register in front of the polarity macros, and every bank's
 ``A_DIN`` takes it without a further register. The counter copies are not
 secret and stay outside the set.

@@ -1,5 +1,5 @@
 // ============================================================================
-// pkt_rx.sv   Packet input skid buffer and parser
+// pkt_rx.sv   Packet input register and parser
 // ============================================================================
 
 module pkt_rx (
@@ -33,7 +33,7 @@ module pkt_rx (
   localparam logic [2:0] ERR_LENGTH = 3'd2;
 
   // --------------------------------------------------------------------------
-  // Skid buffer
+  // Input register
   // --------------------------------------------------------------------------
 
   // pkt_in_ready comes straight from a flop that resets low. No word is taken
@@ -41,57 +41,37 @@ module pkt_rx (
   //
   // The last word of a packet forms a request, which executes two cycles
   // after its acceptance and may then need the response slot. pkt_in_ready
-  // therefore falls after a last word until its request has executed, and
-  // stays low while a response holds the slot, because the next word may be
-  // a last one.
+  // therefore rises only when no request waits, the slot is free and no last
+  // word is in the register or being taken. A word taken is then always
+  // passed on to the parser in the next cycle, so one register holds it.
   logic        ready_q;
   logic        main_valid;
   logic [32:0] main_word;
-  logic        skid_valid;
-  logic [32:0] skid_word;
   logic        accept;
-  logic        word_ready;
-  logic        pop;
-  logic        main_free;
-  logic        word_load;
   logic        request_clear;
 
   assign pkt_in_ready = ready_q;
   assign accept       = pkt_in_valid & ready_q;
-  assign pop          = main_valid & word_ready;
-  assign main_free    = pop | ~main_valid;
-  assign word_load    = (main_free & skid_valid) | accept;
 
-  assign request_clear = req_ready & ~req_valid & ~skid_valid
+  assign request_clear = req_ready & ~req_valid
                        & ~(main_valid & main_word[32]) & ~(accept & pkt_in_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      ready_q <= ~(~main_free & (skid_valid | accept)) & request_clear;
-
-      if (main_free) begin
-        if (skid_valid) begin
-          main_valid <= 1'b1;
-          skid_valid <= 1'b0;
-        end else begin
-          main_valid <= accept;
-        end
-      end else if (accept) begin
-        skid_valid <= 1'b1;
-      end
+      ready_q    <= request_clear;
+      main_valid <= accept;
     end
   end
 
-  // Word buffers
+  // Word register
   logic word_clk;
 
   cg_icg u_cg_word (
     .clk         (clk),
-    .enable      (word_load),
+    .enable      (accept),
     .test_enable (scan_en),
     .gclk        (word_clk)
   );
@@ -99,13 +79,13 @@ module pkt_rx (
   // Reset gates the checks, which lint counts as a synchronous use of rst_n.
   /* verilator lint_off SYNCASYNCNET */
 
-  // Only an accepted word or a skid word moving up opens the gate
-  assert property (@(posedge clk) !rst_n || !word_load || accept || skid_valid);
+  // The parser takes the word in every cycle in which the register holds
+  // one: no request waits then, since pkt_in_ready rose only with none
+  // waiting and the word taken before it was not a last one.
+  assert property (@(posedge clk) !rst_n || !main_valid || !req_valid);
   /* verilator lint_on SYNCASYNCNET */
 
-  // The skid word loads only when main is full, which leaves an accepted
-  // word as the only cause of an open gate. Both words can carry a KEY
-  // write, so they take the secure clear.
+  // The word can carry a KEY write, so it takes the secure clear.
   logic data_rst_n;
 
   assign data_rst_n = rst_n & secure_clear_n;
@@ -113,15 +93,8 @@ module pkt_rx (
   always_ff @(posedge word_clk or negedge data_rst_n) begin
     if (!data_rst_n) begin
       main_word <= '0;
-      skid_word <= '0;
-    end else if (main_free) begin
-      if (skid_valid) begin
-        main_word <= skid_word;
-      end else begin
-        main_word <= {pkt_in_last, pkt_in_data};
-      end
     end else begin
-      skid_word <= {pkt_in_last, pkt_in_data};
+      main_word <= {pkt_in_last, pkt_in_data};
     end
   end
 
@@ -143,14 +116,15 @@ module pkt_rx (
   logic [7:0]   word_opcode;
   logic [7:0]   word_addr;
   logic         word_last;
+  logic         pop;
   logic         request_load;
 
   assign word_opcode = main_word[31:24];
   assign word_addr   = main_word[7:0];
   assign word_last   = main_word[32];
 
-  // Stall while a request waits
-  assign word_ready = ~req_valid | req_ready;
+  // The register holds a word only when the parser can take it
+  assign pop = main_valid;
 
   // A header or write data word loads the held fields or a request, and a
   // dropped packet loads only on its last word.
@@ -254,7 +228,7 @@ module pkt_rx (
 
   // Only a word taken by the parser opens the gate, and in DROP only the last
   assert property (@(posedge clk) !rst_n || !request_load
-                   || (main_valid && word_ready && (state != DROP || word_last)));
+                   || (main_valid && (state != DROP || word_last)));
   /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge request_clk or negedge rst_n) begin
