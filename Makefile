@@ -97,6 +97,7 @@ include scripts/pins.mk
 include scripts/spares.mk
 include tb/secure.mk
 include tb/port_rules.mk
+include tb/coverage.mk
 include scripts/clamp_cases.mk
 
 # ------------------------------------------------------------------------------
@@ -127,7 +128,8 @@ CI_DIR      ?= $(BUILD)/ci
 SIGNOFF     ?= signoff
 SIGNOFF_CFG := signoff/$(TOP).toml
 
-CI_STEPS := model function function-140 gate-watch secure-watch port-rules port-rules-bad place-check \
+CI_STEPS := model function function-140 gate-watch secure-watch port-rules port-rules-bad unit-coverage \
+            unit-coverage-bad place-check \
             place-equivalence placed-timing early floorplan floorplan-bad spares spares-bad checks taps
 
 CI_LAYOUT        = $(MAKE) --no-print-directory SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout \
@@ -140,6 +142,8 @@ ci_gate-watch    = $(MAKE) --no-print-directory gate-watch
 ci_secure-watch  = $(MAKE) --no-print-directory secure-watch SECURE_DIR=$(CI_DIR)/secure
 ci_port-rules    = $(MAKE) --no-print-directory port-rules PORT_RULES_DIR=$(CI_DIR)/port_rules
 ci_port-rules-bad = $(MAKE) --no-print-directory port-rules-bad PORT_RULES_DIR=$(CI_DIR)/port_rules
+ci_unit-coverage  = $(MAKE) --no-print-directory unit-coverage COVERAGE_DIR=$(CI_DIR)/unit_coverage
+ci_unit-coverage-bad = $(MAKE) --no-print-directory unit-coverage-bad COVERAGE_DIR=$(CI_DIR)/unit_coverage
 ci_spares        = $(CI_LAYOUT) spare-check SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
 ci_spares-bad    = $(CI_LAYOUT) spare-check-bad SPARE_DEF=$(CI_DIR)/layout/place.def SPARE_BUILT=$(CI_DIR)/layout/place.odb
 ci_place-check   = $(CI_LAYOUT) place-check
@@ -164,6 +168,8 @@ test:
 	        secure-watch)       command='$(ci_secure-watch)' ;; \
 	        port-rules)         command='$(ci_port-rules)' ;; \
 	        port-rules-bad)     command='$(ci_port-rules-bad)' ;; \
+	        unit-coverage)      command='$(ci_unit-coverage)' ;; \
+	        unit-coverage-bad)  command='$(ci_unit-coverage-bad)' ;; \
 	        spares)             command='$(ci_spares)' ;; \
 	        spares-bad)         command='$(ci_spares-bad)' ;; \
 	        place-check)        command='$(ci_place-check)' ;; \
