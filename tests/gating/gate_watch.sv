@@ -111,6 +111,10 @@ module core_stop_watch (
 
 endmodule
 
+// A bind that names a signal its unit doesn't have must not compile into a
+// floating net, which would blind the watch.
+`default_nettype none
+
 module cg_census;
   initial $display("GATE CELL %m");
 endmodule
@@ -139,7 +143,7 @@ bind pwr_seq core_stop_watch u_watch_core_stop (
 
 // Always-on units
 bind cfg_regs cg_watch u_watch_config   (.gclk(config_clk),   .enable(do_write | key_clear), .test_enable(scan_en));
-bind pkt_rx   cg_watch u_watch_word     (.gclk(word_clk),     .enable(word_load),     .test_enable(scan_en));
+bind pkt_rx   cg_watch u_watch_word     (.gclk(word_clk),     .enable(accept),        .test_enable(scan_en));
 bind pkt_rx   cg_watch u_watch_request  (.gclk(request_clk),  .enable(request_load),  .test_enable(scan_en));
 bind pkt_tx   cg_watch u_watch_read     (.gclk(read_clk),     .enable(read_load),     .test_enable(scan_en));
 bind pkt_tx   cg_watch u_watch_response (.gclk(response_clk), .enable(response_load), .test_enable(scan_en));
@@ -178,3 +182,5 @@ bind smp_fifo cg_watch u_watch_entry4 (.gclk(g_entry[4].entry_clk), .enable(entr
 bind smp_fifo cg_watch u_watch_entry5 (.gclk(g_entry[5].entry_clk), .enable(entry_enable[5]), .test_enable(scan_en));
 bind smp_fifo cg_watch u_watch_entry6 (.gclk(g_entry[6].entry_clk), .enable(entry_enable[6]), .test_enable(scan_en));
 bind smp_fifo cg_watch u_watch_entry7 (.gclk(g_entry[7].entry_clk), .enable(entry_enable[7]), .test_enable(scan_en));
+
+`default_nettype wire
