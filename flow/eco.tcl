@@ -19,7 +19,12 @@ source [file join [file dirname [info script]] late_stages.tcl]
 set eco_setup_margin    0.0
 set eco_hold_floor      0.08
 set eco_rounds          3
-set sram_lead_rounds    2
+
+# Each SRAM lead round takes one delay buffer off every channel under its
+# floor, about 0.04 ns of fast lead, and the loop ends once none is under.
+# A channel can start three buffers short on routed wires (0.024 ns fast on
+# the CIR banks 2 and 3 in release 1.8), so four rounds leave a margin.
+set sram_lead_rounds    4
 
 open_stage_corners route
 read_clocked_constraints func $repair_modes
