@@ -3,7 +3,7 @@ sts_top,bench_cycles,19699
 sts_top,bench_sample_accept_permille,1000
 sts_top,bench_tx_fill_end_ns,11896
 sts_top,bench_tx_fill_start_ns,6868
-sts_top,cell_area_um2,840365
+sts_top,cell_area_um2,840356
 sts_top,core_area_um2,2.22427e+06
 sts_top,die_area_um2,2.28958e+06
 sts_top,excepted_endpoints,24717
@@ -11,16 +11,16 @@ sts_top,exceptions,14
 sts_top,hold_slack_ns,0.101148
 sts_top,max_delays_ns,47.142
 sts_top,period_ns,7.142
-sts_top,power_mw,50.083
+sts_top,power_mw,50.0789
 sts_top,setup_slack_ns,1.01756
 sts_top,synth_cells,36125
 sts_top,timed_endpoints,46072
-sts_top,wire_length_um,2.54586e+06
+sts_top,wire_length_um,2.54584e+06
 sts_top_160,bench_cycles,22452
 sts_top_160,bench_sample_accept_permille,1000
 sts_top_160,bench_tx_fill_end_ns,10485
 sts_top_160,bench_tx_fill_start_ns,6060
-sts_top_160,cell_area_um2,840365
+sts_top_160,cell_area_um2,840356
 sts_top_160,core_area_um2,2.22427e+06
 sts_top_160,die_area_um2,2.28958e+06
 sts_top_160,excepted_endpoints,24717
@@ -28,11 +28,11 @@ sts_top_160,exceptions,14
 sts_top_160,hold_slack_ns,0.101148
 sts_top_160,max_delays_ns,46.25
 sts_top_160,period_ns,6.25
-sts_top_160,power_mw,50.8405
+sts_top_160,power_mw,50.8358
 sts_top_160,setup_slack_ns,0.125562
 sts_top_160,synth_cells,36125
 sts_top_160,timed_endpoints,46072
-sts_top_160,wire_length_um,2.54586e+06
+sts_top_160,wire_length_um,2.54584e+06
 sts_top_clamp_hold,bench_cycles,19712
 sts_top_clamp_hold,bench_sample_accept_permille,1000
 sts_top_clamp_hold,bench_tx_fill_end_ns,11667
