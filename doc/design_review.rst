@@ -560,7 +560,7 @@ T3    High      A clear once at entry leaves a KEY    The secure set is held at 
                 the next shift.                       of the key, and the first capture     scan case
                                                       clears them.
 
-T4    High      The set missed the packet words,      The set is every flop that can hold   ``make secure-clear`` (1,697
+T4    High      The set missed the packet words,      The set is every flop that can hold   ``make secure-clear`` (1,664
                 the cipher output, the bank write     key material or a polarity word,      flops, all and only those on the
                 data and the polarity capture. The    named by register in section 8.3.     clear), secure scan case (two
                 review read 74 port flops per         ``wr_data`` is the only data          keys, no position differs)

@@ -387,7 +387,7 @@ Revision  Source        ID at 48 taps  Change from the revision before
                                        registers and blocks the SRAMs, and leaving test
                                        mode after a shift resets the block (section 9).
 0x04      Releases 1.5  0x53540430     The clamps are closed while ``pwr_good`` is low, in
-          to 1.7                       test mode and in functional operation (section 8.3).
+          to 1.8                       test mode and in functional operation (section 8.3).
 ========  ============  =============  ======================================================
 
 Revision 0x04 differs from 0x03 in the ID and in the clamps. In test mode
@@ -398,7 +398,7 @@ at once. In every power sequence of section 8 the clamps open and close in
 the same cycles as in revision 0x03.
 
 Releases 1.5 and 1.6 read the same ID but differ from this document in
-four points, which release 1.7 meets. A DISCARD kept a transmit fill that
+four points, which releases 1.7 and 1.8 meet. A DISCARD kept a transmit fill that
 had not begun, the round was not seen as running until three cycles after
 its ROUND_START, it ended as its last verdict word entered the output
 buffer instead of when it was taken, and a request that needed no response

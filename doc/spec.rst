@@ -1218,14 +1218,16 @@ edge passes. The gates of ``PD_SW`` lie in that region and draw from
 
 The gates are listed below with the flops behind them in the synthesized
 netlist and their register power in the fill window of release 1.0 (power
-record of sts_top).
+record of sts_top). ``pkt_rx``'s word gate has had one 33-bit register
+behind it since release 1.8, in place of two, and its power figure is
+still that of release 1.0, with both.
 
 =====================  ===========================================  ======================================  =====  =====  ========
 Unit                   Registers                                    Enable                                  Gates  Flops  Power mW
 =====================  ===========================================  ======================================  =====  =====  ========
 ``cfg_regs``           configuration fields (key, counter,          executed write                          1      335    2.03
                        segments, window, thresholds, timeout)
-``pkt_rx``             request and word registers                   their loads                             2      136    0.82
+``pkt_rx``             request and word registers                   their loads                             2      103    0.82
 ``pkt_tx``             response, read and output words              their loads                             3      162    1.01
 ``corr_taps``          ``acc_i`` and ``acc_q``, eight taps a gate   strobe, hand-over or clear of the       6      1,248  6.87
                                                                     group's taps

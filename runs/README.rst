@@ -252,6 +252,45 @@ release_1_7          sign-off      0.364     0         0.089     0         0    
                                                                                              32 steps)
 ci22                 CI            -         -         -         -         -      -          Port rules (17 of 17 at
                                                                                              af5c1ae, 11 min alone)
+pr_m                 steps         -         -         -         -         -      -          Packet input register,
+                                                                                             section 2 (36 of 36 runs,
+                                                                                             four patches caught)
+sw_m                 steps         -         -         -         -         -      -          Packet input register,
+                                                                                             section 2 (17 of 17 patches
+                                                                                             caught)
+uc_before            steps         -         -         -         -         -      -          Packet input register,
+                                                                                             section 3 (FAIL on five
+                                                                                             points at 349ba70)
+uc_m2                steps         -         -         -         -         -      -          Packet input register,
+                                                                                             section 3 (PASS at 27059f7,
+                                                                                             patch caught)
+m1                   ECO           0.124     0         0.101     0         0      1,438,230  Packet input register,
+                                                                                             section 4 (from synthesis)
+record43_160,        sign-off      0.126     0         0.101     0         0      1,438,230  Packet input register,
+record43_140                                                                                 section 4 (gate-level row
+                                                                                             removed)
+gc_m                 steps         -         -         -         -         -      -          Packet input register,
+                                                                                             section 4 (glitch-case miss
+                                                                                             on _0097_)
+toolretry18_rtl      sign-off      -         -         -         -         -      -          Register check (1,248 of
+                                                                                             7,370 mispaired without the
+                                                                                             retimed entries)
+release_1_8          sign-off      0.126     0         0.101     0         0      1,438,230  Packet input register,
+                                                                                             section 4 (make signoff at
+                                                                                             2f6855b: 28 of 32 steps)
+gw_try, gw_m         steps         -         -         -         -         -      -          Packet input register,
+                                                                                             section 4 (gate watch bind)
+m2                   ECO           0.124     0         0.101     0         0      1,438,221  Packet input register,
+                                                                                             section 4 (four SRAM lead
+                                                                                             rounds)
+record43b_160,       sign-off      0.126     0         0.101     0         0      1,438,221  Packet input register,
+record43b_140                                                                                section 4 (--record on m2,
+                                                                                             OPEN on the mutant row)
+release_1_8b         sign-off      0.126     0         0.101     0         0      1,438,221  Packet input register,
+                                                                                             section 4 (make signoff at
+                                                                                             ae5f1cf: FAIL on the mutant
+                                                                                             row; 30 of 32 steps)
+ci23                 CI            -         -         -         -         -      -          {CI23}
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -308,7 +347,7 @@ Record                                             Content
                                                    ECO: spare cells and nets, the held route, the
                                                    masks, the frozen check, the new arcs, the tests,
                                                    and release 1.4 beside release 1.5
-`Release history <release_history.rst>`_           The figures of releases 1.0 to 1.4 at both grades
+`Release history <release_history.rst>`_           The figures of releases 1.0 to 1.7 at both grades
 `Secure test mode <secure_test_48.rst>`_           Revision 0x03: plan and review, secure set and
                                                    clear, chains, tests and their broken inputs,
                                                    the surviving mutants, and release 1.4 beside
@@ -317,4 +356,7 @@ Record                                             Content
                                                    mends and tests, the layout of release 1.7 with
                                                    the clock slew aim, and the gate-level miss of
                                                    the test session
+`Packet input register <input_register_48.rst>`_   The skid buffer that no input loaded, the single
+                                                   input register of release 1.8, the coverage
+                                                   check, the layout and sign-off at both grades
 =================================================  ===================================================
