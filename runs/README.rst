@@ -290,7 +290,9 @@ release_1_8b         sign-off      0.126     0         0.101     0         0    
                                                                                              section 4 (make signoff at
                                                                                              ae5f1cf: FAIL on the mutant
                                                                                              row; 30 of 32 steps)
-ci23                 CI            -         -         -         -         -      -          {CI23}
+ci23                 CI            -         -         -         -         -      -          Packet input register (19
+                                                                                             of 19 at ae5f1cf, 13 min
+                                                                                             alone)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
