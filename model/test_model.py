@@ -9,6 +9,7 @@ import numpy
 
 import aes
 import channel
+import gen_cases
 import sts_model
 
 
@@ -289,6 +290,31 @@ class GeneratorTest(unittest.TestCase):
         samples_q = numpy.array([2, 0, 0, 0, 0, 0, 0, 31])
         words = channel.sample_words(samples_i, samples_q)
         self.assertEqual(words, ["81f" + "000" * 5 + "fc0" + "042"])
+
+    def test_ratio_band_check(self):
+        # Peak 100,000 at tap 8: the peak ratio term is 25,000, the noise
+        # term 600
+        energies = [0] * 48
+        energies[8] = 100000
+        for l in range(32, 48):
+            energies[l] = 100
+        case = gen_cases.Case("band", 1, 6400, [], 24, 2.0, 0, ratio_band=True)
+
+        def round_of(first):
+            energies[5] = first
+            return {"segments": [sts_model.first_path(*hand_cir(energies), case.thresholds)]}
+
+        gen_cases.check_ratio_band(case, 48, round_of(25000))
+        gen_cases.check_ratio_band(case, 48, round_of(49999))
+        for first in (24999, 50000, 0):
+            with self.assertRaises(SystemExit):
+                gen_cases.check_ratio_band(case, 48, round_of(first))
+
+        # The noise term above the ratio term
+        for l in range(32, 48):
+            energies[l] = 5000
+        with self.assertRaises(SystemExit):
+            gen_cases.check_ratio_band(case, 48, round_of(40000))
 
     def test_burst_covers_last_window(self):
         for segments in range(1, 5):
