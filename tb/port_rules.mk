@@ -6,8 +6,9 @@
 # checkout by default, or any copy holding rtl/) and runs every test at both
 # core periods. A run passes on BENCH PASS with no failed check.
 # port-rules-bad applies each patch of tb/port_rules_faults to a copy of that
-# RTL. Each patch undoes one mend and names the tests that must then fail at
-# every period, and together the patches must name every test.
+# RTL. Each patch puts in one fault (most undo a mend of the port rules) and
+# names the tests that must then fail at every period, and together the
+# patches must name every test.
 
 BUILD     ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -21,7 +22,8 @@ PORT_RULES_TESTS    ?= discard_due discard_paused discard_waiting discard_queue 
                        start_abort start_discard start_status start_held \
                        verdict_power_down verdict_round_start verdict_discard verdict_abort verdict_status \
                        verdict_ok_power_down verdict_ok_round_start \
-                       blocked_start blocked_start_two blocked_start_three
+                       blocked_start blocked_start_two blocked_start_three \
+                       weak_first
 
 PORT_RULES_FAULTS   := $(basename $(notdir $(wildcard tb/port_rules_faults/*.patch)))
 

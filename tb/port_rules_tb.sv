@@ -955,6 +955,28 @@ module port_rules_tb;
     endtask
 
     // ==========================================================================
+    // Round cases
+    // ==========================================================================
+
+    // A whole round of a case with the domain off at its start, every output
+    // word and transfer checked against the case's expect files
+    task test_round_case(string name);
+      longint      on_cycle;
+      logic [31:0] value;
+      load_case(name);
+      send_config();
+      expect_case_output();
+      expect_case_tx();
+      power_up_round(on_cycle);
+      burst_wait = BURST_DELAY;
+      wait_round_output(60000, 1'b0, {"the round of ", name});
+      check_round_end(RS_OK);
+      reg_read(REG_RX_WORDS, value);
+      if (value != case_words) fail($sformatf("RX_WORDS %0d after a burst of %0d words", value, case_words));
+      wait_tx_done();
+    endtask
+
+    // ==========================================================================
     // Blocked output
     // ==========================================================================
 
@@ -1054,6 +1076,7 @@ module port_rules_tb;
         "blocked_start":          test_blocked_start(1);
         "blocked_start_two":      test_blocked_start(2);
         "blocked_start_three":    test_blocked_start(3);
+        "weak_first":             test_round_case("weak_first");
         default:                  fail("unknown test");
       endcase
 
