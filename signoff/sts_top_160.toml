@@ -49,8 +49,8 @@ max    = 51.48
 # ----------------------------------------------------------------------------
 # Port-rule testbench
 # ----------------------------------------------------------------------------
-# Directed tests of DISCARD, the round start and end, and requests behind a
-# blocked pkt_out. They count for coverage and mutants beside the bench.
+# Directed tests of DISCARD, the round start and end, requests behind a
+# blocked pkt_out, and a round whose first path is weaker than a later path. They count for coverage and mutants beside the bench.
 
 [[extra_bench]]
 top      = "port_rules_tb"
@@ -59,4 +59,5 @@ plusargs = ["+test=discard_due,discard_paused,discard_waiting,discard_queue",
             "+test=start_abort,start_discard,start_status,start_held",
             "+test=verdict_power_down,verdict_round_start,verdict_discard,verdict_abort,verdict_status",
             "+test=verdict_ok_power_down,verdict_ok_round_start",
-            "+test=blocked_start,blocked_start_two,blocked_start_three"]
+            "+test=blocked_start,blocked_start_two,blocked_start_three",
+            "+test=weak_first"]
