@@ -293,6 +293,17 @@ release_1_8b         sign-off      0.126     0         0.101     0         0    
 ci23                 CI            -         -         -         -         -      -          Packet input register (19
                                                                                              of 19 at ae5f1cf, 13 min
                                                                                              alone)
+rs_w1                steps         -         -         -         -         -      -          First-path ratio, section 1
+                                                                                             (no case but weak_first
+                                                                                             shows the doubled term)
+pr_w1                steps         -         -         -         -         -      -          First-path ratio, section 2
+                                                                                             (38 of 38 runs, five
+                                                                                             patches caught)
+uc_w1                steps         -         -         -         -         -      -          First-path ratio, section 2
+                                                                                             (PASS with weak_first)
+fn_w1                sign-off      -         -         -         -         -      -          First-path ratio, section 2
+                                                                                             (function checks, CI's
+                                                                                             set)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
@@ -361,4 +372,7 @@ Record                                             Content
 `Packet input register <input_register_48.rst>`_   The skid buffer that no input loaded, the single
                                                    input register of release 1.8, the coverage
                                                    check, the layout and sign-off at both grades
+`First-path ratio <first_path_ratio_48.rst>`_      Why no round case showed the peak ratio term of
+                                                   the threshold at twice its scale, the round case
+                                                   with a weak first path and its test
 =================================================  ===================================================

@@ -66,7 +66,9 @@ The directed bench ``tb/port_rules_tb.sv`` (``make port-rules``) checks the
 rules at the ports at 7.142 and 6.25 ns. Every test failed on the RTL of
 commit 247dfc0 (run pr_before, 36 of 36 runs) and passes on main (run
 pr_main, 36 of 36). ``make port-rules-bad`` applies four patches, each
-undoing one mend, and every test fails where a patch names it.
+undoing one mend, and every test fails where a patch names it. The bench
+has since gained the round test ``weak_first`` and a fifth patch, a fault of
+the first-path checker, which the first-path ratio record describes.
 
 ==========================  =====  ===================================================================================================
 Test                        Fault  First failed check on 247dfc0 at 7.142 ns (run pr_before)
