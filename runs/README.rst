@@ -304,6 +304,8 @@ uc_w1                steps         -         -         -         -         -    
 fn_w1                sign-off      -         -         -         -         -      -          First-path ratio, section 2
                                                                                              (function checks, CI's
                                                                                              set)
+ci24                 CI            -         -         -         -         -      -          First-path ratio (19 of 19
+                                                                                             at 9962747, 13 min alone)
 ===================  ============  ========  ========  ========  ========  =====  =========  ===========================
 
 (1) Overflowing edges of a trial global route outside the flow.
